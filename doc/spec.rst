@@ -1,0 +1,416 @@
+Ikebana-RPE specification
+=========================
+
+Ikebana-RPE finds barcode candidates in a pixel stream and reports them as
+boxes. It takes four 8-bit pixels a cycle on clk_core (115 MHz), so a
+4,096-pixel row takes 1,024 cycles and rows follow each other without
+blanking. Each row is cut into bar and space runs, the runs are linked to the
+runs of the row above, per-tile statistics are kept in SRAM, and at the end of
+every tile row (32 pixel rows) the tiles that look like a code are joined into
+regions. A finished region leaves as one 64-bit proposal on an AXI4-Stream
+port. Configuration and status use a request/acknowledge register port on
+clk_reg (50 MHz, asynchronous to clk_core).
+
+The ports, the register map, the protocols and the resets are given in
+:doc:`interface`. This document defines what the engine computes, exactly
+enough for the reference model (``model/rpe_model.py``) to match the RTL bit
+for bit at the proposal word, and how the units are arranged to sustain the
+pixel rate. Floorplan and clocking are derived in :doc:`floorplan` and
+:doc:`clocking`.
+
+Two revisions are built from one tree. Revision A is described here.
+Revision B (the define ``RPE_REV_B``) adds coarse orientation and keeps every
+port, memory and field position of revision A.
+
+Notation
+--------
+
+* A frame has rows ``y = 0 .. Hf-1`` and a row has pixels ``x = 0 .. L-1``.
+  ``L`` is the configured width ``W`` except for a row cut short by an error.
+* Tile row ``R = y >> 5`` and tile column ``t = x >> 5``. A tile is 32 x 32
+  pixels. A row holds ``N = W / 32`` tiles, at most 128.
+* ``sat8(v)`` is ``min(v, 255)`` and ``sat16(v)`` is ``min(v, 65535)``.
+* The configuration fields (``T``, ``M``, ``E0``, ``D``, ``K``, ``Q``, ``W``,
+  ``H``) are those of the set that is in effect for the frame, see
+  *Configuration* below.
+
+Frames and rows
+---------------
+
+A frame starts with an accepted beat that has ``pix_sof`` set while no frame
+is open. Beats accepted while no frame is open and without ``pix_sof`` are
+dropped. Within a frame the beats of a row are numbered ``c = 0 .. W/4-1`` and
+the beat ``c = W/4-1`` must carry ``pix_eol``. The frame ends normally after
+the beat with ``pix_eol`` of row ``H-1``.
+
+Three kinds of fault end a frame early. Each is counted (see :doc:`interface`)
+and each closes the open row and the open tile row, which are then processed
+like the last row and the last tile row of a normal frame.
+
+* A beat with ``pix_sof`` while a frame is open (an early or repeated start of
+  frame, for example a short frame). The open frame ends before this beat, at
+  the last beat accepted, and the beat starts the next frame. If the old frame
+  has no open row (the sof is in the first beat of a row) the old frame ends
+  with its last complete row.
+* A beat with ``pix_eol`` at ``c < W/4-1`` (a short row). The beat is the last
+  of its row, which then has ``L = 4 (c+1)`` pixels, and the frame ends.
+* A beat without ``pix_eol`` at ``c = W/4-1`` (a missing end of line). The row
+  ends at this beat with ``L = W`` and the frame ends.
+
+A beat can carry both flags. The sof rule is applied first, so a beat with both
+flags starts a frame and then ends its first row at ``c = 0``.
+
+The height of a frame need not be a multiple of 32. Its last tile row then has
+fewer than 32 rows and is processed when the frame ends.
+
+Thresholding
+------------
+
+Each pixel gets a polarity ``s(x)`` from the horizontal gradient
+``g(x) = p(x) - p(x-1)``, a 9-bit signed value, with the neighbour taken
+across beat boundaries:
+
+* ``s(0) = p(0) >> 7`` (bright if the pixel is 128 or more).
+* ``s(x) = 1`` if ``g(x) > T``, ``0`` if ``g(x) < -T``, else ``s(x-1)``.
+
+``T`` is the gradient threshold (0 to 255). The gradient never reaches across
+the start of a row.
+
+Runs
+----
+
+The polarity sequence is cut into runs of at least ``M`` pixels, where ``M``
+is the configured minimum run width (4 to 15). A run ``k`` has a start
+``S_k`` and a polarity ``P_k``. The first run starts at ``S_0 = 0`` with
+``P_0 = s(0)``. Scanning ``x = 1 .. L-M`` in order, with ``(S, P)`` the run in
+progress, a new run starts at ``x`` when both hold:
+
+* ``x - S >= M``, and
+* ``s(x) .. s(x+M-1)`` all equal ``1 - P``.
+
+The new run has ``S = x`` and ``P = 1 - P``. Shorter stretches are merged into
+the run in progress, and so is a stretch of fewer than ``M`` pixels at the end
+of the row. Run ``k`` ends where run ``k+1`` starts, so its width is
+``w_k = S_{k+1} - S_k``, and the last run ends at the row's end
+(``w = L - S``).
+
+Every run is therefore at least ``M`` pixels wide (a row shorter than ``M`` is
+one run), neighbouring runs have opposite polarity, and no beat holds more
+than one run start after the first. A row holds at most ``ceil(L / M)`` runs,
+1,024 at most, which is the capacity of a run-buffer bank. Codes whose narrow
+module is under 4 pixels are not resolved into runs. The polarity ``q(x, y)``
+of a pixel is the polarity of the run that contains it.
+
+Association of rows
+-------------------
+
+The runs of row ``y`` (the current runs ``C``, ``n`` of them) are compared
+with the runs of row ``y-1`` (the previous runs ``P``, ``m`` of them) by one
+sweep from left to right. The sweep is defined by this sequential procedure.
+The RTL carries out up to ASSOC_LANES of its steps a cycle, with the same
+result.
+
+For ``y = 0`` there is no previous row: every current run gets a new label and
+no corner events are counted. For ``y >= 1``::
+
+    i = 0, j = 0
+    while i < n and j < m:
+        c = C[i], p = P[j]
+        if c.polarity == p.polarity:
+            if c has no parent:
+                c.parent = p.label
+                if p.children >= 1: c.split = 1
+            elif p.label != c.parent:
+                c.merge = 1
+            p.children += 1
+        ec = end(c), ep = end(p)          # last pixel of each run
+        if ep <= ec:
+            if p.children == 0: c.ends += 1
+            j += 1
+        if ec <= ep:
+            finish c
+            i += 1
+
+When both ends are equal, ``p`` is counted against ``c`` before ``c`` is
+finished. Runs of ``P`` that are left when ``C`` is exhausted (the current row
+was cut short) give no events. Finishing ``c`` gives it its label and its
+corner count:
+
+* ``c.label`` is ``c.parent`` if ``c`` has a parent, else a new label from the
+  frame's label counter, which starts at 0 with each frame and counts modulo
+  1,024.
+* ``c.start_corner`` is 1 if ``y >= 1`` and ``c`` has no parent.
+* ``corners(c) = c.start_corner + c.ends + c.merge + c.split``.
+
+A parent is a previous run of the same polarity that overlaps ``c``. A start
+corner is a run with no run of its polarity above it, an end (``c.ends``)
+counts each previous run that has no run of its polarity below it and ends
+inside ``c``, a merge flags a run that joins runs of two different labels, and
+a split flags a run that is not the first below its parent. Because
+neighbouring runs alternate in polarity, a run with no parent lies inside a
+single run of the other polarity, and so does an ending run.
+
+Every event found while row ``y`` is associated is charged to tile row
+``y >> 5``. A current run and all its corners are charged to the tile of its
+start, ``t = S >> 5``. An end found in row ``y`` therefore counts in row
+``y``'s tile row, although the ending run lies in row ``y-1``, and a tile row
+takes no event after its last row has been associated.
+
+Column runs
+-----------
+
+The column tracker follows runs down the columns with the polarities ``q`` of
+the row path. It keeps for each column ``x`` the last polarity ``lp(x)`` and a
+run length ``rl(x)`` in rows, saturating at 127. Its state is not cleared
+between frames.
+
+* In row 0 of a frame: ``lp(x) = q(x, 0)`` and ``rl(x) = 1``.
+* In row ``y >= 1``, for each ``x < L``: if ``q(x, y) == lp(x)`` then
+  ``rl(x) = min(rl(x) + 1, 127)``, else a column event of length
+  ``l = rl(x)`` is found at ``(x, y)`` and ``lp(x) = q(x, y)``,
+  ``rl(x) = 1``.
+
+A column event found in row ``y`` is charged to tile ``(y >> 5, x >> 5)``. A
+column run that is still open when the frame ends gives no event.
+
+Width bins and module estimates
+-------------------------------
+
+Each run width (row path, ``w`` in pixels) and each column event (``l`` in
+rows) is binned against a running narrow-module estimate ``E``, which is kept
+in sixteenths of a pixel as a 12-bit value. The row path and the column path
+each have their own estimate, ``Er`` and ``Ec``, and both start every frame at
+``16 E0``, where ``E0`` is the configured initial module (4 to 255).
+
+With ``a = 32 w`` the bin is:
+
+============  ==========================
+bin           condition
+============  ==========================
+1 (1:1)       ``E <= a < 3E``
+2 (2:1)       ``3E <= a < 5E``
+3 (3:1)       ``5E <= a < 7E``
+4 (4:1)       ``7E <= a < 9E``
+0 (out)       ``a < E`` or ``a >= 9E``
+============  ==========================
+
+The step of a width is ``-1`` if ``a < E``, ``+1`` if its bin is 1 and
+``16 w > E``, ``-1`` if its bin is 1 and ``16 w < E``, and 0 otherwise.
+
+* The row path bins its runs in the order in which they are finished (row by
+  row, left to right), each against ``Er`` as left by the run before it, and
+  then sets ``Er = clamp(Er + 4 step, 64, 4095)``.
+* The column path bins the events of one beat (four columns) together against
+  ``Ec`` as it stood at the start of the beat, and then sets
+  ``Ec = clamp(Ec + 4 (sum of the beat's steps), 64, 4095)``. Beats are taken
+  in pixel order.
+
+Both orders follow the pixel positions alone, so the estimates and the bins do
+not depend on stalls or on the backlog between the two paths.
+
+Tile records
+------------
+
+A tile record holds, for one tile of one tile row, these saturating counts.
+Every count starts at zero with the tile row and adds with ``sat8``.
+
+============  =====  ======================================================
+field         bits   counts
+============  =====  ======================================================
+row_bin1      8      row runs in bin 1
+row_bin2      8      row runs in bin 2
+row_bin34     8      row runs in bin 3 or 4
+corners       8      ``corners(c)`` of the row runs
+col_bin1      8      column events in bin 1
+col_bin2      8      column events in bin 2
+col_bin34     8      column events in bin 3 or 4
+col_out       8      column events in bin 0
+reserved      32     zero in revision A (four angle bins in revision B)
+============  =====  ======================================================
+
+Row runs in bin 0 are binned (they move ``Er``) but not counted.
+
+Tile classes and scores
+-----------------------
+
+At the end of a tile row every tile of it is classified. With
+``gr = row_bin1 + row_bin2 + row_bin34`` and
+``gc = col_bin1 + col_bin2 + col_bin34``:
+
+* 2D if ``gr >= D`` and ``gc >= D`` and ``corners >= K``;
+* else 1D if (``gr >= D`` or ``gc >= D``) and ``corners < K`` and
+  ``col_out < Q``;
+* else none.
+
+``D``, ``K`` and ``Q`` are the configured density, corner and noise
+thresholds. ``D`` is at least 1, so a tile that no update reached is never
+classified. The tile score is ``sat8(gr + gc)``.
+
+When a frame ends at a tile-row boundary (a misplaced sof at the start of a
+row that begins a tile row), the frame's last tile row is empty: it holds no
+update, its tiles are all of class none, and it only sends the regions that
+were open.
+
+Regions
+-------
+
+A region is a set of tiles of one class that are connected through shared
+edges (left, right, above, below) within one frame. Regions grow one tile row
+at a time. A region ends at tile row ``R-1`` when it has no tile in tile row
+``R``, and from then on it can take no tile, so it is complete.
+
+* The box of a region is the smallest rectangle ``(x0, y0, x1, y1)`` in tile
+  coordinates that holds its tiles.
+* Its score is ``sat16`` of the sum of its tile scores, its tile count is
+  ``sat8`` of the number of its tiles, and its class is that of its tiles.
+
+When tile row ``R`` of a frame has been classified, one proposal is sent for
+each region that ended at ``R-1``, in increasing order of the smallest tile
+column that the region holds in tile row ``R-1``. If ``R`` is the last tile
+row of the frame, a proposal then follows for each region that holds a tile in
+``R``, in increasing order of its smallest tile column in ``R``. Every region
+is therefore sent exactly once, and none is open when the next frame starts.
+``prop_tlast`` marks the last proposal sent for each tile row. A tile row that
+sends no proposal gives no ``prop_tlast``.
+
+A tile row holds at most 128 regions, and at most the regions of two tile
+rows are open at once, so the 256 entries of the region table always suffice
+and no region is ever lost.
+
+The proposal word is given in :doc:`interface`.
+
+Configuration
+-------------
+
+Software writes the configuration registers and then the commit bit. The whole
+set is carried to clk_core in one handshake and stays there as the core's
+committed set. A frame takes the committed set that is in effect at its first
+beat, and every unit and the merge of each of its tile rows use that set,
+however far the frame's data lag behind the input. A commit therefore never
+changes a frame that has started.
+
+* After rst_core_n alone, the core fetches the committed set from the register
+  side before ``pix_ready`` rises.
+* After rst_reg_n alone, the register side loads the reset values into its
+  held set before it answers any fetch. A core that keeps running keeps its
+  set until the next commit.
+* After both resets the core therefore starts with the reset values.
+
+Throughput
+----------
+
+The sweep takes ``n + m - e`` steps for a row, where ``e`` counts the places
+at which a current and a previous run end at the same pixel (always at least
+one for full rows). With ``M = 4`` and ``W = 4,096``, ``n`` and ``m`` are at
+most 1,024 each, so a row needs at most 2,047 steps. ASSOC_LANES lanes do up
+to that many steps a cycle, which gives the worst row that each setting
+sustains within the row time of 1,024 cycles:
+
+============  ==========================================================
+ASSOC_LANES   rows sustained at full rate
+============  ==========================================================
+1             rows whose sweep needs at most one step a beat, give or take
+              the 64 entries of the backlog FIFO (about 512 runs a row
+              spread evenly over both rows)
+2             every row (2,047 steps in 1,024 cycles, and at most two steps
+              a beat at every point of the row)
+3             every row, with a third of the cycles spare
+============  ==========================================================
+
+With two lanes a row of the densest pattern uses every cycle, so the change
+of row must cost no cycle. The first runs of each row are kept in flops as
+they are written to the run buffer, and the next row's association starts
+from them while the buffer's read latency passes.
+
+Units and pipeline
+------------------
+
+In data-flow order:
+
+1. rpe_pixel_in: input skid register, beat and row counters, frame checks and
+   the frame's configuration set.
+2. rpe_gradient (one per lane): gradient and threshold of one pixel.
+3. rpe_run_coder: hysteresis polarity across the four lanes and the run rule
+   above. It emits one token for each finished run.
+4. rpe_column_tracker: column state in the two column-state banks (four
+   columns a word), column events, and the column path's bins.
+5. rpe_run_buffer: two single-port banks used in turn, two run records a word.
+   A bank is read (the previous row) or written (the current row) in one row
+   time, never both.
+6. rpe_assoc: the backlog FIFO from the coder, the sweep in ASSOC_LANES lanes,
+   labels and corners. Its loop (comparison, pointer advance and selection of
+   the next comparands) closes in one cycle.
+7. rpe_scorer: row-path bins, and the gathering of row and column updates
+   while each stream stays in one tile, so the tile store sees at most one
+   read-modify-write for each tile, row and stream.
+8. rpe_tile_store: three two-port banks, one 96-bit record a tile striped
+   across them, two halves of 128 tiles. Each stream fills its own bank, so
+   the two streams never write one bank.
+9. rpe_region_merge: classification, the joining of tiles into regions, the
+   region table (four two-port banks, one 128-bit entry a region) and the
+   order of proposals.
+10. rpe_proposal_out: the 256-entry proposal FIFO in two two-port banks and a
+    register slice in front of the port.
+11. rpe_regs, rpe_config_cdc and rpe_status_cdc on clk_reg and across the
+    clocks.
+
+Run records
+~~~~~~~~~~~
+
+A run record is 32 bits: start (12), polarity (1), label (10) and 9 spare bits
+(corner flags and revision B). A run ends where the next starts, so no width
+is stored, and the row's length ends its last run.
+
+Tile rows and the two halves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The row path is later than the column path by the backlog of the association,
+so at a tile-row boundary the two streams can be filling different tile rows.
+Every update therefore carries the tile-store half of its own tile row. Each
+stream takes a free half for each new tile row, in order, and the half taken
+toggles with every tile row, not with the row number. A half is merged once
+both streams have finished its tile row, and is free again when its merge is
+done. A stream whose next tile row finds no free half holds its first update
+of that tile row, and the stall reaches ``pix_ready`` through the column
+tracker and the backlog FIFO. Nothing is lost or overwritten.
+
+The first update of a tile in its tile row overwrites the record, as a bit for
+each tile, stream and half held in flops tells, and the merge reads an
+untouched record as zero. No SRAM read therefore reaches control logic before
+its word has been written in the tile row, and no clearing pass is needed
+after reset.
+
+Latency
+~~~~~~~
+
+Once the last run of a tile row has been associated, with no backlog and the
+output ready, the proposals of that tile row leave within 512 cycles. The
+testbench measures the time from the acceptance of the tile row's last beat to
+the beat with ``prop_tlast``, which is larger by the pipeline's own latency.
+
+Memories
+--------
+
+All 13 macros sit behind wrappers that tie the BIST inputs low and A_DLY and
+B_DLY high, and register the read data with no logic in front of the
+register. Read data are used in the second cycle after the address.
+
+=================  =====  ==============================  =================
+group              count  macro                           used by
+=================  =====  ==============================  =================
+column state       2      RM_IHPSG13_2P_512x32_c2_bm_bist rpe_column_tracker
+run buffer         2      RM_IHPSG13_1P_512x64_c2_bm_bist rpe_run_buffer
+tile accumulator   3      RM_IHPSG13_2P_256x32_c2_bm_bist rpe_tile_store
+region table       4      RM_IHPSG13_2P_256x32_c2_bm_bist rpe_region_merge
+proposal FIFO      2      RM_IHPSG13_2P_256x32_c2_bm_bist rpe_proposal_out
+=================  =====  ==============================  =================
+
+The two-port wrappers assert that the ports never meet on one address in a
+cycle in which one of them writes, because the macro does not resolve that
+case and its model hides it.
+
+The region table keeps the box and class in its first bank and the score and
+the full tile count in its second. Its third and fourth banks are written as
+zero in revision A and hold the angle sums of revision B. The third
+tile-accumulator bank holds the reserved field and is written as zero in
+revision A.
