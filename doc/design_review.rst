@@ -1,0 +1,177 @@
+Ikebana-RPE design review
+=========================
+
+The plan was reviewed by working concrete cases through it, and each fault
+below was shown with its failing case. Rows 1 to 13 come from the review of
+the architecture plan, rows 14 to 19 from the second review of the
+specification. The design carries every fix listed. Runs are testbench runs
+(``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
+against the limits), the floorplan check (``scripts/check_floorplan``), the
+size check and the goals check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 32 25
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A frame's last tile row (a height that is not a multiple of 32, an
+       early sof, or simply the last of the frame) stays unmerged until the
+       next frame, far past 512 cycles, and can join tiles of two frames.
+     - serious
+     - Every frame end closes and merges the open tile row and sends every
+       open region, with prop_tlast on the last. The half toggles with each
+       tile row, not with the row number.
+     - regions (height not a multiple of 32 with a code in the last tile
+       row, odd tile-row counts), malformed (early sof), both against the
+       model
+   * - 2
+     - The bar ends of a code whose bottom is the last row of a tile row are
+       found while the next row is associated, after that tile row was read
+       and cleared.
+     - serious
+     - Each update is charged to the tile row being associated when it is
+       found. The first update of a tile overwrites its record (a bit in
+       flops), so the merge only reads. The two-port wrappers assert that the
+       ports never meet on one address in a write cycle.
+     - regions (tile records against the model), and the wrapper assertion
+       in every run
+   * - 3
+     - Start, width, polarity and label do not fit a 32-bit run record, which
+       leaves 128 labels for about 200 live bars.
+     - serious
+     - Runs tile the row, so no width is stored. The record is start (12),
+       polarity (1), label (10) and 9 spare bits.
+     - dense (several hundred live labels against the model)
+   * - 4
+     - A width change at a sof reaches the merge of the previous frame's last
+       tile row, a sof between two writes gives a mixed set, and a core reset
+       loses the core's copy.
+     - serious
+     - Software commits the whole set, which crosses in one handshake,
+       travels with the frame's start and is fetched again after a core
+       reset.
+     - registers (commit in each phase of a frame), core_reset
+   * - 5
+     - Eight bits a column cannot hold a vertical gradient, a polarity and a
+       run length.
+     - moderate
+     - The column tracker takes each pixel's polarity from the row path and
+       keeps the last polarity and a 7-bit run length.
+     - regions (a code with horizontal bars, column records against the
+       model), random
+   * - 6
+     - At a 2-pixel minimum, 1,024 runs on the left half of two rows leave
+       512 runs waiting for the lanes.
+     - serious
+     - The minimum run is 4 pixels, so a beat holds at most one current and
+       one previous run end and two lanes keep pace. Narrower codes are not
+       resolved, as the specification states.
+     - dense (4-pixel runs over the full width on consecutive rows, prints
+       cycles_per_row), goals check
+   * - 7
+     - A reset of one domain replays an event toggle, tears the held
+       configuration word and withdraws a pending proposal beat.
+     - serious
+     - Each reset clears both ends of every crossing, held data sit in flops
+       without reset, and rst_core_n is the stream's ARESETn.
+     - core_reset, reg_reset, reset_sweep (each reset in each cycle of a
+       transfer)
+   * - 8
+     - A row cut at 1,024 runs turns the runs beside the cut into false ends
+       and starts.
+     - moderate
+     - None needed beyond finding 6. With a 4-pixel minimum no row exceeds
+       1,024 runs, so no row is cut.
+     - dense (a row of exactly 1,024 runs, none lost)
+   * - 9
+     - With channels and halos counted as free area, the band starts near
+       75% and passes 85% after the tree and repair.
+     - serious
+     - Utilization counts the placeable core only, and channels and halos
+       are derived from pin access and net counts (see :doc:`floorplan`).
+     - floorplan check in CI. Partly: density after the tree and repair is
+       seen only in the run records (placement density, global-route
+       overflow).
+   * - 10
+     - The first matching port entry binds, so a ``*`` entry ahead of reg_*
+       held the register port to 3.5 and 4.3 ns.
+     - serious
+     - The reg_* and scan_* entries stand ahead of ``*`` in the limits.
+     - ``signoff run --early``, which checks the SDC's port delays against
+       the entry that binds
+   * - 11
+     - The throughput and latency goals read the workload run alone, so a
+       slower directed run would pass.
+     - moderate
+     - The goals bound the maximum over every run that prints the figures,
+       and every run that meets the conditions prints both.
+     - goals check. Partly: a run that fails to print its figures is not
+       seen by the goal, and only the testbench code ensures that it does.
+   * - 12
+     - In shift the functional outputs toggle from scan flops with no budget.
+     - moderate
+     - The ``*`` entry covers both modes.
+     - ``signoff run --early`` in func and shift
+   * - 13
+     - The cell ceiling of 61,000 lets a netlist of three times the planned
+       size pass.
+     - moderate
+     - None to the limit. It is a ceiling against a runaway netlist, and
+       synthesis settings alone move the count by half. ASSOC_LANES is set
+       from the first synthesis to come nearest 30,500 cells.
+     - size check. Partly: it holds only the ceiling, and the planned size
+       is followed through the cell count in runs/ for each ASSOC_LANES
+       value and in the README.
+   * - 14
+     - With two lanes a dense row uses every cycle, so a change of row that
+       costs cycles makes such rows take more than 1,024 cycles.
+     - serious
+     - The first runs of each row are kept in flops as they are written, and
+       the next row's sweep starts from them during the buffer's read
+       latency (:doc:`spec`, section Throughput).
+     - dense (cycles_per_row at most 1,024)
+   * - 15
+     - Column runs reach the scorer ahead of row runs, so the estimates and
+       scores depend on the backlog and on stalls.
+     - serious
+     - Every update carries its tile-store half, a half is merged only after
+       both streams finish its tile row, and each path keeps its own
+       estimate in pixel order (:doc:`spec`, sections Width bins and module
+       estimates, and Tile rows and the two halves).
+     - backpressure, halves (the same scores with and without stalls)
+   * - 16
+     - Nothing holds back a new tile row while both halves wait to be
+       merged, so a record is overwritten.
+     - serious
+     - A stream that finds no free half holds its first update, and the
+       stall reaches pix_ready (:doc:`spec`, section Tile rows and the two
+       halves).
+     - halves, malformed
+   * - 17
+     - A reset of one domain can corrupt the configuration held by the
+       domain that keeps running.
+     - serious
+     - A synchronous copy of each reset blocks and clears the crossing in the
+       other domain, and events that cross take two stages more
+       (:doc:`interface`, section Resets).
+     - reg_reset, reset_sweep
+   * - 18
+     - The committed set is undefined after power-up and after a register
+       reset.
+     - serious
+     - The register side loads the reset values into its held set after
+       rst_reg_n before it answers a fetch, and the core fetches after every
+       core reset (:doc:`spec`, section Configuration).
+     - core_reset, reg_reset, reset_sweep
+   * - 19
+     - An early sof drops the complete frame that it begins, so a sensor that
+       sends one row fewer every frame loses every frame.
+     - serious
+     - A misplaced sof ends the old frame and starts the new one
+       (:doc:`spec`, section Frames and rows).
+     - malformed (a sensor that sends one row fewer every frame)
