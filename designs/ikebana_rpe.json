@@ -1,0 +1,103 @@
+{
+  "top": "ikebana_rpe",
+  "files": [
+    "rtl/rpe_pkg.sv",
+    "rtl/ikebana_rpe.sv",
+    "rtl/rpe_assoc.sv",
+    "rtl/rpe_backlog_fifo.sv",
+    "rtl/rpe_clock_gate.sv",
+    "rtl/rpe_column_tracker.sv",
+    "rtl/rpe_config_cdc.sv",
+    "rtl/rpe_gradient.sv",
+    "rtl/rpe_pixel_in.sv",
+    "rtl/rpe_proposal_out.sv",
+    "rtl/rpe_region_classify.sv",
+    "rtl/rpe_region_free.sv",
+    "rtl/rpe_region_labels.sv",
+    "rtl/rpe_region_merge.sv",
+    "rtl/rpe_regs.sv",
+    "rtl/rpe_reset_sync.sv",
+    "rtl/rpe_run_buffer.sv",
+    "rtl/rpe_run_coder.sv",
+    "rtl/rpe_scorer.sv",
+    "rtl/rpe_sram_sp512x64.sv",
+    "rtl/rpe_sram_tp256x32.sv",
+    "rtl/rpe_sram_tp512x32.sv",
+    "rtl/rpe_status_cdc.sv",
+    "rtl/rpe_sync.sv",
+    "rtl/rpe_tile_store.sv"
+  ],
+  "inc": [],
+  "defines": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.695,
+      "target_ns": 8.695
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ikebana_rpe_tb",
+    "files": [
+      "tb/ikebana_rpe_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=dense",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=regions",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=reg_reset",
+      "+test=reset_sweep",
+      "+test=halves",
+      "+test=small",
+      "+test=random +seed=1"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rpe_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_512x32_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/ikebana_rpe.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
