@@ -1,0 +1,81 @@
+source /opt/signoff/sdc.tcl
+
+# CLOCKS
+create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
+set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
+set_clock_uncertainty -setup 0.6 [get_clocks clk_reg]
+set_clock_uncertainty -hold 0.05 [get_clocks {clk_core clk_reg}]
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# MODE
+# The flow sets flow_scan_free so that placement repair also sees the shift paths and pads their hold.
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+  # Functional mode: scan shift off, resets and clock gates under functional control.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: reset synchronizers drive the resets.
+  set_case_analysis 0 [get_ports scan_mode]
+}
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# PORT ELECTRICAL
+set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# PIXEL STREAM
+set core_outside [at_mean_arrival clk_core]
+set_input_delay {*}$core_outside -max 3.5 [get_ports {pix_valid pix_data[*] pix_sof pix_eol}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {pix_valid pix_data[*] pix_sof pix_eol}]
+set_output_delay {*}$core_outside -max 4.3 [get_ports pix_ready]
+set_output_delay {*}$core_outside -min 0.0 [get_ports pix_ready]
+
+# PROPOSAL STREAM
+set_output_delay {*}$core_outside -max 4.3 [get_ports {prop_tvalid prop_tdata[*] prop_tlast}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {prop_tvalid prop_tdata[*] prop_tlast}]
+set_input_delay {*}$core_outside -max 3.5 [get_ports prop_tready]
+set_input_delay {*}$core_outside -min 0.0 [get_ports prop_tready]
+
+# REGISTER PORT
+set reg_outside [at_mean_arrival clk_reg]
+set_input_delay {*}$reg_outside -max 9.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set_output_delay {*}$reg_outside -max 9.0 [get_ports {reg_ack reg_rdata[*] reg_irq}]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata[*] reg_irq}]
+
+# SCAN PORTS
+# Chains 0 to 6 shift on clk_core and chain 7 on clk_reg. In this mode the ports take the pixel budget.
+set_input_delay {*}$core_outside -max 3.5 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_output_delay {*}$core_outside -max 4.3 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$reg_outside -max 3.5 [get_ports scan_in[7]]
+set_input_delay {*}$reg_outside -min 0.0 [get_ports scan_in[7]]
+set_output_delay {*}$reg_outside -max 4.3 [get_ports scan_out[7]]
+set_output_delay {*}$reg_outside -min 0.0 [get_ports scan_out[7]]
+set_input_delay {*}$core_outside -max 3.5 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$core_outside -min 0.0 [get_ports {scan_en scan_mode}]
+set_input_delay {*}$reg_outside -max 3.5 -add_delay [get_ports {scan_en scan_mode}]
+set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports {scan_en scan_mode}]
+
+# RESETS
+# Reset inputs are asynchronous to both clocks and are synchronized inside, so only their delay to the synchronizers is bounded.
+set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+# No hold relation exists between an asynchronous reset input and either clock.
+set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
+
+# CLOCK CROSSINGS
+# Configuration and reset reach clk_core through synchronizers and flops held stable by the handshake, so the path is bounded by one core period.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Status, events and reset reach clk_reg through the same kind of synchronizer and handshake, bounded alike.
+set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,0 +1,84 @@
+BUILD ?= build
+FLOW_DIR ?= $(BUILD)/flow
+DESIGN_JSON ?= designs/ikebana_rpe.json
+FLOW_TOP := ikebana_rpe
+FLOW_SDC := constraints/ikebana_rpe.func.sdc
+FLOW_COMMON := flow/settings.tcl flow/util.tcl flow/flow.mk tools/tools.mk
+FLOW_PYTHON ?= python3
+FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
+
+.PHONY: synth floorplan place flow-floorplan flow-scan-replace flow-pdn flow-global-place flow-scan-stitch flow-detail-place \
+        check-floorplan check-floorplan-fails
+
+# STAGE RUNNER
+# A stage runs again only when the sum of its inputs differs from the one kept beside its checkpoint.
+# $(1) stage, $(2) input files, $(3) command, $(4) file that the stage must leave.
+define run_stage
+	@mkdir -p $(FLOW_DIR)/$(1)
+	@sum=$$( { sha256sum $(2); echo "$(TOOL_VERSIONS)"; } | sha256sum | cut -d' ' -f1 ); \
+	if [ -f $(4) ] && [ "$$sum" = "$$(cat $(FLOW_DIR)/$(1)/inputs.sha256 2>/dev/null)" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(FLOW_DIR)/$(1)/inputs.sha256 $(4); \
+	  start=$$(date +%s); \
+	  if ! $(3) > $(FLOW_DIR)/$(1)/run.log 2>&1 || [ ! -f $(4) ]; then \
+	    tail -20 $(FLOW_DIR)/$(1)/run.log; echo "$(1): FAILED, see $(FLOW_DIR)/$(1)/run.log"; exit 1; \
+	  fi; \
+	  echo "$$sum" > $(FLOW_DIR)/$(1)/inputs.sha256; \
+	  echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+stage_command = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) $(call pnr_command,flow/$(1).tcl)
+checkpoint = $(FLOW_DIR)/$(1)/$(FLOW_TOP).odb
+
+# SYNTHESIS
+DESIGN_SOURCES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(FLOW_PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON)))
+
+synth:
+	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
+	$(call run_stage,synth,$(DESIGN_JSON) $(DESIGN_SOURCES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl tools/tools.mk,\
+	  $(call synth_command,$(DESIGN_JSON),$(FLOW_DIR)/synth),$(FLOW_NETLIST))
+
+# FLOORPLAN
+flow-floorplan: synth
+	$(call run_stage,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_NETLIST),$(call stage_command,floorplan),$(call checkpoint,floorplan))
+
+flow-scan-replace: flow-floorplan
+	$(call run_stage,scan_replace,flow/scan_replace.tcl $(FLOW_COMMON) $(call checkpoint,floorplan),$(call stage_command,scan_replace),$(call checkpoint,scan_replace))
+
+flow-pdn: flow-scan-replace
+	$(call run_stage,pdn,flow/pdn.tcl $(FLOW_COMMON) $(call checkpoint,scan_replace),$(call stage_command,pdn),$(call checkpoint,pdn))
+
+floorplan: flow-pdn
+
+# PLACEMENT
+flow-global-place: flow-pdn
+	$(call run_stage,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,pdn),$(call stage_command,global_place),$(call checkpoint,global_place))
+
+flow-scan-stitch: flow-global-place
+	$(call run_stage,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,global_place),$(call stage_command,scan_stitch),$(call checkpoint,scan_stitch))
+
+flow-detail-place: flow-scan-stitch
+	$(call run_stage,detail_place,flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,scan_stitch),$(call stage_command,detail_place),$(call checkpoint,detail_place))
+
+place: flow-detail-place
+
+# FLOORPLAN CHECK
+CHECK_DEF ?= $(FLOW_DIR)/detail_place/$(FLOW_TOP).def
+CHECK_NETLIST_DEF ?= $(FLOW_DIR)/scan_replace/$(FLOW_TOP).def
+DAMAGED_DEF := $(FLOW_DIR)/check/damaged.def
+
+check-floorplan:
+	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST_DEF=$(CHECK_NETLIST_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# The check must refuse a copy of the layout with one cell moved into the northeast corner, inside the notch.
+check-floorplan-fails:
+	@mkdir -p $(dir $(DAMAGED_DEF))
+	$(FLOW_PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); d=re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",t); x,y=int(d[1])-20000,int(d[2])-20000; t=re.sub(r"(- \S+ sg13g2_\S+ .*?\+ PLACED \( )\d+ \d+",lambda m:m[1]+"%d %d"%(x,y),t,count=1,flags=re.S); open(sys.argv[2],"w").write(t)' $(CHECK_DEF) $(DAMAGED_DEF)
+	@if CHECK_DEF=$(DAMAGED_DEF) CHECK_NETLIST_DEF=$(CHECK_NETLIST_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(DAMAGED_DEF).log 2>&1; then \
+	  echo "check-floorplan-fails: the damaged layout passed"; exit 1; \
+	fi
+	@grep "FAULT" $(DAMAGED_DEF).log
+	@grep -q "lies in the notch" $(DAMAGED_DEF).log || { echo "check-floorplan-fails: the fault was not seen"; exit 1; }
+	@echo "check-floorplan-fails: the damaged layout was refused"
