@@ -614,6 +614,8 @@ def case_files(case):
         files[case.name + ".alt.batches.hex"] = alt_files[case.name + ".alt.batches.hex"]
         files[case.name + ".alt.info.hex"] = alt_files[case.name + ".alt.info.hex"]
         files[case.name + ".alt.counts.hex"] = alt_files[case.name + ".alt.counts.hex"]
+        files[case.name + ".alt.config.hex"] = hex_lines((at << 48 | address << 40 | data
+                                                          for at, address, data in case.alt_steps), 16)
         if alternative.proposals == engine.proposals:
             raise RuntimeError(f"{case.name}: both configuration sets give the same proposals")
         if max(at for at, _, _ in case.alt_steps) > 0xFFFF:
