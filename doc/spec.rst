@@ -156,6 +156,11 @@ start, ``t = S >> 5``. An end found in row ``y`` therefore counts in row
 ``y``'s tile row, although the ending run lies in row ``y-1``, and a tile row
 takes no event after its last row has been associated.
 
+Note that the ends found under a wide run are all charged to the tile where
+that run starts. Under a background run that spans most of a row they gather
+in its first tile, which can then reach the corner threshold although it
+holds no code.
+
 Column runs
 -----------
 

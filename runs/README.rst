@@ -1,0 +1,40 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Slack is at
+the slow corner (1.08 V, 125 C) with 5% derates and the specification's
+uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - r01 sizing
+     - a49ae2b
+     - synthesis
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 852,218 (ASSOC_LANES 2)
+     - ``r01_sizing.rst``
+   * - r02 first placement
+     - caf2af3
+     - detailed placement
+     - +1.202
+     - 0.000
+     - not run
+     - not routed
+     - not routed
+     - 1,048,275 placed
+     - ``r02_first_placement.rst``
