@@ -15,3 +15,5 @@ EQCHECK ?= eqcheck
 
 # Tool versions join the stage keys, so a new tool reruns the flow.
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(PNR) -version 2>&1 | head -1)
+
+include tools/eqcheck.mk
