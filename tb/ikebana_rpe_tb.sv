@@ -898,6 +898,12 @@ module ikebana_rpe_tb;
   string  mon_note_main;
   string  mon_note_alt;
   int     proposals_total;                // taken since the last core reset
+  logic [3:0] frame_shift = 4'd0;         // frames the core started before the stream
+
+  function automatic logic [64:0] shifted(input logic [64:0] w);
+    shifted = w;
+    shifted[59:56] = w[59:56] + frame_shift;
+  endfunction
 
   initial begin
     mon_on = 1'b0;
@@ -945,20 +951,20 @@ module ikebana_rpe_tb;
         if (mon_count >= n_props) begin
           mon_main_alive = 1'b0;
           mon_note_main = $sformatf("extra proposal %0d: %s", mon_count, word_text(word));
-        end else if (expect_mem[mon_count][64:0] != word) begin
+        end else if (shifted(expect_mem[mon_count][64:0]) != word) begin
           mon_main_alive = 1'b0;
           mon_note_main = $sformatf("proposal %0d: expected %s, seen %s", mon_count,
-                                    word_text(expect_mem[mon_count][64:0]), word_text(word));
+                                    word_text(shifted(expect_mem[mon_count][64:0])), word_text(word));
         end
       end
       if (mon_alt_alive) begin
         if (mon_count >= n_alt) begin
           mon_alt_alive = 1'b0;
           mon_note_alt = $sformatf("extra proposal %0d: %s", mon_count, word_text(word));
-        end else if (alt_mem[mon_count][64:0] != word) begin
+        end else if (shifted(alt_mem[mon_count][64:0]) != word) begin
           mon_alt_alive = 1'b0;
           mon_note_alt = $sformatf("proposal %0d: expected %s, seen %s", mon_count,
-                                   word_text(alt_mem[mon_count][64:0]), word_text(word));
+                                   word_text(shifted(alt_mem[mon_count][64:0])), word_text(word));
         end
       end
       if (word[64]) begin
@@ -2081,6 +2087,7 @@ module ikebana_rpe_tb;
       check_counters({case_name, " after a minimum core reset"});
       if (has_alt && which != 0)
         fail($sformatf("%s: a core reset changed the committed set", case_name));
+      frame_shift = 4'(frames_ended);
       reset_pulse(1'b0, 1'b1, min_reset_ns);
       mirror_reset();
       wait_reg_domain();
@@ -2091,6 +2098,7 @@ module ikebana_rpe_tb;
       run_stream(0, NO_STEPS);
       drain(quiet_cycles);
       mon_finish(which);
+      frame_shift = 4'd0;
       if (has_alt && which != 0)
         fail($sformatf("%s: a register reset changed the core's set", case_name));
       $display("case %s passed after minimum resets", case_name);
@@ -2144,8 +2152,9 @@ module ikebana_rpe_tb;
   // MAIN
   initial begin
     string text;
-    rst_core_n = 1'b0;
-    rst_reg_n = 1'b0;
+    // A falling edge at 1 ns lets the asynchronous resets act before the first clock edge.
+    rst_core_n = 1'b1;
+    rst_reg_n = 1'b1;
     armed = 1'b0;
     pix_valid = 1'b0;
     pix_data = 32'd0;
@@ -2159,6 +2168,9 @@ module ikebana_rpe_tb;
     scan_en = 1'b0;
     scan_mode = 1'b0;
     scan_in = 8'd0;
+    #1ns;
+    rst_core_n = 1'b0;
+    rst_reg_n = 1'b0;
     worst_row_cycles = 0;
     rows_measured = 0;
     worst_latency = 0;
