@@ -135,11 +135,18 @@ placement blockages (halos, the gaps between back edges). Channel rows are
 placeable and count. 48% fixes the outline at revision A freeze, and revision
 B's logic is expected to bring it to about 52% in the same outline.
 
-=========================================  =================
-figure                                     value
-=========================================  =================
-cell area, scan-inserted revision A        not yet measured
-=========================================  =================
+==========================================  ========================
+figure                                      value
+==========================================  ========================
+cell area at synthesis, ASSOC_LANES 2       852,218 um2 (run r01)
+cell area, scan-inserted revision A         994,008 um2 (run r02)
+outline from it                             2,442.72 x 1,742.58 um
+notch                                       732.8 x 581.8 um
+utilization at placement                    47.9% (run r02)
+==========================================  ========================
+
+The outline is not frozen yet. It is computed again from the netlist at
+revision A freeze.
 
 The die is ``W x H`` with ``W = 1.4 H``. The core is the die less a margin
 ``m = 10`` um on every side. The notch spans the east column (the east stack
