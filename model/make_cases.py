@@ -411,7 +411,43 @@ def regions_cases():
         grating(image, 800 + 32 * step, 32 * step, 32, 32, intent=model.CLASS_1D)
     image.add_noise(rng, 6)
     second.add_frame(image)
-    return [first, second]
+
+    # Tile scores at the edge of their saturation (gr + gc of 253 to 256), one frame each
+    third = Case("regions_3")
+    third.configure(width=128, height=32)
+    for seed, score in ((98, 253), (346, 254), (15, 255), (19, 256)):
+        image = score_edge_frame(seed)
+        if score not in tile_sums(image):
+            raise RuntimeError(f"regions_3: frame of seed {seed} has no classified tile of sum {score}")
+        third.add_frame(image)
+    return [first, second, third]
+
+
+def score_edge_frame(seed):
+    """One tile row of four tiles drawn from seed, as found by a search for tile sums."""
+    rng = random.Random(seed)
+    image = Image(128, 32)
+    for t in range(4):
+        kind = rng.choice(["bars", "cells", "grating"])
+        if kind == "bars":
+            tile_bars(image, rng, 32 * t, 0)
+        elif kind == "cells":
+            tile_cells(image, rng, 32 * t, 0)
+        else:
+            grating(image, 32 * t, 0, 32, rng.randint(8, 32), period=rng.choice([8, 10, 12, 16]))
+    image.add_noise(rng, rng.choice([0, 4, 6, 10]))
+    return image
+
+
+def tile_sums(image):
+    engine = model.run_engine(frame_beats(image), config_steps(0, width=image.width, height=image.height))
+    sums = set()
+    for entry in engine.frames[0].tile_rows:
+        for t, record in enumerate(entry["records"]):
+            if entry["classes"][t]:
+                sums.add(record[model.ROW_BIN1] + record[model.ROW_BIN2] + record[model.ROW_BIN34]
+                         + record[model.COL_BIN1] + record[model.COL_BIN2] + record[model.COL_BIN34])
+    return sums
 
 
 REGISTER_SETS = [

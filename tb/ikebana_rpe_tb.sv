@@ -60,6 +60,7 @@ endmodule
 module rpe_tb_reg_check (
   input logic        clk_reg,
   input logic        rst_reg_n,
+  input logic        scan_mode,
   input logic        armed,
   input logic        reg_req,
   input logic        reg_we,
@@ -109,9 +110,10 @@ module rpe_tb_reg_check (
     end
 
     // The domain leaves reset on the second edge after the release and acts from the third.
+    // In scan_mode the port drives the reset with no synchronizer.
     if (rst_reg_n && edges_since_release < 3)
       edges_since_release = edges_since_release + 1;
-    active = rst_reg_n && edges_since_release >= 3;
+    active = rst_reg_n && (edges_since_release >= 3 || scan_mode);
     ack_due = active && reg_req && !reg_ack;
     ack_write = reg_we;
     reset_whole_cycle = !rst_reg_n;
@@ -225,6 +227,7 @@ module ikebana_rpe_tb;
   rpe_tb_reg_check reg_check (
     .clk_reg   (clk_reg),
     .rst_reg_n (rst_reg_n),
+    .scan_mode (scan_mode),
     .armed     (armed),
     .reg_req   (reg_req),
     .reg_we    (reg_we),
@@ -1794,6 +1797,24 @@ module ikebana_rpe_tb;
     $display("case %s passed with a commit pending over a core reset", case_name);
   endtask
 
+  // SCAN MODE RESETS
+  // In scan_mode the reset ports drive the resets with no synchronizer, so a request raised
+  // right after the release of rst_reg_n is answered at the next edge.
+  task automatic registers_scan_reset();
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    scan_mode = 1'b1;
+    reg_expect(A_ID, ID_VALUE, "ID in scan_mode");
+    reset_pulse(1'b0, 1'b1, min_reset_ns);
+    mirror_reset();
+    reg_expect(A_ID, ID_VALUE, "ID in scan_mode after a register reset");
+    reg_expect(A_WIDTH, 32'd127, "WIDTH in scan_mode after a register reset");
+    @(posedge clk_reg);
+    #(DRIVE_NS);
+    scan_mode = 1'b0;
+    $display("scan-mode resets passed");
+  endtask
+
   task automatic run_registers();
     int which;
     find_cases(test_name);
@@ -1804,6 +1825,7 @@ module ikebana_rpe_tb;
     proposals_total = 0;
     wait_reg_domain();
     registers_basic();
+    registers_scan_reset();
 
     reset_pulse(1'b1, 1'b1, min_reset_ns);
     mirror_reset();
