@@ -12,9 +12,9 @@
     "rtl/rpe_pixel_in.sv",
     "rtl/rpe_proposal_out.sv",
     "rtl/rpe_region_classify.sv",
-    "rtl/rpe_region_free.sv",
     "rtl/rpe_region_labels.sv",
     "rtl/rpe_region_merge.sv",
+    "rtl/rpe_region_roots.sv",
     "rtl/rpe_regs.sv",
     "rtl/rpe_reset_sync.sv",
     "rtl/rpe_run_buffer.sv",

@@ -42,20 +42,34 @@ module rpe_region_merge
     tiles: 8'd0, score: 16'd0, class_code: CLASS_NONE, y1: 7'd0, x1: 7'd0, y0: 7'd127, x0: 7'd127
   };
 
-  localparam int QUEUE_DEPTH = 4;
+  // A region is named by the leftmost column it holds in the last tile row it
+  // reached, and lives in the table half of that row's parity. A region of the
+  // previous row that gets a tile in this row moves to the current half.
+  typedef struct packed {
+    logic       current;               // in the current row's half
+    logic [6:0] column;
+  } root_t;
+
+  localparam int QUEUE_DEPTH = 3;
 
   typedef enum logic [2:0] {
     STATE_IDLE,
     STATE_PASS,
-    STATE_SCAN,
-    STATE_SWAP,
+    STATE_ENDED,
+    STATE_CURRENT,
     STATE_FINISH,
     STATE_DONE,
     STATE_GUARD
   } state_t;
 
+  typedef enum logic [1:0] {
+    READ_NONE,
+    READ_ENDED,
+    READ_OPEN,
+    READ_RESOLVE
+  } read_kind_t;
+
   state_t state;
-  logic   second_scan;
 
   // TILE ROW SETTINGS
   logic        start;
@@ -67,8 +81,12 @@ module rpe_region_merge
   logic [9:0]  density_threshold;
   logic [7:0]  corner_threshold;
   logic [7:0]  noise_threshold;
+  logic        current_half;
+  logic        has_previous;
 
-  assign start = (state == STATE_IDLE) && merge_valid;
+  assign start        = (state == STATE_IDLE) && merge_valid;
+  assign current_half = tile_row[0];
+  assign has_previous = tile_row != 7'd0;
 
   rpe_clock_gate u_config_gate (
     .clk       (clk),
@@ -97,103 +115,55 @@ module rpe_region_merge
     end
   end
 
-  // TILE READS
-  logic [6:0] issue_column;
+  // COLUMN ISSUE
+  // The pass runs over all 128 columns so the label row turns once. Columns
+  // beyond the row width are sent without a tile read, and a last flush step
+  // writes back the region that is still running.
+  logic [7:0] issue_count;
   logic       issue_done;
+  logic       issue_real;
   logic       issue_fire;
 
-  assign tile_read  = (state == STATE_PASS) && !issue_done;
-  assign tile_index = issue_column;
-  assign issue_fire = tile_read && tile_read_ready;
+  assign issue_real = !issue_count[7] && (issue_count[6:0] <= last_column);
+  assign tile_read  = (state == STATE_PASS) && !issue_done && issue_real;
+  assign tile_index = issue_count[6:0];
+  assign issue_fire = (state == STATE_PASS) && !issue_done && (!issue_real || tile_read_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue_column <= 7'd0;
-      issue_done   <= 1'b0;
+      issue_count <= 8'd0;
+      issue_done  <= 1'b0;
     end else if (start) begin
-      issue_column <= 7'd0;
-      issue_done   <= 1'b0;
+      issue_count <= 8'd0;
+      issue_done  <= 1'b0;
     end else if (issue_fire) begin
-      if (issue_column == last_column) begin
+      if (issue_count[7]) begin
         issue_done <= 1'b1;
       end else begin
-        issue_column <= issue_column + 7'd1;
+        issue_count <= issue_count + 8'd1;
       end
     end
   end
 
-  // FORWARD DECLARATIONS
-  logic       tile_live;
-  logic       join_left;
-  logic       join_up;
-  logic       merge_union;
-  logic       open_new;
-  logic [7:0] left_label;
-  logic [1:0] left_class;
-  logic [7:0] result_label;
-  logic [7:0] alloc_label;
-  logic       alloc_valid;
-  logic       all_free;
-  logic [7:0] lookup_label;
-  logic [1:0] lookup_class;
-  logic       pending_any;
-  logic       current_any;
-  logic       pick;
-  logic       emit;
-  logic       emit_stage_valid;
-  logic [7:0] emit_stage_label;
-
-  // A union gives every label equal to the absorbed up label the left label.
-  // Labels already on their way down the pipeline follow in the same cycle,
-  // except the one just looked up, which follows the union of the cycle
-  // before one stage later to keep the lookup path short.
-  logic [7:0] s4_up_label;
-  logic       union_before;
-  logic [7:0] union_before_from;
-  logic [7:0] union_before_to;
-
-  function automatic logic [7:0] follow(input logic [7:0] label);
-    return (merge_union && label == s4_up_label) ? left_label : label;
-  endfunction
-
-  function automatic logic [7:0] follow_before(input logic [7:0] label);
-    return (union_before && label == union_before_from) ? union_before_to : label;
-  endfunction
-
   // PASS PIPELINE
-  // Stage 1 looks up the label above, stage 2 receives the tile and reads the
-  // region above from the table, stage 3 classifies, stage 4 joins.
+  // Stage 2 receives the tile, takes the label above and reads its region,
+  // stage 3 corrects the root for the joins still in flight, stage 4 joins.
   logic       s1_valid;
+  logic       s1_flush;
+  logic       s1_real;
   logic [6:0] s1_column;
   logic       s2_valid;
+  logic       s2_flush;
+  logic       s2_real;
   logic [6:0] s2_column;
-  logic [7:0] s2_up_label;
-  logic [1:0] s2_up_class;
   logic       s3_valid;
+  logic       s3_flush;
+  logic       s3_real;
   logic [6:0] s3_column;
-  logic [7:0] s3_up_label;
-  logic [1:0] s3_up_class;
-  logic       s3_read;
-  logic [7:0] s3_read_label;
   logic       s4_valid;
+  logic       s4_flush;
+  logic       s4_real;
   logic [6:0] s4_column;
-  logic [1:0] s4_up_class;
-  logic       s4_read;
-  logic [7:0] s4_read_label;
-  logic       table_pass_read;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      union_before <= 1'b0;
-    end else begin
-      union_before <= merge_union;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    union_before_from <= s4_up_label;
-    union_before_to   <= left_label;
-  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -210,20 +180,186 @@ module rpe_region_merge
   end
 
   always_ff @(posedge clk) begin
-    s1_column     <= issue_column;
-    s2_column     <= s1_column;
-    s2_up_label   <= lookup_label;
-    s2_up_class   <= lookup_class;
-    s3_column     <= s2_column;
-    s3_up_label   <= follow(follow_before(s2_up_label));
-    s3_up_class   <= s2_up_class;
-    s3_read       <= table_pass_read;
-    s3_read_label <= s2_up_label;
-    s4_column     <= s3_column;
-    s4_up_label   <= follow(s3_up_label);
-    s4_up_class   <= s3_up_class;
-    s4_read       <= s3_read;
-    s4_read_label <= s3_read_label;
+    s1_flush  <= issue_count[7];
+    s1_real   <= issue_real;
+    s1_column <= issue_count[6:0];
+    s2_flush  <= s1_flush;
+    s2_real   <= s1_real;
+    s2_column <= s1_column;
+    s3_flush  <= s2_flush;
+    s3_real   <= s2_real;
+    s3_column <= s2_column;
+    s4_flush  <= s3_flush;
+    s4_real   <= s3_real;
+    s4_column <= s3_column;
+  end
+
+  // FORWARD DECLARATIONS
+  logic [3:0][7:0] cell_tap;
+  logic            first_head;
+  logic [7:0]      roots_entry;
+  logic [6:0]      roots_read_index;
+  logic            write_valid;
+  logic            write_forward;
+  logic [6:0]      write_column;
+  region_t         write_record;
+  logic            running_valid;
+  logic [6:0]      running_column;
+  logic [1:0]      left_class;
+  region_t         running_record;
+  // lint_off reason: the top bits of bank 0 are written as zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0]     bank0_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]     bank1_data;
+  region_t         table_record;
+  logic            walk_read;
+  logic [7:0]      walk_address;
+  read_kind_t      walk_kind;
+  logic            open_step;
+  logic            ended_over;
+
+  assign table_record = region_t'({bank1_data[23:0], bank0_data[29:0]});
+
+  // STAGE 2: LABEL ABOVE
+  // The label row shifts when a column joins, so the column entering stage 2
+  // sits behind the ones in stages 2 to 4 that have not joined yet.
+  logic [1:0] tap;
+  logic [7:0] s2_cell;
+  logic       s2_present;
+  logic [6:0] s2_label;
+  logic       s2_first;
+  root_t      s2_root;
+  logic [7:0] s2_address;
+  logic       s2_read;
+
+  assign tap = 2'(s2_valid && !s2_flush) + 2'(s3_valid && !s3_flush) + 2'(s4_valid && !s4_flush);
+
+  always_ff @(posedge clk) begin
+    s2_cell <= cell_tap[tap];
+  end
+
+  assign s2_present = s2_valid && !s2_flush && has_previous && s2_cell[7];
+  assign s2_label   = s2_cell[6:0];
+  assign s2_first   = s2_label == s2_column;
+
+  // A label seen for the first time is the leftmost column of its region and
+  // has not moved yet, and its root entry is still stale from the last row.
+  always_comb begin
+    if (s2_first || !roots_entry[7]) begin
+      s2_root = '{current: 1'b0, column: s2_label};
+    end else begin
+      s2_root = '{current: 1'b1, column: roots_entry[6:0]};
+    end
+  end
+
+  assign s2_address = {s2_root.current ? current_half : !current_half, s2_root.column};
+  assign s2_read    = s2_present && !(write_valid && s2_root.current && s2_root.column == write_column);
+
+  // STAGE 3: ROOT CORRECTION
+  // A move written into the root pointers shows two cycles after its join, so
+  // the joins of the last three cycles are matched on the label above instead.
+  logic       s3_present;
+  logic [6:0] s3_label;
+  logic       s3_first;
+  root_t      s3_root;
+  logic       s3_read;
+  root_t      s3_read_root;
+  logic       history1_valid;
+  logic [6:0] history1_label;
+  root_t      history1_root;
+  logic       history1_moved;
+  logic       history2_valid;
+  logic [6:0] history2_label;
+  root_t      history2_root;
+  root_t      s3_root_fixed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s3_present <= 1'b0;
+    end else begin
+      s3_present <= s2_present;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_label     <= s2_label;
+    s3_first     <= s2_first;
+    s3_root      <= s2_root;
+    s3_read      <= s2_read;
+    s3_read_root <= s2_root;
+  end
+
+  always_comb begin
+    if (history1_valid && history1_label == s3_label) begin
+      s3_root_fixed = history1_root;
+    end else if (history2_valid && history2_label == s3_label) begin
+      s3_root_fixed = history2_root;
+    end else begin
+      s3_root_fixed = s3_root;
+    end
+  end
+
+  // RECENT WRITES
+  // The table read for a join leaves two cycles before it, so the records
+  // written in those two cycles come from flops. Both are matched a cycle
+  // ahead, and only the one that hits is kept.
+  logic       near_valid;
+  logic       near_forward;
+  logic [6:0] near_column;
+  region_t    near_record;
+  logic       hit_write;
+  logic       hit_near;
+  logic       recent_clk;
+
+  assign hit_write = write_valid && !write_forward && s3_root_fixed.current && s3_root_fixed.column == write_column;
+  assign hit_near  = near_valid && !near_forward && s3_root_fixed.current && s3_root_fixed.column == near_column;
+
+  rpe_clock_gate u_recent_gate (
+    .clk       (clk),
+    .enable    (state == STATE_PASS),
+    .scan_en   (scan_en),
+    .gated_clk (recent_clk)
+  );
+
+  // STAGE 4 OPERANDS
+  logic       s4_present;
+  logic [6:0] s4_label;
+  logic       s4_first;
+  root_t      s4_root;
+  logic       s4_read;
+  root_t      s4_read_root;
+  logic       s4_follows;                // the column before had the same label above
+  logic       s4_recent_hit;
+  region_t    recent_record;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s4_present    <= 1'b0;
+      s4_follows    <= 1'b0;
+      s4_recent_hit <= 1'b0;
+      near_valid    <= 1'b0;
+    end else begin
+      s4_present    <= s3_present;
+      s4_follows    <= s3_present && s4_present && (s4_label == s3_label);
+      s4_recent_hit <= hit_write || hit_near;
+      near_valid    <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s4_label     <= s3_label;
+    s4_first     <= s3_first;
+    s4_root      <= s3_root_fixed;
+    s4_read      <= s3_read;
+    s4_read_root <= s3_read_root;
+  end
+
+  always_ff @(posedge recent_clk) begin
+    near_forward  <= write_forward;
+    near_column   <= write_column;
+    near_record   <= write_record;
+    recent_record <= hit_write ? write_record : near_record;
   end
 
   // CLASSIFICATION
@@ -240,167 +376,77 @@ module rpe_region_merge
     .tile_score        (tile_score)
   );
 
-  // REGION TABLE
-  logic        write_pending;
-  logic [7:0]  written_label;
-  region_t     written_record;
-  logic        table_read;
-  logic [7:0]  table_read_label;
-  // lint_off reason: the top bits of banks 0 and 1 are written as zero
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] bank0_data;
-  logic [31:0] bank1_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-  region_t     table_record;
-
-  // The read of the region above is dropped when the same entry is written in
-  // this cycle. The join then takes the record from the older copy.
-  assign table_pass_read  = s2_valid && (s2_up_class != CLASS_NONE)
-                          && !(write_pending && written_label == s2_up_label);
-  assign table_read       = table_pass_read || emit;
-  assign table_read_label = emit ? emit_stage_label : s2_up_label;
-  assign table_record     = region_t'({bank1_data[23:0], bank0_data[29:0]});
-
-  rpe_sram_tp256x32 u_table_bank0 (
-    .clk     (clk),
-    .rd_en   (table_read),
-    .rd_addr (table_read_label),
-    .rd_data (bank0_data),
-    .wr_en   (write_pending),
-    .wr_addr (written_label),
-    .wr_data ({2'b00, written_record[29:0]})
-  );
-
-  rpe_sram_tp256x32 u_table_bank1 (
-    .clk     (clk),
-    .rd_en   (table_read),
-    .rd_addr (table_read_label),
-    .rd_data (bank1_data),
-    .wr_en   (write_pending),
-    .wr_addr (written_label),
-    .wr_data ({8'd0, written_record[53:30]})
-  );
-
-  // Banks 2 and 3 keep the angle sums of revision B and are only cleared here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [31:0] bank2_data;
-  logic [31:0] bank3_data;
-  /* verilator lint_on UNUSEDSIGNAL */
-
-  rpe_sram_tp256x32 u_table_bank2 (
-    .clk     (clk),
-    .rd_en   (1'b0),
-    .rd_addr (8'd0),
-    .rd_data (bank2_data),
-    .wr_en   (write_pending),
-    .wr_addr (written_label),
-    .wr_data (32'd0)
-  );
-
-  rpe_sram_tp256x32 u_table_bank3 (
-    .clk     (clk),
-    .rd_en   (1'b0),
-    .rd_addr (8'd0),
-    .rd_data (bank3_data),
-    .wr_en   (write_pending),
-    .wr_addr (written_label),
-    .wr_data (32'd0)
-  );
-
-  // RECENT RECORDS
-  // The table read for a join leaves two cycles before it, so the records
-  // written in those two cycles and the one about to be written come from
-  // flops. The written record is always the newest copy of its label. The two
-  // older copies are chosen a cycle ahead, on the label before a union of that
-  // cycle, which is safe because a relabelled up label is the written one.
-  logic       recent_clk;
-  logic       near_valid;
-  logic       written_valid;
-  logic [7:0] near_label;
-  region_t    near_record;
-  logic       older_hit;
-  region_t    older_record;
-  logic       older_from_written;
-  logic       older_from_near;
-
-  assign older_from_written = write_pending && (written_label == s3_up_label);
-  assign older_from_near    = near_valid && (near_label == s3_up_label);
-
-  rpe_clock_gate u_recent_gate (
-    .clk       (clk),
-    .enable    (state == STATE_PASS),
-    .scan_en   (scan_en),
-    .gated_clk (recent_clk)
-  );
-
-  always_ff @(posedge recent_clk) begin
-    near_label   <= written_label;
-    near_record  <= written_record;
-    older_record <= older_from_written ? written_record : near_record;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      near_valid <= 1'b0;
-      older_hit  <= 1'b0;
-    end else begin
-      near_valid <= write_pending;
-      older_hit  <= older_from_written || older_from_near;
-    end
-  end
-
-  // JOIN
-  logic    up_from_written;
-  logic    up_is_left;
+  // STAGE 4: JOIN
+  // The root of a region of the previous row never changes again once it has
+  // moved, as long as the region still has a column ahead. A union therefore
+  // keeps the running region when the region above is untouched, and keeps the
+  // region above otherwise, which then always holds the smaller column.
+  logic    column_step;
+  root_t   s4_root_final;
+  logic    tile_live;
+  logic    up_running;
+  logic    up_written;
   region_t up_record;
-  // lint_off reason: only the box of the operands is used, the sums come from the flops
-  /* verilator lint_off UNUSEDSIGNAL */
-  region_t first_record;
-  region_t second_record;
-  /* verilator lint_on UNUSEDSIGNAL */
-  region_t result_record;
-  logic [6:0] x1_pair;
+  logic    join_left;
+  logic    join_up;
+  logic    untouched;
+  logic    merge_union;
+  logic    absorb_up;
+  logic    absorb_running;
+  logic    move;
+  logic    continue_up;
+  logic    open_new;
+  logic    stop;
+  logic    moved_now;
+  logic [6:0] moved_to;
+  logic [6:0] next_column;
 
-  assign tile_live   = s4_valid && (tile_class != CLASS_NONE);
-  assign join_left   = tile_live && (left_class == tile_class);
-  assign join_up     = tile_live && (s4_up_class == tile_class);
-  assign merge_union = join_left && join_up && !up_is_left;
-  assign open_new    = tile_live && !join_left && !join_up;
+  assign column_step = s4_valid && !s4_flush;
+  assign tile_live   = column_step && s4_real && (tile_class != CLASS_NONE);
 
-  assign up_from_written = written_valid && (written_label == s4_up_label);
+  // A root taken over from the column before is always the running region.
+  assign s4_root_final = (s4_follows && history1_moved) ? history1_root : s4_root;
+
+  assign up_running = running_valid
+                    && ((s4_follows && history1_moved) || (s4_root.current && s4_root.column == running_column));
+  assign up_written = write_valid && !write_forward && s4_root.current && s4_root.column == write_column;
 
   always_comb begin
-    if (up_from_written) begin
-      up_record = written_record;
-    end else if (older_hit) begin
-      up_record = older_record;
+    if (up_running) begin
+      up_record = running_record;
+    end else if (up_written) begin
+      up_record = write_record;
+    end else if (s4_recent_hit) begin
+      up_record = recent_record;
     end else begin
       up_record = table_record;
     end
   end
 
-  // BOX
+  assign join_left      = tile_live && running_valid && (left_class == tile_class);
+  assign join_up        = tile_live && s4_present && (up_record.class_code == tile_class);
+  assign untouched      = !s4_root.current;
+  assign merge_union    = join_left && join_up && !up_running;
+  assign absorb_up      = merge_union && untouched;
+  assign absorb_running = merge_union && !untouched;
+  assign move           = join_up && !join_left && untouched;
+  assign continue_up    = join_up && !join_left && !untouched;
+  assign open_new       = tile_live && !join_left && !join_up;
+  assign stop           = running_valid && s4_valid && !join_left;
+  assign moved_now      = absorb_up || move;
+  assign moved_to       = move ? s4_column : running_column;
+
   always_comb begin
-    if (join_left) begin
-      first_record = written_record;
-    end else if (join_up) begin
-      first_record = up_record;
+    if (open_new || move) begin
+      next_column = s4_column;
+    end else if (continue_up || absorb_running) begin
+      next_column = s4_root.column;
     end else begin
-      first_record    = REGION_EMPTY;
-      first_record.x0 = s4_column;
-      first_record.x1 = s4_column;
-      first_record.y0 = tile_row;
+      next_column = running_column;
     end
-    second_record = merge_union ? up_record : REGION_EMPTY;
   end
 
-  assign x1_pair = (first_record.x1 > second_record.x1) ? first_record.x1 : second_record.x1;
-
-  // SUMS
-  // Every score and tile sum that a join can need is formed from the flops in
-  // parallel and the join only selects one, to keep the label compares off
-  // the adders. A union never takes the written record as its up record,
-  // because the written record is the left region.
+  // RECORD UPDATE
   function automatic logic [15:0] score_add(input logic [15:0] first, input logic [15:0] second,
                                             input logic [7:0] tile);
     logic [17:0] sum;
@@ -414,246 +460,454 @@ module rpe_region_merge
     return (sum > 9'd255) ? 8'hff : sum[7:0];
   endfunction
 
-  logic [15:0] score_written;
-  logic [15:0] score_older;
-  logic [15:0] score_table;
-  logic [15:0] score_older_union;
-  logic [15:0] score_table_union;
-  logic [7:0]  tiles_written;
-  logic [7:0]  tiles_older;
-  logic [7:0]  tiles_table;
-  logic [7:0]  tiles_older_union;
-  logic [7:0]  tiles_table_union;
-  logic [15:0] score_result;
-  logic [7:0]  tiles_result;
-
-  assign score_written     = score_add(written_record.score, 16'd0, tile_score);
-  assign score_older       = score_add(older_record.score, 16'd0, tile_score);
-  assign score_table       = score_add(table_record.score, 16'd0, tile_score);
-  assign score_older_union = score_add(written_record.score, older_record.score, tile_score);
-  assign score_table_union = score_add(written_record.score, table_record.score, tile_score);
-  assign tiles_written     = tiles_add(written_record.tiles, 8'd0);
-  assign tiles_older       = tiles_add(older_record.tiles, 8'd0);
-  assign tiles_table       = tiles_add(table_record.tiles, 8'd0);
-  assign tiles_older_union = tiles_add(written_record.tiles, older_record.tiles);
-  assign tiles_table_union = tiles_add(written_record.tiles, table_record.tiles);
+  // lint_off reason: the class and y1 of the operands are not used, the tile sets them
+  /* verilator lint_off UNUSEDSIGNAL */
+  region_t first_record;
+  region_t second_record;
+  /* verilator lint_on UNUSEDSIGNAL */
+  region_t result_record;
+  logic [6:0] x0_pair;
+  logic [6:0] x1_pair;
 
   always_comb begin
     if (open_new) begin
-      score_result = 16'(tile_score);
-      tiles_result = 8'd1;
-    end else if (merge_union) begin
-      score_result = older_hit ? score_older_union : score_table_union;
-      tiles_result = older_hit ? tiles_older_union : tiles_table_union;
-    end else if (join_left || up_from_written) begin
-      score_result = score_written;
-      tiles_result = tiles_written;
-    end else if (older_hit) begin
-      score_result = score_older;
-      tiles_result = tiles_older;
+      first_record = REGION_EMPTY;
+    end else if (move || continue_up) begin
+      first_record = up_record;
     end else begin
-      score_result = score_table;
-      tiles_result = tiles_table;
+      first_record = running_record;
     end
+    second_record = merge_union ? up_record : REGION_EMPTY;
   end
 
+  assign x0_pair = (first_record.x0 < second_record.x0) ? first_record.x0 : second_record.x0;
+  assign x1_pair = (first_record.x1 > second_record.x1) ? first_record.x1 : second_record.x1;
+
   always_comb begin
-    result_record.x0         = (first_record.x0 < second_record.x0) ? first_record.x0 : second_record.x0;
+    result_record.x0         = (x0_pair < s4_column) ? x0_pair : s4_column;
     result_record.y0         = (first_record.y0 < second_record.y0) ? first_record.y0 : second_record.y0;
     result_record.x1         = (x1_pair > s4_column) ? x1_pair : s4_column;
     result_record.y1         = tile_row;
     result_record.class_code = tile_class;
-    result_record.score      = score_result;
-    result_record.tiles      = tiles_result;
-  end
-
-  always_comb begin
+    result_record.score      = score_add(first_record.score, second_record.score, tile_score);
+    result_record.tiles      = tiles_add(first_record.tiles, second_record.tiles);
     if (open_new) begin
-      result_label = alloc_label;
-    end else if (join_left) begin
-      result_label = left_label;
-    end else begin
-      result_label = s4_up_label;
+      result_record.y0 = tile_row;
     end
   end
 
-  // WRITTEN RECORD
-  logic written_clk;
+  // RUNNING REGION
+  // The region of the column just joined stays in flops and is written back
+  // when the row leaves it, so a union writes only the forward pointer of the
+  // region it absorbs.
+  logic running_clk;
 
-  rpe_clock_gate u_written_gate (
+  rpe_clock_gate u_running_gate (
     .clk       (clk),
     .enable    (tile_live),
     .scan_en   (scan_en),
-    .gated_clk (written_clk)
+    .gated_clk (running_clk)
   );
 
-  always_ff @(posedge written_clk) begin
-    written_label  <= result_label;
-    written_record <= result_record;
+  always_ff @(posedge running_clk) begin
+    running_column <= next_column;
+    running_record <= result_record;
   end
-
-  // The up label of the next join is compared with the left label a cycle
-  // ahead, to keep the compare off the path into the record sums.
-  logic [7:0] left_label_next;
-
-  assign left_label_next = s4_valid ? result_label : left_label;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_pending <= 1'b0;
-      written_valid <= 1'b0;
+      running_valid <= 1'b0;
       left_class    <= CLASS_NONE;
-      left_label    <= 8'd0;
-      up_is_left    <= 1'b0;
-    end else begin
-      write_pending <= tile_live;
-      if (tile_live) begin
-        written_valid <= 1'b1;
-      end
-      if (start) begin
-        left_class <= CLASS_NONE;
-      end else if (s4_valid) begin
-        left_class <= tile_class;
-      end
-      left_label <= left_label_next;
-      up_is_left <= follow(s3_up_label) == left_label_next;
+    end else if (start) begin
+      running_valid <= 1'b0;
+      left_class    <= CLASS_NONE;
+    end else if (s4_valid) begin
+      running_valid <= tile_live;
+      left_class    <= tile_live ? tile_class : CLASS_NONE;
     end
   end
 
-  // LABEL ROWS AND FREE ENTRIES
-  // A joined tile enters the current row a cycle late, from the written
-  // label, to keep the fan-out of the label off the join. No union of that
-  // cycle can absorb it, because a union absorbs the up label and never the
-  // left one.
-  logic       row_write;
-  logic [6:0] row_write_column;
-  logic [1:0] row_write_class;
+  // TABLE WRITES
+  logic write_clk;
+  logic write_load;
+
+  assign write_load = stop || absorb_running;
+
+  rpe_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_load),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_forward <= absorb_running;
+    write_column  <= running_column;
+    write_record  <= running_record;
+    if (absorb_running) begin
+      write_record.x0 <= s4_root.column;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      row_write <= 1'b0;
+      write_valid <= 1'b0;
     end else begin
-      row_write <= tile_live;
+      write_valid <= write_load;
+    end
+  end
+
+  // JOIN HISTORY
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      history1_valid <= 1'b0;
+      history2_valid <= 1'b0;
+    end else begin
+      history1_valid <= s4_present;
+      history2_valid <= history1_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    row_write_column <= s4_column;
-    row_write_class  <= tile_class;
+    history1_label <= s4_label;
+    history1_moved <= moved_now;
+    history1_root  <= moved_now ? '{current: 1'b1, column: moved_to} : s4_root_final;
+    history2_label <= history1_label;
+    history2_root  <= history1_root;
   end
 
-  logic       rows_enable;
-  logic       swap;
-  logic [7:0] match_label;
-  logic       mark;
+  // ROOT POINTER WRITES
+  // A move is written a cycle after its join. While the current row is walked
+  // the pointers hold the resolved labels and are written at once.
+  logic       pointer_write;
+  logic [6:0] pointer_index;
+  logic [7:0] pointer_entry;
+  logic       resolve_write;
+  logic [6:0] resolve_index;
+  logic [7:0] resolve_entry;
 
-  assign rows_enable = (state == STATE_PASS) || (state == STATE_SCAN) || (state == STATE_SWAP);
-  assign swap        = state == STATE_SWAP;
-  assign mark        = join_up || emit;
-
-  // The compare label is a copy of the up label while a tile joins and of the
-  // scan label otherwise, so the row compares start from one flop.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      match_label <= 8'd0;
-    end else if (s3_valid) begin
-      match_label <= follow(s3_up_label);
+      pointer_write <= 1'b0;
     end else begin
-      match_label <= lookup_label;
+      pointer_write <= s4_present && (s4_first || moved_now);
     end
   end
 
-  rpe_region_labels u_labels (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .enable       (rows_enable),
-    .read_column  (s1_column),
-    .read_label   (lookup_label),
-    .read_class   (lookup_class),
-    .write_valid  (row_write),
-    .write_column (row_write_column),
-    .write_label  (written_label),
-    .write_class  (row_write_class),
-    .match_label  (match_label),
-    .mark         (mark),
-    .relabel      (merge_union),
-    .relabel_to   (left_label),
-    .scanning     (state == STATE_SCAN),
-    .pick         (pick),
-    .pending_any  (pending_any),
-    .swap         (swap),
-    .current_any  (current_any)
+  always_ff @(posedge clk) begin
+    pointer_index <= s4_label;
+    pointer_entry <= {moved_now, moved_to};
+  end
+
+  rpe_region_roots u_roots (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .write       (resolve_write || pointer_write),
+    .write_index (resolve_write ? resolve_index : pointer_index),
+    .write_entry (resolve_write ? resolve_entry : pointer_entry),
+    .read_index  (roots_read_index),
+    .read_entry  (roots_entry)
   );
 
-  rpe_region_free u_free (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .take          (open_new),
-    .release_valid (merge_union || emit),
-    .release_label (emit ? emit_stage_label : s4_up_label),
-    .entry_label   (alloc_label),
-    .entry_valid   (alloc_valid),
-    .all_free      (all_free)
-  );
-
-  // SCAN
-  // A pick takes the leftmost column still pending and the next cycle sends
-  // its label and marks every column of that label. A pick made in the cycle
-  // of such a mark can be a column of the same label, and is dropped.
-  logic       sent_valid;
-  logic [7:0] sent_label;
-  logic       read1_valid;
-  logic       read2_valid;
-  logic       read2_last;
-  logic       later_proposal;
-  logic [2:0] outstanding;
-  logic       pop;
-
-  assign pick = (state == STATE_SCAN) && pending_any && (outstanding < 3'(QUEUE_DEPTH));
-  assign emit = emit_stage_valid && !(sent_valid && emit_stage_label == sent_label);
-
-  assign later_proposal = pending_any || emit || (frame_last && !second_scan && current_any);
+  // REGION COUNTS
+  // Every region of the previous row that did not move has ended, and every
+  // label opened in this row that was not absorbed is a region of this row.
+  logic [7:0] previous_regions;
+  logic [7:0] previous_moved;
+  logic [7:0] current_opened;
+  logic [7:0] current_absorbed;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      emit_stage_valid <= 1'b0;
-      emit_stage_label <= 8'd0;
-      sent_valid       <= 1'b0;
-      sent_label       <= 8'd0;
-      read1_valid      <= 1'b0;
-      read2_valid      <= 1'b0;
-      read2_last       <= 1'b0;
-      outstanding      <= 3'd0;
+      previous_regions <= 8'd0;
+      previous_moved   <= 8'd0;
+      current_opened   <= 8'd0;
+      current_absorbed <= 8'd0;
+    end else if (start) begin
+      previous_regions <= 8'd0;
+      previous_moved   <= 8'd0;
+      current_opened   <= 8'd0;
+      current_absorbed <= 8'd0;
     end else begin
-      emit_stage_valid <= pick;
-      emit_stage_label <= lookup_label;
-      sent_valid       <= emit;
-      sent_label       <= emit_stage_label;
-      read1_valid      <= emit;
-      read2_valid      <= read1_valid;
-      read2_last       <= !later_proposal;
-      outstanding      <= outstanding + 3'(pick) - 3'(emit_stage_valid && !emit) - 3'(pop);
+      previous_regions <= previous_regions + 8'(s4_present && s4_first);
+      previous_moved   <= previous_moved + 8'(moved_now);
+      current_opened   <= current_opened + 8'(open_new || move);
+      current_absorbed <= current_absorbed + 8'(absorb_running);
+    end
+  end
+
+  // LABEL ROW
+  logic       cell_shift;
+  logic [7:0] cell_in;
+  logic       first_shift;
+  logic       resolve_shift;
+  logic [7:0] resolve_cell;
+  logic       ended_step;
+
+  assign cell_shift  = column_step || resolve_shift || open_step;
+  assign cell_in     = resolve_shift ? resolve_cell : {tile_live, next_column};
+  assign first_shift = column_step || ended_step;
+
+  rpe_region_labels u_labels (
+    .clk         (clk),
+    .scan_en     (scan_en),
+    .cell_shift  (cell_shift),
+    .cell_in     (cell_in),
+    .cell_tap    (cell_tap),
+    .first_shift (first_shift),
+    .first_in    (s4_present && s4_first),
+    .first_out   (first_head)
+  );
+
+  // WALKS
+  // After the pass the leftmost columns of the previous row are walked for
+  // the regions that ended. Then the current row is walked, either to send
+  // its regions at the end of a frame or to replace every label by the
+  // leftmost column of its region for the next row.
+  logic [7:0] walk_count;
+  logic [7:0] ended_left;
+  logic [7:0] opened_left;
+  logic       ended_candidate;
+  logic       open_birth;
+  logic       credit;
+  logic [2:0] outstanding;
+  logic       pop;
+  logic       dropped;
+
+  assign credit          = outstanding < 3'(QUEUE_DEPTH);
+  assign ended_candidate = first_head && !roots_entry[7];
+  assign ended_step      = (state == STATE_ENDED) && (!ended_candidate || credit);
+  assign open_birth      = cell_tap[0][7] && (cell_tap[0][6:0] == walk_count[6:0]);
+  assign open_step       = (state == STATE_CURRENT) && frame_last && (!open_birth || credit);
+  assign resolve_shift   = (state == STATE_CURRENT) && !frame_last;
+
+  always_comb begin
+    walk_read    = 1'b0;
+    walk_address = {current_half, walk_count[6:0]};
+    walk_kind    = READ_NONE;
+    if (state == STATE_ENDED) begin
+      walk_read    = ended_step && ended_candidate;
+      walk_address = {!current_half, walk_count[6:0]};
+      walk_kind    = READ_ENDED;
+    end else if (state == STATE_CURRENT && frame_last) begin
+      walk_read = open_step && open_birth;
+      walk_kind = READ_OPEN;
+    end else if (state == STATE_CURRENT) begin
+      walk_read = !walk_count[7] && open_birth;
+      walk_kind = READ_RESOLVE;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      walk_count <= 8'd0;
+    end else if (state == STATE_PASS || (state == STATE_ENDED && ended_over)) begin
+      walk_count <= 8'd0;
+    end else if (ended_step || open_step || resolve_shift) begin
+      walk_count <= walk_count + 8'd1;
+    end
+  end
+
+  // RESOLUTION
+  // The stored label of a column is the column where its label was opened,
+  // and a label absorbed later points left to the region that took it, so
+  // walking from the left every label resolves from entries already written.
+  // The resolved label is written a cycle later and taken from the flops when
+  // the next column asks for it at once.
+  logic       resolve1_active;
+  logic       resolve1_valid;
+  logic       resolve1_birth;
+  logic [6:0] resolve1_label;
+  logic [6:0] resolve1_column;
+  logic       resolve2_active;
+  logic       resolve2_valid;
+  logic       resolve2_birth;
+  logic [6:0] resolve2_label;
+  logic [6:0] resolve2_column;
+  logic       resolve3_active;
+  logic       resolve3_valid;
+  logic [6:0] resolve3_column;
+  logic [6:0] resolve3_label;
+  logic       absorbed_flag;
+  logic [6:0] lookup_index;
+  logic [6:0] resolved;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resolve1_active <= 1'b0;
+      resolve2_active <= 1'b0;
+      resolve3_active <= 1'b0;
+    end else begin
+      resolve1_active <= resolve_shift && !walk_count[7];
+      resolve2_active <= resolve1_active;
+      resolve3_active <= resolve2_active;
+    end
+  end
+
+  assign absorbed_flag = bank1_data[31];
+  assign lookup_index  = (resolve2_birth && absorbed_flag) ? bank1_data[30:24] : resolve2_label;
+
+  always_comb begin
+    if (resolve2_birth && !absorbed_flag) begin
+      resolved = resolve2_column;
+    end else if (resolve3_active && resolve3_valid && resolve3_column == lookup_index) begin
+      resolved = resolve3_label;
+    end else begin
+      resolved = roots_entry[6:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    resolve1_valid  <= cell_tap[0][7];
+    resolve1_birth  <= open_birth;
+    resolve1_label  <= cell_tap[0][6:0];
+    resolve1_column <= walk_count[6:0];
+    resolve2_valid  <= resolve1_valid;
+    resolve2_birth  <= resolve1_birth;
+    resolve2_label  <= resolve1_label;
+    resolve2_column <= resolve1_column;
+    resolve3_valid  <= resolve2_valid;
+    resolve3_column <= resolve2_column;
+    resolve3_label  <= resolved;
+  end
+
+  assign resolve_cell  = {resolve3_active && resolve3_valid, resolve3_label};
+  assign resolve_write = resolve3_active && resolve3_valid;
+  assign resolve_index = resolve3_column;
+  assign resolve_entry = {1'b0, resolve3_label};
+
+  always_comb begin
+    if (state == STATE_ENDED) begin
+      roots_read_index = walk_count[6:0];
+    end else if (state == STATE_CURRENT) begin
+      roots_read_index = lookup_index;
+    end else begin
+      roots_read_index = s2_label;
+    end
+  end
+
+  // REGION TABLE
+  logic        table_read;
+  logic [7:0]  table_read_address;
+  logic [31:0] write_bank0;
+  logic [31:0] write_bank1;
+
+  assign table_read         = (s2_read && state == STATE_PASS) || walk_read;
+  assign table_read_address = (state == STATE_PASS) ? s2_address : walk_address;
+
+  always_comb begin
+    if (write_forward) begin
+      write_bank0 = 32'd0;
+      write_bank1 = {1'b1, write_record.x0, 24'd0};
+    end else begin
+      write_bank0 = {2'b00, write_record[29:0]};
+      write_bank1 = {8'd0, write_record[53:30]};
+    end
+  end
+
+  rpe_sram_tp256x32 u_table_bank0 (
+    .clk     (clk),
+    .rd_en   (table_read),
+    .rd_addr (table_read_address),
+    .rd_data (bank0_data),
+    .wr_en   (write_valid),
+    .wr_addr ({current_half, write_column}),
+    .wr_data (write_bank0)
+  );
+
+  rpe_sram_tp256x32 u_table_bank1 (
+    .clk     (clk),
+    .rd_en   (table_read),
+    .rd_addr (table_read_address),
+    .rd_data (bank1_data),
+    .wr_en   (write_valid),
+    .wr_addr ({current_half, write_column}),
+    .wr_data (write_bank1)
+  );
+
+  // Banks 2 and 3 keep the angle sums of revision B and are only cleared here.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] bank2_data;
+  logic [31:0] bank3_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  rpe_sram_tp256x32 u_table_bank2 (
+    .clk     (clk),
+    .rd_en   (1'b0),
+    .rd_addr (8'd0),
+    .rd_data (bank2_data),
+    .wr_en   (write_valid),
+    .wr_addr ({current_half, write_column}),
+    .wr_data (32'd0)
+  );
+
+  rpe_sram_tp256x32 u_table_bank3 (
+    .clk     (clk),
+    .rd_en   (1'b0),
+    .rd_addr (8'd0),
+    .rd_data (bank3_data),
+    .wr_en   (write_valid),
+    .wr_addr ({current_half, write_column}),
+    .wr_data (32'd0)
+  );
+
+  // READ RETURN
+  read_kind_t read1_kind;
+  read_kind_t read2_kind;
+  logic       word_valid;
+  logic       word_last;
+  logic [8:0] proposals_left;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_kind <= READ_NONE;
+      read2_kind <= READ_NONE;
+    end else begin
+      read1_kind <= walk_read ? walk_kind : READ_NONE;
+      read2_kind <= read1_kind;
+    end
+  end
+
+  assign word_valid = (read2_kind == READ_ENDED) || (read2_kind == READ_OPEN && !absorbed_flag);
+  assign dropped    = (read2_kind == READ_OPEN) && absorbed_flag;
+  assign word_last  = proposals_left == 9'd1;
+
+  // The count is set when the pass has joined its last column, and every word
+  // sent takes one off, so the word that takes the last one is the last.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      proposals_left <= 9'd0;
+      ended_left     <= 8'd0;
+      opened_left    <= 8'd0;
+    end else if (s4_valid && s4_flush) begin
+      proposals_left <= 9'(previous_regions - previous_moved)
+                      + (frame_last ? 9'(current_opened - current_absorbed) : 9'd0);
+      ended_left     <= previous_regions - previous_moved;
+      opened_left    <= current_opened - current_absorbed;
+    end else begin
+      proposals_left <= proposals_left - 9'(word_valid);
+      ended_left     <= ended_left - 8'(walk_read && walk_kind == READ_ENDED);
     end
   end
 
   // PROPOSAL QUEUE
   // A record read from the table goes out at once when the queue is empty and
-  // waits in the queue otherwise, so four words in flight keep the rate.
+  // waits in the queue otherwise. A walk reads only while fewer than three
+  // words are on their way, so the queue never overflows.
   logic       queue_clk;
   logic       queue_shift;
   logic       direct;
   logic       queue_push;
   region_t    queue_record [QUEUE_DEPTH];
   logic       queue_last [QUEUE_DEPTH];
-  logic [2:0] queue_count;
-  logic [2:0] queue_slot;
+  logic [1:0] queue_count;
+  logic [1:0] queue_slot;
 
   assign pop         = proposal_valid && proposal_ready;
-  assign direct      = queue_count == 3'd0;
+  assign direct      = queue_count == 2'd0;
   assign queue_shift = pop && !direct;
-  assign queue_push  = read2_valid && !(direct && pop);
-  assign queue_slot  = queue_count - 3'(queue_shift);
+  assign queue_push  = word_valid && !(direct && pop);
+  assign queue_slot  = queue_count - 2'(queue_shift);
 
   rpe_clock_gate u_queue_gate (
     .clk       (clk),
@@ -664,9 +918,9 @@ module rpe_region_merge
 
   always_ff @(posedge queue_clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (queue_push && queue_slot == 3'(i)) begin
+      if (queue_push && queue_slot == 2'(i)) begin
         queue_record[i] <= table_record;
-        queue_last[i]   <= read2_last;
+        queue_last[i]   <= word_last;
       end else if (queue_shift && i < QUEUE_DEPTH - 1) begin
         queue_record[i] <= queue_record[i + 1];
         queue_last[i]   <= queue_last[i + 1];
@@ -676,9 +930,11 @@ module rpe_region_merge
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      queue_count <= 3'd0;
+      queue_count <= 2'd0;
+      outstanding <= 3'd0;
     end else begin
-      queue_count <= queue_count + 3'(queue_push) - 3'(queue_shift);
+      queue_count <= queue_count + 2'(queue_push) - 2'(queue_shift);
+      outstanding <= outstanding + 3'(walk_read && walk_kind != READ_RESOLVE) - 3'(pop) - 3'(dropped);
     end
   end
 
@@ -686,8 +942,8 @@ module rpe_region_merge
   region_t head_record;
 
   assign head_record    = direct ? table_record : queue_record[0];
-  assign proposal_valid = !direct || read2_valid;
-  assign proposal_last  = direct ? read2_last : queue_last[0];
+  assign proposal_valid = !direct || word_valid;
+  assign proposal_last  = direct ? word_last : queue_last[0];
 
   always_comb begin
     proposal             = '0;
@@ -703,16 +959,15 @@ module rpe_region_merge
   end
 
   // SEQUENCE
-  logic pass_drained;
+  logic current_over;
 
-  // The scan may start while the last tile joins, because its first table read
-  // comes two cycles later, after that tile's record has been written.
-  assign pass_drained = issue_done && !s1_valid && !s2_valid && !s3_valid;
+  assign ended_over   = (ended_left == 8'd0) || (ended_step && walk_count[6:0] == 7'd127);
+  assign current_over = frame_last ? ((opened_left == 8'd0) || (open_step && walk_count[6:0] == 7'd127))
+                                   : (walk_count == 8'd130);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state       <= STATE_IDLE;
-      second_scan <= 1'b0;
+      state <= STATE_IDLE;
     end else begin
       case (state)
         STATE_IDLE: begin
@@ -721,26 +976,22 @@ module rpe_region_merge
           end
         end
         STATE_PASS: begin
-          if (pass_drained) begin
-            state       <= STATE_SCAN;
-            second_scan <= 1'b0;
+          if (s4_valid && s4_flush) begin
+            state <= STATE_ENDED;
           end
         end
-        STATE_SCAN: begin
-          if (!pending_any && !emit_stage_valid) begin
-            state <= STATE_SWAP;
+        STATE_ENDED: begin
+          if (ended_over) begin
+            state <= STATE_CURRENT;
           end
         end
-        STATE_SWAP: begin
-          if (frame_last && !second_scan) begin
-            state       <= STATE_SCAN;
-            second_scan <= 1'b1;
-          end else begin
+        STATE_CURRENT: begin
+          if (current_over) begin
             state <= STATE_FINISH;
           end
         end
         STATE_FINISH: begin
-          if (outstanding == 3'd0) begin
+          if (outstanding == 3'd0 && read1_kind == READ_NONE && read2_kind == READ_NONE) begin
             state <= STATE_DONE;
           end
         end
@@ -759,21 +1010,16 @@ module rpe_region_merge
   // CHECKS
   // lint_off reason: the reset only disables the checks
   /* verilator lint_off SYNCASYNCNET */
-  assert property (@(posedge clk) disable iff (!rst_n) tile_valid == s2_valid);
-
-  assert property (@(posedge clk) disable iff (!rst_n) !open_new || alloc_valid);
-
-  assert property (@(posedge clk) disable iff (!rst_n) !(merge_union && up_from_written));
+  assert property (@(posedge clk) disable iff (!rst_n) tile_valid == (s2_valid && s2_real && !s2_flush));
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(join_up && !(join_left && up_is_left) && !up_from_written && !older_hit)
-    || (s4_read && s4_read_label == s4_up_label));
+    !(s4_present && !up_running && !up_written && !s4_recent_hit) || (s4_read && s4_read_root == s4_root));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(start && merge_row.tile_row == 7'd0) || !pending_any);
+  assert property (@(posedge clk) disable iff (!rst_n) !absorb_running || (s4_root.column < running_column));
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(state == STATE_DONE && frame_last) || all_free);
+  assert property (@(posedge clk) disable iff (!rst_n) !queue_push || queue_count < 2'(QUEUE_DEPTH) || queue_shift);
 
-  assert property (@(posedge clk) disable iff (!rst_n) !queue_push || queue_count < 3'(QUEUE_DEPTH) || queue_shift);
+  assert property (@(posedge clk) disable iff (!rst_n) !(state == STATE_DONE) || proposals_left == 9'd0);
   /* verilator lint_on SYNCASYNCNET */
 
 endmodule
