@@ -2,6 +2,7 @@
 module rpe_region_labels (
   input  logic            clk,
   input  logic            scan_en,
+  input  logic [3:0]      length_blocks,     // blocks of eight columns in use, less one
 
   // LABEL ROW
   input  logic            cell_shift,
@@ -36,15 +37,26 @@ module rpe_region_labels (
   );
 
   // SHIFT TOWARD THE HEAD
+  // The tail sits at the end of the last block of eight in use, so a narrow
+  // row turns in about as many shifts as it has columns.
   always_ff @(posedge cell_clk) begin
-    for (int i = 0; i < COLUMNS - 1; i++) begin
-      cells[i] <= cells[i + 1];
+    for (int i = 0; i < COLUMNS; i++) begin
+      if (i % 8 == 7 && length_blocks == 4'(i / 8)) begin
+        cells[i] <= cell_in;
+      end else if (i < COLUMNS - 1) begin
+        cells[i] <= cells[i + 1];
+      end
     end
-    cells[COLUMNS - 1] <= cell_in;
   end
 
   always_ff @(posedge first_clk) begin
-    first <= {first_in, first[COLUMNS-1:1]};
+    for (int i = 0; i < COLUMNS; i++) begin
+      if (i % 8 == 7 && length_blocks == 4'(i / 8)) begin
+        first[i] <= first_in;
+      end else if (i < COLUMNS - 1) begin
+        first[i] <= first[i + 1];
+      end
+    end
   end
 
   assign cell_tap[0] = cells[0];

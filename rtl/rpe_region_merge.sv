@@ -27,7 +27,8 @@ module rpe_region_merge
   input  logic         proposal_ready
 );
 
-  // Bank 0 holds the low 30 bits (class and box), bank 1 the score and tile count.
+  // Bank 0 holds the class and box, bank 1 the score and tile count. An absorbed
+  // label keeps in bank 1 a flag and the column of the region that took it.
   typedef struct packed {
     logic [7:0]  tiles;
     logic [15:0] score;
@@ -37,10 +38,6 @@ module rpe_region_merge
     logic [6:0]  y0;
     logic [6:0]  x0;
   } region_t;
-
-  localparam region_t REGION_EMPTY = '{
-    tiles: 8'd0, score: 16'd0, class_code: CLASS_NONE, y1: 7'd0, x1: 7'd0, y0: 7'd127, x0: 7'd127
-  };
 
   // A region is named by the leftmost column it holds in the last tile row it
   // reached, and lives in the table half of that row's parity. A region of the
@@ -116,15 +113,19 @@ module rpe_region_merge
   end
 
   // COLUMN ISSUE
-  // The pass runs over all 128 columns so the label row turns once. Columns
-  // beyond the row width are sent without a tile read, and a last flush step
-  // writes back the region that is still running.
+  // The pass runs over whole blocks of eight columns so the label row turns
+  // once. Columns beyond the row width are sent without a tile read, and a
+  // last flush step writes back the region that is still running.
+  logic [6:0] end_column;
   logic [7:0] issue_count;
   logic       issue_done;
   logic       issue_real;
   logic       issue_fire;
+  logic       issue_flush;
 
-  assign issue_real = !issue_count[7] && (issue_count[6:0] <= last_column);
+  assign end_column  = {last_column[6:3], 3'b111};
+  assign issue_flush = issue_count[7];
+  assign issue_real  = !issue_flush && (issue_count[6:0] <= last_column);
   assign tile_read  = (state == STATE_PASS) && !issue_done && issue_real;
   assign tile_index = issue_count[6:0];
   assign issue_fire = (state == STATE_PASS) && !issue_done && (!issue_real || tile_read_ready);
@@ -137,8 +138,10 @@ module rpe_region_merge
       issue_count <= 8'd0;
       issue_done  <= 1'b0;
     end else if (issue_fire) begin
-      if (issue_count[7]) begin
+      if (issue_flush) begin
         issue_done <= 1'b1;
+      end else if (issue_count[6:0] == end_column) begin
+        issue_count <= 8'h80;
       end else begin
         issue_count <= issue_count + 8'd1;
       end
@@ -180,7 +183,7 @@ module rpe_region_merge
   end
 
   always_ff @(posedge clk) begin
-    s1_flush  <= issue_count[7];
+    s1_flush  <= issue_flush;
     s1_real   <= issue_real;
     s1_column <= issue_count[6:0];
     s2_flush  <= s1_flush;
@@ -221,10 +224,15 @@ module rpe_region_merge
 
   assign table_record = region_t'({bank1_data[23:0], bank0_data[29:0]});
 
-  // STAGE 2: LABEL ABOVE
-  // The label row shifts when a column joins, so the column entering stage 2
-  // sits behind the ones in stages 2 to 4 that have not joined yet.
+  // STAGE 1: LABEL ABOVE
+  // The label row shifts when a column joins, so the column in stage 1 sits
+  // behind the ones in stages 2 to 4 that have not joined yet. A label seen
+  // for the first time is the leftmost column of its region and has not moved
+  // yet, and its root pointer is still stale from the last row.
   logic [1:0] tap;
+  logic [7:0] s1_cell;
+  logic       s1_first;
+  root_t      s1_root;
   logic [7:0] s2_cell;
   logic       s2_present;
   logic [6:0] s2_label;
@@ -233,32 +241,34 @@ module rpe_region_merge
   logic [7:0] s2_address;
   logic       s2_read;
 
-  assign tap = 2'(s2_valid && !s2_flush) + 2'(s3_valid && !s3_flush) + 2'(s4_valid && !s4_flush);
+  assign tap      = 2'(s2_valid && !s2_flush) + 2'(s3_valid && !s3_flush) + 2'(s4_valid && !s4_flush);
+  assign s1_cell  = cell_tap[tap];
+  assign s1_first = s1_cell[6:0] == s1_column;
 
-  always_ff @(posedge clk) begin
-    s2_cell <= cell_tap[tap];
-  end
-
-  assign s2_present = s2_valid && !s2_flush && has_previous && s2_cell[7];
-  assign s2_label   = s2_cell[6:0];
-  assign s2_first   = s2_label == s2_column;
-
-  // A label seen for the first time is the leftmost column of its region and
-  // has not moved yet, and its root entry is still stale from the last row.
   always_comb begin
-    if (s2_first || !roots_entry[7]) begin
-      s2_root = '{current: 1'b0, column: s2_label};
+    if (s1_first || !roots_entry[7]) begin
+      s1_root = '{current: 1'b0, column: s1_cell[6:0]};
     end else begin
-      s2_root = '{current: 1'b1, column: roots_entry[6:0]};
+      s1_root = '{current: 1'b1, column: roots_entry[6:0]};
     end
   end
 
+  always_ff @(posedge clk) begin
+    s2_cell  <= s1_cell;
+    s2_first <= s1_first;
+    s2_root  <= s1_root;
+  end
+
+  // STAGE 2: TABLE READ
+  assign s2_present = s2_valid && !s2_flush && has_previous && s2_cell[7];
+  assign s2_label   = s2_cell[6:0];
   assign s2_address = {s2_root.current ? current_half : !current_half, s2_root.column};
   assign s2_read    = s2_present && !(write_valid && s2_root.current && s2_root.column == write_column);
 
   // STAGE 3: ROOT CORRECTION
-  // A move written into the root pointers shows two cycles after its join, so
-  // the joins of the last three cycles are matched on the label above instead.
+  // A move written into the root pointers shows two cycles after its join and
+  // the pointers are read in stage 1, so the joins of the last four cycles are
+  // matched on the label above instead.
   logic       s3_present;
   logic [6:0] s3_label;
   logic       s3_first;
@@ -272,6 +282,9 @@ module rpe_region_merge
   logic       history2_valid;
   logic [6:0] history2_label;
   root_t      history2_root;
+  logic       history3_valid;
+  logic [6:0] history3_label;
+  root_t      history3_root;
   root_t      s3_root_fixed;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -295,6 +308,8 @@ module rpe_region_merge
       s3_root_fixed = history1_root;
     end else if (history2_valid && history2_label == s3_label) begin
       s3_root_fixed = history2_root;
+    end else if (history3_valid && history3_label == s3_label) begin
+      s3_root_fixed = history3_root;
     end else begin
       s3_root_fixed = s3_root;
     end
@@ -331,15 +346,23 @@ module rpe_region_merge
   root_t      s4_read_root;
   logic       s4_follows;                // the column before had the same label above
   logic       s4_recent_hit;
+  logic       s4_up_running;
+  logic       s4_up_written;
   region_t    recent_record;
+  logic       next_up_running;
+  logic       next_up_written;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       s4_present    <= 1'b0;
       s4_follows    <= 1'b0;
       s4_recent_hit <= 1'b0;
+      s4_up_running <= 1'b0;
+      s4_up_written <= 1'b0;
       near_valid    <= 1'b0;
     end else begin
+      s4_up_running <= next_up_running;
+      s4_up_written <= next_up_written;
       s4_present    <= s3_present;
       s4_follows    <= s3_present && s4_present && (s4_label == s3_label);
       s4_recent_hit <= hit_write || hit_near;
@@ -386,7 +409,10 @@ module rpe_region_merge
   logic    tile_live;
   logic    up_running;
   logic    up_written;
+  // lint_off reason: the row of the region above is replaced by the current one
+  /* verilator lint_off UNUSEDSIGNAL */
   region_t up_record;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic    join_left;
   logic    join_up;
   logic    untouched;
@@ -407,9 +433,8 @@ module rpe_region_merge
   // A root taken over from the column before is always the running region.
   assign s4_root_final = (s4_follows && history1_moved) ? history1_root : s4_root;
 
-  assign up_running = running_valid
-                    && ((s4_follows && history1_moved) || (s4_root.current && s4_root.column == running_column));
-  assign up_written = write_valid && !write_forward && s4_root.current && s4_root.column == write_column;
+  assign up_running = s4_up_running;
+  assign up_written = s4_up_written;
 
   always_comb begin
     if (up_running) begin
@@ -446,6 +471,40 @@ module rpe_region_merge
     end
   end
 
+  // NEXT SOURCES
+  // The region above of the column in stage 3 is matched now against the
+  // running region that this join leaves and against the region it writes
+  // back, so the join of that column selects its operand from flops.
+  logic eq_column;
+  logic eq_root;
+  logic eq_running;
+
+  assign eq_column  = s3_root_fixed.current && s3_root_fixed.column == s4_column;
+  assign eq_root    = s3_root_fixed.current && s4_root_final.current && s3_root_fixed.column == s4_root_final.column;
+  assign eq_running = s3_root_fixed.current && s3_root_fixed.column == running_column;
+
+  always_comb begin
+    if (column_step) begin
+      if (!tile_live) begin
+        next_up_running = 1'b0;
+      end else if (s3_present && s4_present && s4_label == s3_label && moved_now) begin
+        next_up_running = 1'b1;
+      end else if (open_new || move) begin
+        next_up_running = eq_column;
+      end else if (continue_up || absorb_running) begin
+        next_up_running = eq_root;
+      end else begin
+        next_up_running = eq_running;
+      end
+    end else if (s4_valid) begin
+      next_up_running = 1'b0;
+    end else begin
+      next_up_running = running_valid && eq_running;
+    end
+  end
+
+  assign next_up_written = stop && eq_running;
+
   // RECORD UPDATE
   function automatic logic [15:0] score_add(input logic [15:0] first, input logic [15:0] second,
                                             input logic [7:0] tile);
@@ -460,39 +519,70 @@ module rpe_region_merge
     return (sum > 9'd255) ? 8'hff : sum[7:0];
   endfunction
 
-  // lint_off reason: the class and y1 of the operands are not used, the tile sets them
-  /* verilator lint_off UNUSEDSIGNAL */
-  region_t first_record;
-  region_t second_record;
-  /* verilator lint_on UNUSEDSIGNAL */
-  region_t result_record;
-  logic [6:0] x0_pair;
-  logic [6:0] x1_pair;
+  // Every sum a join can need is formed in parallel and the join selects one,
+  // so the region compares stay off the adders.
+  function automatic logic [15:0] score_saturate(input logic [17:0] sum);
+    return (sum > 18'd65535) ? 16'hffff : sum[15:0];
+  endfunction
+
+  function automatic logic [7:0] tiles_saturate(input logic [9:0] sum);
+    return (sum > 10'd255) ? 8'hff : sum[7:0];
+  endfunction
+
+  function automatic logic [6:0] smaller(input logic [6:0] first, input logic [6:0] second);
+    return (first < second) ? first : second;
+  endfunction
+
+  function automatic logic [6:0] larger(input logic [6:0] first, input logic [6:0] second);
+    return (first > second) ? first : second;
+  endfunction
+
+  logic [17:0] running_score;
+  logic [17:0] up_score;
+  logic [17:0] union_score;
+  logic [9:0]  running_tiles;
+  logic [9:0]  up_tiles;
+  logic [9:0]  union_tiles;
+  logic [6:0]  running_x0;
+  logic [6:0]  running_x1;
+  region_t     result_record;
+
+  assign running_score = 18'(running_record.score) + 18'(tile_score);
+  assign up_score      = 18'(up_record.score) + 18'(tile_score);
+  assign union_score   = 18'(up_record.score) + running_score;
+  assign running_tiles = 10'(running_record.tiles) + 10'd1;
+  assign up_tiles      = 10'(up_record.tiles) + 10'd1;
+  assign union_tiles   = 10'(up_record.tiles) + running_tiles;
+  assign running_x0    = smaller(running_record.x0, s4_column);
+  assign running_x1    = larger(running_record.x1, s4_column);
 
   always_comb begin
-    if (open_new) begin
-      first_record = REGION_EMPTY;
-    end else if (move || continue_up) begin
-      first_record = up_record;
-    end else begin
-      first_record = running_record;
-    end
-    second_record = merge_union ? up_record : REGION_EMPTY;
-  end
-
-  assign x0_pair = (first_record.x0 < second_record.x0) ? first_record.x0 : second_record.x0;
-  assign x1_pair = (first_record.x1 > second_record.x1) ? first_record.x1 : second_record.x1;
-
-  always_comb begin
-    result_record.x0         = (x0_pair < s4_column) ? x0_pair : s4_column;
-    result_record.y0         = (first_record.y0 < second_record.y0) ? first_record.y0 : second_record.y0;
-    result_record.x1         = (x1_pair > s4_column) ? x1_pair : s4_column;
     result_record.y1         = tile_row;
     result_record.class_code = tile_class;
-    result_record.score      = score_add(first_record.score, second_record.score, tile_score);
-    result_record.tiles      = tiles_add(first_record.tiles, second_record.tiles);
     if (open_new) begin
-      result_record.y0 = tile_row;
+      result_record.x0    = s4_column;
+      result_record.y0    = tile_row;
+      result_record.x1    = s4_column;
+      result_record.score = 16'(tile_score);
+      result_record.tiles = 8'd1;
+    end else if (move || continue_up) begin
+      result_record.x0    = smaller(up_record.x0, s4_column);
+      result_record.y0    = up_record.y0;
+      result_record.x1    = larger(up_record.x1, s4_column);
+      result_record.score = score_saturate(up_score);
+      result_record.tiles = tiles_saturate(up_tiles);
+    end else if (merge_union) begin
+      result_record.x0    = smaller(up_record.x0, running_x0);
+      result_record.y0    = smaller(up_record.y0, running_record.y0);
+      result_record.x1    = larger(up_record.x1, running_x1);
+      result_record.score = score_saturate(union_score);
+      result_record.tiles = tiles_saturate(union_tiles);
+    end else begin
+      result_record.x0    = running_x0;
+      result_record.y0    = running_record.y0;
+      result_record.x1    = running_x1;
+      result_record.score = score_saturate(running_score);
+      result_record.tiles = tiles_saturate(running_tiles);
     end
   end
 
@@ -562,9 +652,11 @@ module rpe_region_merge
     if (!rst_n) begin
       history1_valid <= 1'b0;
       history2_valid <= 1'b0;
+      history3_valid <= 1'b0;
     end else begin
       history1_valid <= s4_present;
       history2_valid <= history1_valid;
+      history3_valid <= history2_valid;
     end
   end
 
@@ -574,6 +666,8 @@ module rpe_region_merge
     history1_root  <= moved_now ? '{current: 1'b1, column: moved_to} : s4_root_final;
     history2_label <= history1_label;
     history2_root  <= history1_root;
+    history3_label <= history2_label;
+    history3_root  <= history2_root;
   end
 
   // ROOT POINTER WRITES
@@ -649,14 +743,15 @@ module rpe_region_merge
   assign first_shift = column_step || ended_step;
 
   rpe_region_labels u_labels (
-    .clk         (clk),
-    .scan_en     (scan_en),
-    .cell_shift  (cell_shift),
-    .cell_in     (cell_in),
-    .cell_tap    (cell_tap),
-    .first_shift (first_shift),
-    .first_in    (s4_present && s4_first),
-    .first_out   (first_head)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .length_blocks (last_column[6:3]),
+    .cell_shift    (cell_shift),
+    .cell_in       (cell_in),
+    .cell_tap      (cell_tap),
+    .first_shift   (first_shift),
+    .first_in      (s4_present && s4_first),
+    .first_out     (first_head)
   );
 
   // WALKS
@@ -693,7 +788,7 @@ module rpe_region_merge
       walk_read = open_step && open_birth;
       walk_kind = READ_OPEN;
     end else if (state == STATE_CURRENT) begin
-      walk_read = !walk_count[7] && open_birth;
+      walk_read = (walk_count <= 8'(end_column)) && open_birth;
       walk_kind = READ_RESOLVE;
     end
   end
@@ -738,7 +833,7 @@ module rpe_region_merge
       resolve2_active <= 1'b0;
       resolve3_active <= 1'b0;
     end else begin
-      resolve1_active <= resolve_shift && !walk_count[7];
+      resolve1_active <= resolve_shift && (walk_count <= 8'(end_column));
       resolve2_active <= resolve1_active;
       resolve3_active <= resolve2_active;
     end
@@ -782,7 +877,7 @@ module rpe_region_merge
     end else if (state == STATE_CURRENT) begin
       roots_read_index = lookup_index;
     end else begin
-      roots_read_index = s2_label;
+      roots_read_index = s1_cell[6:0];
     end
   end
 
@@ -961,9 +1056,9 @@ module rpe_region_merge
   // SEQUENCE
   logic current_over;
 
-  assign ended_over   = (ended_left == 8'd0) || (ended_step && walk_count[6:0] == 7'd127);
-  assign current_over = frame_last ? ((opened_left == 8'd0) || (open_step && walk_count[6:0] == 7'd127))
-                                   : (walk_count == 8'd130);
+  assign ended_over   = (ended_left == 8'd0) || (ended_step && walk_count[6:0] == end_column);
+  assign current_over = frame_last ? ((opened_left == 8'd0) || (open_step && walk_count[6:0] == end_column))
+                                   : (walk_count == 8'(end_column) + 8'd3);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
