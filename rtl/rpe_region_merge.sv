@@ -967,8 +967,10 @@ module rpe_region_merge
   assign dropped    = (read2_kind == READ_OPEN) && absorbed_flag;
   assign word_last  = proposals_left == 9'd1;
 
-  // The count is set when the pass has joined its last column, and every word
-  // sent takes one off, so the word that takes the last one is the last.
+  // The counts are set when the pass has joined its last column, and every
+  // word sent takes one off, so the word that takes the last one is the last.
+  // The walk of ended regions counts its words as they return, to keep the
+  // root pointer read off the counter.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       proposals_left <= 9'd0;
@@ -981,7 +983,7 @@ module rpe_region_merge
       opened_left    <= current_opened - current_absorbed;
     end else begin
       proposals_left <= proposals_left - 9'(word_valid);
-      ended_left     <= ended_left - 8'(walk_read && walk_kind == READ_ENDED);
+      ended_left     <= ended_left - 8'(read2_kind == READ_ENDED);
     end
   end
 
