@@ -1114,6 +1114,10 @@ module rpe_region_merge
 
   assert property (@(posedge clk) disable iff (!rst_n) !absorb_running || (s4_root.column < running_column));
 
+  // A root found through the pointers is never a label that was absorbed.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(s4_present && !up_running && !up_written && !s4_recent_hit) || !bank1_data[31]);
+
   assert property (@(posedge clk) disable iff (!rst_n) !queue_push || queue_count < 2'(QUEUE_DEPTH) || queue_shift);
 
   assert property (@(posedge clk) disable iff (!rst_n) !(state == STATE_DONE) || proposals_left == 9'd0);
