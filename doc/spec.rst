@@ -414,8 +414,18 @@ The two-port wrappers assert that the ports never meet on one address in a
 cycle in which one of them writes, because the macro does not resolve that
 case and its model hides it.
 
-The region table keeps the box and class in its first bank and the score and
-the full tile count in its second. Its third and fourth banks are written as
-zero in revision A and hold the angle sums of revision B. The third
+The region table keeps the box and class in its first bank. Its second bank
+holds the score and the saturated tile count of a live region, or, for a
+region that was absorbed into another in its tile row, a flag and the
+leftmost column of the region that took it. Its third and fourth banks are
+written as zero in revision A and hold the angle sums of revision B.
+
+A region is named by its tile row's half of the table and the leftmost tile
+column that it holds in that tile row, which is also the order in which it
+is sent. One label row of 128 entries and 128 root pointers are held in
+flops. When a tile joins two regions, the survivor is the region that holds
+the smaller leftmost column, so one pointer step finds the root of every
+label of the previous tile row. This rule was argued from the planarity of
+the tile grid and is checked by an assertion in simulation, not proved. The third
 tile-accumulator bank holds the reserved field and is written as zero in
 revision A.

@@ -38,3 +38,23 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - not routed
      - 1,048,275 placed
      - ``r02_first_placement.rst``
+   * - r03 region merge
+     - d8487f0
+     - synthesis
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 686,146 (ASSOC_LANES 2)
+     - ``r03_region_merge.rst``
+   * - r04 placement
+     - d8487f0
+     - detailed placement
+     - +1.204
+     - 0.000
+     - not run
+     - not routed
+     - not routed
+     - 875,624 placed
+     - ``r04_placement.rst``

@@ -13,4 +13,4 @@ gui::set_display_controls "Layers/*" visible true
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 4.0 -area [ord::get_die_area] $::env(IMAGE_PNG)
+save_image -resolution 2.5 -area [ord::get_die_area] $::env(IMAGE_PNG)
