@@ -7,7 +7,7 @@ FLOW_COMMON := flow/settings.tcl flow/util.tcl flow/flow.mk tools/tools.mk
 FLOW_PYTHON ?= python3
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 
-.PHONY: synth floorplan place flow-floorplan flow-scan-replace flow-pdn flow-global-place flow-scan-stitch flow-detail-place \
+.PHONY: synth floorplan place cts flow-cts route flow-route finish flow-finish gds flow-floorplan flow-scan-replace flow-pdn flow-global-place flow-scan-stitch flow-detail-place \
         check-floorplan check-floorplan-fails
 
 # STAGE RUNNER
@@ -63,6 +63,30 @@ flow-detail-place: flow-scan-stitch
 	$(call run_stage,detail_place,flow/detail_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,scan_stitch),$(call stage_command,detail_place),$(call checkpoint,detail_place))
 
 place: flow-detail-place
+
+# CLOCK TREE
+flow-cts: flow-detail-place
+	$(call run_stage,cts,flow/cts.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,detail_place),$(call stage_command,cts),$(call checkpoint,cts))
+
+cts: flow-cts
+
+# ROUTING
+flow-route: flow-cts
+	$(call run_stage,route,flow/route.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,cts),$(call stage_command,route),$(call checkpoint,route))
+
+route: flow-route
+
+# FINAL FILES
+FINAL_DEF := $(FLOW_DIR)/final/$(FLOW_TOP).def
+FINAL_GDS := $(FLOW_DIR)/final/$(FLOW_TOP).gds
+
+flow-finish: flow-route
+	$(call run_stage,final,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,route),$(call stage_command,finish),$(call checkpoint,final))
+
+finish: flow-finish
+
+gds: flow-finish
+	$(call run_stage,gds,scripts/merge_gds.py $(FINAL_DEF),klayout -b -zz -r scripts/merge_gds.py -rd def_file=$(FINAL_DEF) -rd out_file=$(FINAL_GDS) -rd top_name=$(FLOW_TOP),$(FINAL_GDS))
 
 # FLOORPLAN CHECK
 CHECK_DEF ?= $(FLOW_DIR)/detail_place/$(FLOW_TOP).def

@@ -15,14 +15,14 @@ set signal_layers Metal1-Metal5
 set routing_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
 
 # FLOORPLAN
-set die_width 2443.1                    ;# rounded down to whole sites
-set die_height 1745.1                   ;# rounded down to whole rows
+set die_width 2321.2                    ;# rounded down to whole sites
+set die_height 1658.0                   ;# rounded down to whole rows
 set core_margin_x 10.08                 ;# 21 sites
 set core_margin_y 11.34                 ;# 3 rows
 set site_width 0.48
 set row_height 3.78
 set notch_width 732.8
-set notch_height 581.8
+set notch_height 525.2
 set macro_halo 10.0
 set channel_keepout 0.0                 ;# beyond the halo along each pin edge; the derived widths need none
 set back_gap 10.0                       ;# between back-to-back macros
@@ -109,3 +109,29 @@ set assoc_pattern *u_assoc*
 set assoc_padding 2                     ;# sites each side, for revision B
 set place_corners {slow}
 set setup_margin 0.0
+
+# CLOCK TREE
+set repair_corners {slow fast}
+set cts_cluster_size 8                  ;# Liberty's fanout limit, clock nets included
+set cts_max_skew 0.15
+set sram_clock_pins {A_CLK B_CLK}
+set sram_clock_buffer sg13g2_buf_4
+set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_early_ns 0.75                  ;# slow corner, ahead of the mean register arrival
+set sram_window(slow) {0.73 1.8}        ;# lead at each SRAM clock pin
+set sram_window(fast) {0.29 1.8}
+set sram_tap_reach 1600.0               ;# search radius for a tree net to tap
+set sram_tap_tries 16
+set sram_guard(slow) 0.1                ;# kept inside the window, since routed wires shift the lead
+set sram_guard(fast) 0.04
+set hold_margin 0.1
+set post_cts_setup_margin 0.1
+
+# ROUTING
+set antenna_cell sg13g2_antennanp
+set layer_adjustments {Metal1 0.5 Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set edge_strip_adjustment 0.1
+set grt_setup_margin 0.05
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_seed 0

@@ -68,11 +68,20 @@ proc flow::read_constraints {sdc} {
 }
 
 proc flow::check_constrained {report} {
-  check_setup -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops > $report
   set channel [open $report]
-  set text [string trim [read $channel]]
+  set lines [split [string trim [read $channel]] \n]
   close $channel
-  if {$text ne ""} { flow::fail "timing setup is not clean, see $report" }
+  # Once port delays have a reference pin, the timer lists inputs that drive nothing (the unread bits of reg_wdata) as endpoints.
+  set faults {}
+  foreach line $lines {
+    set name [string trim $line]
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
+    if {[string match "Warning: There are * unconstrained endpoints." $line]} continue
+    lappend faults $line
+  }
+  if {[llength $faults]} { flow::fail "timing setup is not clean, see $report" }
 }
 
 proc flow::check_supplies {report} {
@@ -115,4 +124,79 @@ proc flow::check_supplies {report} {
     }
     if {[file exists $report.$net] && [file size $report.$net] > 0} { flow::fail "supply net $net has faults, see $report.$net" }
   }
+}
+
+# Midway between the early and the late arrival of a rising clk_core edge at a pin.
+proc flow::arrival {pin scene {missing fail}} {
+  with_output_to_variable text { report_arrival -scene $scene -digits 4 $pin }
+  if {![regexp {\(clk_core \^\) r (-?[0-9.]+):(-?[0-9.]+)} $text -> early late]} {
+    if {$missing eq "skip"} { return "" }
+    flow::fail "no rising clk_core arrival at [get_full_name $pin] ($scene)"
+  }
+  expr {($early + $late) / 2.0}
+}
+
+proc flow::sram_clock_iterms {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] in $::sram_clock_pins} { lappend found $iterm }
+    }
+  }
+  return $found
+}
+
+# Every SRAM clock pin must lead the mean register arrival of clk_core by a lead inside the window at both corners.
+proc flow::check_sram_clock {report} {
+  set channel [open $report w]
+  set faults {}
+  foreach scene $::repair_corners {
+    set mean [mean_clock_arrival clk_core $scene]
+    lassign $::sram_window($scene) least most
+    puts $channel [format "%s: mean register arrival %.3f ns, window %.2f to %.2f ns" $scene $mean $least $most]
+    foreach iterm [flow::sram_clock_iterms] {
+      set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+      set lead [expr {$mean - [flow::arrival [get_pins $name] $scene]}]
+      set verdict [expr {$lead >= $least && $lead <= $most ? "ok" : "OUT"}]
+      puts $channel [format "  %-50s lead %.3f %s" $name $lead $verdict]
+      if {$verdict ne "ok"} { lappend faults "$name $scene" }
+    }
+  }
+  close $channel
+  if {[llength $faults]} { flow::fail "[llength $faults] SRAM clock pins outside the early window, see $report" }
+}
+
+proc flow::report_stage {stage_dir} {
+  file mkdir $stage_dir
+  set channel [open $stage_dir/summary.rpt w]
+  foreach scene $::repair_corners {
+    set figures {}
+    foreach side {max min} {
+      lappend figures [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $side]]
+      lappend figures [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] $side]]
+    }
+    puts $channel [format "%-5s setup WNS %8.3f TNS %10.3f  hold WNS %8.3f TNS %10.3f" $scene {*}$figures]
+  }
+  close $channel
+  report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $stage_dir/setup.rpt
+  report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 3 > $stage_dir/hold.rpt
+  report_clock_skew -digits 3 > $stage_dir/skew.rpt
+  report_clock_latency -digits 3 > $stage_dir/latency.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
+  report_design_area > $stage_dir/area.rpt
+  foreach file {summary area} {
+    set channel [open $stage_dir/$file.rpt]
+    puts [read $channel]
+    close $channel
+  }
+}
+
+# The router goes on past overflow, so the congestion report it leaves decides.
+proc flow::check_overflow {report} {
+  if {![file exists $report]} return
+  set channel [open $report]
+  set edges [regexp -all -line {^violation type:} [read $channel]]
+  close $channel
+  if {$edges} { flow::fail "global route overflows on $edges gcell edges, see $report" }
 }

@@ -2,9 +2,9 @@ include = "signoff/ikebana_rpe.limits.toml"
 design = "designs/ikebana_rpe.json"
 
 [files]
-synth = "build/flow/ikebana_rpe/synth/synth.v"
-def = "build/flow/ikebana_rpe/final/final.def"
-gds = "build/flow/ikebana_rpe/final/final.gds"
+synth = "build/flow/synth/ikebana_rpe.v"
+def = "build/flow/final/ikebana_rpe.def"
+gds = "build/flow/final/ikebana_rpe.gds"
 
 [[mode]]
 name = "func"

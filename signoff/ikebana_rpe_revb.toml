@@ -2,9 +2,9 @@ include = "signoff/ikebana_rpe_revb.limits.toml"
 design = "designs/ikebana_rpe_revb.json"
 
 [files]
-synth = "build/flow/ikebana_rpe_revb/synth/synth.v"
-def = "build/flow/ikebana_rpe_revb/final/final.def"
-gds = "build/flow/ikebana_rpe_revb/final/final.gds"
+synth = "build/flow/revb/synth/ikebana_rpe.v"
+def = "build/flow/revb/final/ikebana_rpe.def"
+gds = "build/flow/revb/final/ikebana_rpe.gds"
 
 [[mode]]
 name = "func"

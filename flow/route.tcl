@@ -1,0 +1,98 @@
+source flow/settings.tcl
+source flow/util.tcl
+set flow_dir $::env(FLOW_DIR)
+set stage_dir $flow_dir/route
+file mkdir $stage_dir
+flow::read_timing $repair_corners
+flow::load cts
+set ::clock_tree_built 1
+flow::read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers
+set block [ord::get_db_block]
+
+# SRAM ANTENNA DIODES
+# The SRAM abstracts carry no antenna values, so check_antennas can't see a long net into or out of a macro.
+# A diode is placed beside each driven SRAM input and beside each gate that an SRAM output drives.
+set diode_master [[ord::get_db] findMaster $antenna_cell]
+set diodes 0
+proc flow::add_diode {net x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] $::diode_master sram_diode_[incr ::diodes]]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $net
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isInputSignal]} {
+      flow::add_diode $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach load [$net getITerms] {
+        if {$load eq $iterm || ![$load isInputSignal]} continue
+        lassign [[$load getInst] getLocation] x y
+        flow::add_diode $net $x $y
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $diodes"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# GLOBAL ROUTE
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+# The strips between the outer macro edges and the die edge hold no cell pins, so Metal2 needs no reserve for pin access there.
+set die [$block getDieArea]
+set die_right [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}]
+set die_top [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]
+set strip [expr {$core_margin_x + $macro_halo}]
+foreach region [list [list 0 0 $strip $die_top] [list [expr {$die_right - $strip}] 0 $die_right $die_top]] {
+  set_global_routing_region_adjustment $region -layer Metal2 -adjustment $edge_strip_adjustment
+}
+file delete $stage_dir/congestion.rpt $stage_dir/congestion_repaired.rpt
+global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
+flow::check_overflow $stage_dir/congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+flow::report_stage $stage_dir/global
+repair_design
+repair_timing -setup -setup_margin $grt_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion_repaired.rpt -verbose
+flow::check_overflow $stage_dir/congestion_repaired.rpt
+estimate_parasitics -global_routing
+flow::check_sram_clock $stage_dir/sram_clock.rpt
+
+# ANTENNAS
+repair_antennas $antenna_cell -ratio_margin $antenna_margin
+check_antennas -report_file $stage_dir/antenna_global.rpt
+
+# FILL
+# Decap cells break M1.b next to some cells, so only plain fill cells are placed.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -or_seed $route_seed -verbose 1
+set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
+if {$antennas} { flow::fail "$antennas antenna violations after detailed routing, see $stage_dir/antenna.rpt" }
+set markers [detailed_route -check_only -output_drc $stage_dir/drc_check.rpt]
+puts "router markers: $markers"
+if {$markers} { flow::fail "$markers router markers, see $stage_dir/drc_check.rpt" }
+
+# CHECKS
+flow::check_supplies $stage_dir/supplies.rpt
+estimate_parasitics -global_routing
+flow::report_stage $stage_dir
+flow::save route
