@@ -29,6 +29,7 @@ mutants:
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/signoff.mk
 
 # CONSTRAINTS ON THE PLACED LAYOUT
 early: place
