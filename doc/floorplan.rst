@@ -138,11 +138,11 @@ B's logic is expected to bring it to about 52% in the same outline.
 ==========================================  ========================
 figure                                      value
 ==========================================  ========================
-cell area at synthesis, ASSOC_LANES 2       852,218 um2 (run r01)
-cell area, scan-inserted revision A         994,008 um2 (run r02)
-outline from it                             2,442.72 x 1,742.58 um
-notch                                       732.8 x 581.8 um
-utilization at placement                    47.9% (run r02)
+cell area at synthesis, ASSOC_LANES 2       686,146 um2 (run r03)
+cell area, scan-inserted revision A         819,036 um2 (run r04)
+outline from it                             2,320.8 x 1,655.64 um
+notch                                       732.8 x 525.2 um
+utilization at placement                    48.0% (run r04)
 ==========================================  ========================
 
 The outline is not frozen yet. It is computed again from the netlist at
