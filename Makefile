@@ -28,6 +28,7 @@ mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
 
 include tools/tools.mk
+include tools/xcheck.mk
 include flow/flow.mk
 include flow/signoff.mk
 
@@ -41,7 +42,7 @@ picture: place
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test cases-check mutants place eqcheck early check-floorplan check-floorplan-fails eqcheck-fails
+CI_STEPS := model-test cases-check mutants xcheck xcheck-fails place eqcheck early check-floorplan check-floorplan-fails eqcheck-fails
 
 ci:
 	@passed=0; failed=0; failures=""; \
