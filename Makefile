@@ -29,6 +29,7 @@ mutants:
 
 include tools/tools.mk
 include tools/xcheck.mk
+include tools/scan.mk
 include flow/flow.mk
 include flow/signoff.mk
 
@@ -42,7 +43,7 @@ picture: place
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test cases-check mutants xcheck xcheck-fails place eqcheck early check-floorplan check-floorplan-fails eqcheck-fails
+CI_STEPS := model-test cases-check mutants xcheck xcheck-fails place eqcheck scan-sim scan-sim-fails early check-floorplan check-floorplan-fails eqcheck-fails
 
 ci:
 	@passed=0; failed=0; failures=""; \
