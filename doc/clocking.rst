@@ -214,12 +214,24 @@ Implementation
 The tree builder ignores latencies set on pins, and the SDC carries no
 latency or exception for the macros. The 24 SRAM clock pins (A_CLK and B_CLK
 of the eleven two-port macros, A_CLK of the two run buffers) are detached
-from clk_core before clock tree synthesis. Once the register tree is built,
-they are joined to a net of the tree that arrives about 0.75 ns ahead of the
-mean register arrival at the slow corner, each pair of macros from its own
-buffer in its channel. The flow then reports the arrival at each SRAM clock
-pin at both corners against the window above, and timing repair runs after
-that. In shift the early clock stays in place and costs nothing at 40 ns.
+from clk_core before clock tree synthesis, so that the register tree is
+balanced on the registers alone.
+
+No net of the register tree near the macros arrives early enough to be
+tapped. A buffered clock wire costs about 0.4 ns a millimetre at the slow
+corner, and the column-state pair lies about 2.5 mm from the clk_core port,
+so a branch taken from the tree near a macro arrives too late, and one taken
+high in the tree loads the register tree with long wires. The SRAM clock pins
+therefore get a tree of their own. A buffer beside the clk_core port drives
+it, and the tree builder balances it over all 24 pins. If the pins then lead
+the mean register arrival by less than 0.85 ns at the slow corner (the aim
+plus 0.1 ns for routing) or by less than 0.33 ns at the fast corner, buffers
+are put in front of the register tree's root until they do. The SRAM tree is
+kept out of timing repair, and the delay is checked again after repair.
+
+The flow reports the arrival at each SRAM clock pin at both corners against
+the window above after the tree, after global routing and on the extracted
+layout. In shift the early clock stays in place and costs nothing at 40 ns.
 
 Regenerating the figures
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -10,6 +10,9 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers
 
+# PORT BUFFERS
+buffer_ports
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

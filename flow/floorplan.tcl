@@ -41,7 +41,8 @@ create_blockage -region $notch
 foreach layer $routing_layers {
   create_obstruction -region $notch -layer $layer
 }
-set row_cuts [list $notch]
+# Rows end one row short of the notch, because a rail on its edge gets no via up to the straps, which the notch cuts.
+set row_cuts [list [list [lindex $notch 0] [expr {[lindex $notch 1] - $row_height}] $die_width $die_height]]
 
 # MACROS
 set macros {}
@@ -59,10 +60,26 @@ foreach {group query} $macro_groups {
 
 proc snap {value step origin} { expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step} }
 
+# The east stack hangs from the notch and is then lowered by whole rows onto the south core edge, so that no cells sit
+# between F1 and the die edge, where they could reach the proposal pins only up the narrow strip east of F1.
+proc stack_bottom {stack top} {
+  global banks block dbu row_height core_bottom back_gap channel_width
+  set cursor $top
+  foreach {group bank orient channel} $stack {
+    set master [[$block findInst [lindex $banks($group) $bank]] getMaster]
+    set y [snap [expr {$cursor - [$master getHeight] / double($dbu)}] $row_height $core_bottom]
+    set cursor [expr {$y - ($channel eq "-" ? $back_gap : $channel_width($channel))}]
+  }
+  return $y
+}
+set east_top [expr {$die_height - $notch_height - $macro_halo}]
+set east_drop [expr {floor(([stack_bottom $east_stack $east_top] - $core_bottom - $macro_halo) / $row_height + 1e-9) * $row_height}]
+set east_top [expr {$east_top - $east_drop}]
+
 set placed {}
 foreach {stack_name stack top x_side} [list \
     west $west_stack [expr {$core_top - $macro_halo}] left \
-    east $east_stack [expr {$die_height - $notch_height - $macro_halo}] right] {
+    east $east_stack $east_top right] {
   set cursor $top
   foreach {group bank orient channel} $stack {
     set name [lindex $banks($group) $bank]

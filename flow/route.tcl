@@ -87,7 +87,13 @@ check_placement -verbose
 detailed_route -output_drc $stage_dir/drc.rpt -or_seed $route_seed -verbose 1
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 if {$antennas} { flow::fail "$antennas antenna violations after detailed routing, see $stage_dir/antenna.rpt" }
-set markers [detailed_route -check_only -output_drc $stage_dir/drc_check.rpt]
+# The check returns nothing, so its report is counted.
+file delete $stage_dir/drc_check.rpt
+detailed_route -check_only -output_drc $stage_dir/drc_check.rpt
+if {![file exists $stage_dir/drc_check.rpt]} { flow::fail "the router's check wrote no report" }
+set channel [open $stage_dir/drc_check.rpt]
+set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+close $channel
 puts "router markers: $markers"
 if {$markers} { flow::fail "$markers router markers, see $stage_dir/drc_check.rpt" }
 

@@ -83,6 +83,7 @@ set strap5_offset 12.0                  ;# from the macro edge, so a VDD strap c
 set strap_top_width 4.0
 set strap_top_pitch 75.6
 set strap_top_offset 20.0
+set rail_via_columns 2
 
 # SCAN
 set scan_flop_map {
@@ -104,7 +105,7 @@ set scan_band_height 60.0               ;# serpentine bands for ordering by loca
 set scan_sync_first_stage {{*.stage\[0\]*}}
 
 # PLACEMENT
-set place_density 0.62
+set place_density 0.56
 set assoc_pattern *u_assoc*
 set assoc_padding 2                     ;# sites each side, for revision B
 set place_corners {slow}
@@ -115,13 +116,12 @@ set repair_corners {slow fast}
 set cts_cluster_size 8                  ;# Liberty's fanout limit, clock nets included
 set cts_max_skew 0.15
 set sram_clock_pins {A_CLK B_CLK}
-set sram_clock_buffer sg13g2_buf_4
-set sram_clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_root_cell sg13g2_buf_16
+set register_delay_cell sg13g2_buf_4
+set register_delay_limit 8
 set sram_early_ns 0.75                  ;# slow corner, ahead of the mean register arrival
 set sram_window(slow) {0.73 1.8}        ;# lead at each SRAM clock pin
 set sram_window(fast) {0.29 1.8}
-set sram_tap_reach 1600.0               ;# search radius for a tree net to tap
-set sram_tap_tries 16
 set sram_guard(slow) 0.1                ;# kept inside the window, since routed wires shift the lead
 set sram_guard(fast) 0.04
 set hold_margin 0.1
@@ -129,7 +129,7 @@ set post_cts_setup_margin 0.1
 
 # ROUTING
 set antenna_cell sg13g2_antennanp
-set layer_adjustments {Metal1 0.5 Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set edge_strip_adjustment 0.1
 set grt_setup_margin 0.05
 set antenna_margin 30

@@ -119,6 +119,7 @@ proc flow::check_supplies {report} {
   close $channel
   if {[llength $open]} { flow::fail "[llength $open] supply pins are unconnected, see $report" }
   foreach net {VDD VSS} {
+    file delete $report.$net
     if {[catch {check_power_grid -net $net -error_file $report.$net} message]} {
       flow::fail "supply net $net is not connected: $message"
     }

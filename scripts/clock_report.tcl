@@ -13,6 +13,13 @@ proc fail {message} {
   exit 1
 }
 
+proc skew_of {text clock kind} {
+  foreach section [regexp -all -inline {Clock \S+\n(?:[^\n]+\n?)+} $text] {
+    if {[regexp "^Clock $clock\n" $section] && [regexp "(-?\[0-9.\]+) $kind skew" $section -> value]} { return $value }
+  }
+  return ""
+}
+
 proc read_design {corner} {
   read_lef $::tech_lef
   read_lef $::cell_lef
@@ -38,6 +45,9 @@ if {[info exists ::env(CLOCK_MODE)]} {
   set ::clock_tree_built 1
   read_sdc $mode_sdc($mode)
   read_spef $out/layout.spef
+  # report_clock_skew -clock stops with a Tcl error in this release, so every clock is reported at once and split.
+  with_output_to_variable setup_text { report_clock_skew -digits 3 }
+  with_output_to_variable hold_text { report_clock_skew -hold -digits 3 }
   set channel [open $out/$mode.$corner.rpt w]
   foreach clock $clocks {
     if {![llength [get_clocks -quiet $clock]]} { fail "clock $clock is missing in mode $mode" }
@@ -47,10 +57,10 @@ if {[info exists ::env(CLOCK_MODE)]} {
     dict for {pin times} $pins { lappend latencies [expr {[sta::time_sta_ui [lindex [dict values $times] 0]]}] }
     if {![llength $latencies]} { fail "clock $clock has no propagated arrival at $corner in mode $mode" }
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
-    with_output_to_variable skew { report_clock_skew -clock $clock -digits 3 }
-    if {![regexp {(-?[0-9.]+) setup skew} $skew -> setup_skew]} { fail "no skew for $clock at $corner in mode $mode" }
-    with_output_to_variable hold { report_clock_skew -hold -clock $clock -digits 3 }
-    if {![regexp {(-?[0-9.]+) hold skew} $hold -> hold_skew]} { fail "no hold skew for $clock at $corner in mode $mode" }
+    set setup_skew [skew_of $setup_text $clock setup]
+    set hold_skew [skew_of $hold_text $clock hold]
+    if {$setup_skew eq ""} { fail "no skew for $clock at $corner in mode $mode" }
+    if {$hold_skew eq ""} { fail "no hold skew for $clock at $corner in mode $mode" }
     set least [tcl::mathfunc::min {*}$latencies]
     set most [tcl::mathfunc::max {*}$latencies]
     puts $channel [format "%-5s %-5s %-8s sinks %5d  insertion min %.3f mean %.3f max %.3f ns  spread %.3f ns  report_clock_skew setup %s hold %s ns" \

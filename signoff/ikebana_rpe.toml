@@ -1,5 +1,6 @@
 include = "signoff/ikebana_rpe.limits.toml"
 design = "designs/ikebana_rpe.json"
+patience = 3
 
 [files]
 synth = "build/flow/synth/ikebana_rpe.v"
