@@ -58,3 +58,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - not routed
      - 875,624 placed
      - ``r04_placement.rst``
+   * - r05 clock tree, route, GDS
+     - 38eea79
+     - GDS
+     - +0.774
+     - 0.000
+     - +0.272 slow, +0.105 fast
+     - 0
+     - 0 router markers
+     - 2,431,636 design
+     - ``r05_clock_tree_and_route.rst``
