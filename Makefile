@@ -38,8 +38,8 @@ early: place
 	signoff run $(CONFIG) --early $(FLOW_DIR)/detail_place/$(FLOW_TOP).def --out $(BUILD)/signoff/early
 
 # LAYOUT PICTURE
-picture: place
-	IMAGE_DEF=$(FLOW_DIR)/detail_place/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_placed.png \
+picture: finish
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 
 # CONTINUOUS INTEGRATION
