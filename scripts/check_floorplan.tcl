@@ -13,6 +13,40 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 proc box_of {object} { list [$object xMin] [$object yMin] [$object xMax] [$object yMax] }
+
+# Signal wires as the DEF's NETS section gives them: name, layer and the box of each segment.
+# The database's wire objects give no shapes in this release, so the text is read.
+proc routed_segments {def_file} {
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nNETS " $text]
+  if {$start < 0} { return {} }
+  set stop [string first "\nEND NETS" $text $start]
+  set segments {}
+  foreach statement [split [string range $text $start $stop] ";"] {
+    if {![regexp {^\s*-\s+(\S+)} $statement -> name]} continue
+    foreach {whole layer points} [regexp -all -inline {(?:ROUTED|NEW)\s+(\S+)((?:\s+(?:\([^)]*\)|(?!NEW\s)[A-Za-z]\S*|[0-9]+))*)} $statement] {
+      set x ""
+      set y ""
+      foreach point [regexp -all -inline {\([^)]*\)} $points] {
+        # A patch's RECT ( dx1 dy1 dx2 dy2 ) is an offset from the point before it, not a point.
+        if {[llength [string trim $point "()"]] > 3} continue
+        lassign [string trim $point "()"] px py
+        if {$px eq "*"} { set px $x }
+        if {$py eq "*"} { set py $y }
+        if {$x ne ""} {
+          lappend segments [list $name $layer [list [expr {min($x, $px)}] [expr {min($y, $py)}] [expr {max($x, $px)}] [expr {max($y, $py)}]]]
+        } else {
+          lappend segments [list $name $layer [list $px $py $px $py]]
+        }
+        set x $px
+        set y $py
+      }
+    }
+  }
+  return $segments
+}
 proc plain {name} { string map {\\ {}} $name }
 proc first_stage {name} {
   foreach pattern $::scan_sync_first_stage { if {[string match $pattern [plain $name]]} { return 1 } }
@@ -140,24 +174,20 @@ foreach net [$block getNets] {
       if {[overlaps [box_of $sbox] $notch]} { fault "supply shape of [$net getName] in the notch at [box_of $sbox]"; break }
     }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      if {[overlaps [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] $notch]} { fault "wire of [$net getName] in the notch"; break }
-    }
-  }
+}
+foreach segment [routed_segments $def_file] {
+  lassign $segment name layer box
+  if {[overlaps $box $notch]} { fault "wire of $name on $layer in the notch at $box" }
 }
 
 # ROUTING LAYERS
 set top_signal [[[$db getTech] findLayer [lindex [split $signal_layers -] 1]] getRoutingLevel]
+foreach segment [routed_segments $def_file] {
+  lassign $segment name layer box
+  set level [[[$db getTech] findLayer $layer] getRoutingLevel]
+  if {$level > $top_signal} { fault "net $name is routed on $layer" }
+}
 foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_signal} { fault "net [$net getName] is routed on [$layer getName]"; break }
-    }
-  }
   foreach swire [$net getSWires] {
     foreach sbox [$swire getWires] {
       set layer [$sbox getTechLayer]
