@@ -25,7 +25,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
 include tools/tools.mk
 include tools/xcheck.mk
