@@ -3,7 +3,10 @@ source flow/settings.tcl
 set def $::env(CLOCK_DEF)
 set out $::env(CLOCK_OUT)
 set modes [expr {[info exists ::env(CLOCK_MODES)] ? $::env(CLOCK_MODES) : "func shift"}]
-set corners [expr {[info exists ::env(CLOCK_CORNERS)] ? $::env(CLOCK_CORNERS) : "slow fast"}]
+set corners [expr {[info exists ::env(CLOCK_CORNERS)] ? $::env(CLOCK_CORNERS) : "slow typ fast"}]
+# The flow repairs at the slow and fast corners only; the report also reads the typical one.
+set cell_libs(typ) $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set macro_lib_suffix(typ) typ_1p20V_25C
 set clocks {clk_core clk_reg}
 set mode_sdc(func) constraints/ikebana_rpe.func.sdc
 set mode_sdc(shift) constraints/ikebana_rpe.shift.sdc
