@@ -68,3 +68,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 router markers
      - 2,431,636 design
      - ``r05_clock_tree_and_route.rst``
+   * - r06 first full sign-off
+     - 29f21bb
+     - sign-off
+     - +1.117
+     - 0.000
+     - +0.096 fast, +0.312 slow
+     - 0
+     - 0 (deck and router)
+     - 963,731 cells
+     - ``r06_first_signoff.rst``
