@@ -76,8 +76,3 @@ scheme = "qualified"
 from = ["u_config_cdc.held_set"]
 to = ["u_config_cdc.core_set"]
 reason = "committed set held stable in flops during the handshake and loaded by the core when the synchronized request arrives"
-
-# Revision A outline at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max = 3842410

@@ -67,3 +67,9 @@ max = 1024
 [[goal]]
 figure = "bench_max_proposal_latency_cycles"
 max = 512
+
+# Revision A outline, fixed at RTL freeze: 2,320.8 x 1,655.64 um
+[[goal]]
+figure = "die_area_um2"
+min = 3842408
+max = 3842410
