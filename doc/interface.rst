@@ -87,7 +87,8 @@ bits       field        meaning
 20:14      x1           rightmost tile column
 27:21      y1           bottom tile row
 29:28      class        1 for 1D, 2 for 2D
-31:30      orientation  dominant angle bin in revision B, 0 in revision A
+31:30      orientation  revision B: dominant angle bin (0 upright, 1 right, 2 left,
+                        3 flat, see :doc:`spec`); revision A: 0
 47:32      score        sum of the region's tile scores, saturating at 65,535
 55:48      tiles        number of tiles in the region, saturating at 255
 59:56      frame        frame number modulo 16, counted from 0 after rst_core_n

@@ -18,9 +18,11 @@ for bit at the proposal word, and how the units are arranged to sustain the
 pixel rate. Floorplan and clocking are derived in :doc:`floorplan` and
 :doc:`clocking`.
 
-Two revisions are built from one tree. Revision A is described here.
-Revision B (the define ``RPE_REV_B``) adds coarse orientation and keeps every
-port, memory and field position of revision A.
+Two revisions are built from one tree. Revision A is described here, and
+revision B (the define ``RPE_REV_B``) in *Orientation (revision B)*. B adds
+coarse orientation and keeps every port, memory, field position and result of
+revision A: only the reserved tile field, the third and fourth region-table
+banks, the orientation field of the proposal word and the ID register differ.
 
 Notation
 --------
@@ -284,6 +286,92 @@ and no region is ever lost.
 
 The proposal word is given in :doc:`interface`.
 
+Orientation (revision B)
+------------------------
+
+Revision B estimates the direction of the edges of each region from the
+association of rows. Everything above holds unchanged in B; this section only
+adds the angle bins, their sums and the orientation field.
+
+Pairs
+~~~~~
+
+While row ``y >= 1`` is associated, a current run ``c`` that gets a parent
+``p`` in the sweep (the first previous run of its polarity that overlaps it)
+forms the pair ``(c, p)``. The pair counts when both starts are inside the
+row, ``S_c >= 1`` and ``S_p >= 1``, because a row's first run starts at the
+row's left end and not at an edge. A current run forms at most one pair, and
+a run without a parent (a start corner) forms none. Row 0 of a frame, the
+runs of a previous row that are left when a short current row ends, and the
+column runs of the column tracker form no pairs.
+
+The displacement of a counting pair is ``d = S_c - S_p`` in pixels per row
+(the two runs lie in adjacent rows). It is positive when the edge at the
+start of the run moves right from row ``y-1`` to row ``y``, that is, when the
+edge runs from upper left to lower right in the image.
+
+============  =================  ==============================================
+angle bin     displacement       edges
+============  =================  ==============================================
+0 (upright)   ``d = 0``          within about 27 degrees of vertical
+1 (right)     ``1 <= d <= 2``    leaning, lower end to the right
+2 (left)      ``-2 <= d <= -1``  leaning, lower end to the left
+3 (flat)      ``|d| >= 3``       more than about 68 degrees from vertical
+============  =================  ==============================================
+
+The degrees are those of a straight edge whose displacement rounds to the
+bin's values in most rows: a slope ``s`` in pixels per row gives ``floor(s)``
+or ``floor(s) + 1`` in each row, so the bins split the slopes at 0.5 and 2.5
+pixels per row.
+
+Tile angle bins
+~~~~~~~~~~~~~~~
+
+Each tile record of revision B holds four angle counts ``angle0`` to
+``angle3`` in its reserved field, 8 bits each, which start at zero with the
+tile row and add with ``sat8`` like the other counts. A counting pair adds 1
+to the count of its bin in the tile of its current run, ``(y >> 5, S_c >>
+5)``, the same tile that takes ``c``'s width bin and corners. A pair whose
+parent starts in another tile, or in row ``32R - 1`` of the tile row above,
+is still charged to the current run's tile and tile row. A tile can see at
+most 8 run starts in a row (runs are at least 4 pixels wide), so 32 rows can
+reach 256 pairs and the count saturates at 255.
+
+============  =====  ========  ===============================================
+field         bits   record    counts
+============  =====  ========  ===============================================
+angle0        8      71:64     counting pairs in angle bin 0
+angle1        8      79:72     counting pairs in angle bin 1
+angle2        8      87:80     counting pairs in angle bin 2
+angle3        8      95:88     counting pairs in angle bin 3
+============  =====  ========  ===============================================
+
+The angle counts do not enter the class or the score of a tile, so B's
+classes, boxes, scores and tile counts are those of revision A.
+
+Region sums and the orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A region keeps four angle sums ``A0`` to ``A3``, 16 bits each: ``Ak`` is
+``sat16`` of the sum of ``anglek`` over all the region's tiles, in every tile
+row. When two regions join, each sum becomes ``sat16`` of the two sums, which
+gives the same value in any order of joining. A region of the largest size
+(128 x 128 tiles of 255 each, 4,177,920) would need 22 bits a sum; the table
+has 64 spare bits for four sums, so a sum saturates once its tiles hold more
+than 65,535 pairs of its bin (257 tiles saturated in that bin, for example).
+
+The orientation of a region is its dominant bin: the ``k`` with the largest
+``Ak``. Of bins with equal largest sums the smallest ``k`` wins, so sums that
+all saturate give 0. A region whose four sums are all zero has no counting
+pair, which is what a code with horizontal bars gives (its rows see no edge
+that continues from row to row, and only the column path finds it), and its
+orientation is 3 (flat).
+
+The orientation is sent in bits 31:30 of the proposal word. Regions, their
+order, ``prop_tlast`` and every other field are those of revision A, and a
+frame ended by an error or a misplaced sof sends its open regions with their
+orientation like any other. ID reads 0x52504542 in revision B.
+
 Configuration
 -------------
 
@@ -327,6 +415,17 @@ of row must cost no cycle. The first runs of each row are kept in flops as
 they are written to the run buffer, and the next row's association starts
 from them while the buffer's read latency passes.
 
+Size
+----
+
+The first plan estimated about 30,500 standard cells for revision A and
+33,000 for revision B. We correct the estimate to the measured size, since
+ASSOC_LANES is already at the smallest value that sustains the row rate.
+Run r03 synthesized the engine with each setting: 31,759 cells with one lane,
+35,176 with two and 36,364 with three. One lane needs about 2,046 cycles for
+the densest pair of rows, twice the row time, so two lanes are the planned
+size. The frozen revision A RTL gives 35,163 cells at synthesis (run r06).
+
 Units and pipeline
 ------------------
 
@@ -358,6 +457,33 @@ In data-flow order:
     register slice in front of the port.
 11. rpe_regs, rpe_config_cdc and rpe_status_cdc on clk_reg and across the
     clocks.
+
+Revision B in the units
+~~~~~~~~~~~~~~~~~~~~~~~
+
+B's logic sits beside the association loop and in the units after it. None of
+it feeds the loop's comparison, pointer advance or comparand selection, so the
+loop's path is that of revision A.
+
+* rpe_assoc keeps, with the parent label of the current run in progress, the
+  start of that parent (12 bits), taken from the comparand that becomes the
+  parent. Each finished record carries it to the finish queue. The
+  displacement and its bin are computed from the queue's registered output,
+  after the loop, and travel with the run's width and corners.
+* rpe_scorer gathers the four angle counts with the other counts of the row
+  stream while the stream stays in one tile, and its same-tile bypass merges
+  them like the others. Each update carries the tile-store half of its own
+  tile row, so a pair found while the halves change goes with its run.
+* rpe_tile_store writes the row stream's angle counts into the third bank
+  (the reserved field) by the same first-write rule as the other fields.
+* rpe_region_merge reads the third bank with the tile, keeps the four sums in
+  the region table's third and fourth banks, adds them with ``sat16`` when
+  regions join, and derives the orientation as a region is sent.
+* rpe_regs returns B's ID.
+
+A core reset clears these parts with the rest of clk_core's domain, and the
+first-write rule means that no angle count of an earlier frame or of a reset
+tile store is ever read.
 
 Run records
 ~~~~~~~~~~~
@@ -418,7 +544,9 @@ The region table keeps the box and class in its first bank. Its second bank
 holds the score and the saturated tile count of a live region, or, for a
 region that was absorbed into another in its tile row, a flag and the
 leftmost column of the region that took it. Its third and fourth banks are
-written as zero in revision A and hold the angle sums of revision B.
+written as zero in revision A and hold the angle sums of revision B: ``A0`` in
+bits 15:0 and ``A1`` in bits 31:16 of the third bank, ``A2`` and ``A3`` in the
+fourth.
 
 A region is named by its tile row's half of the table and the leftmost tile
 column that it holds in that tile row, which is also the order in which it
@@ -427,5 +555,6 @@ flops. When a tile joins two regions, the survivor is the region that holds
 the smaller leftmost column, so one pointer step finds the root of every
 label of the previous tile row. This rule was argued from the planarity of
 the tile grid and is checked by an assertion in simulation, not proved. The third
-tile-accumulator bank holds the reserved field and is written as zero in
-revision A.
+tile-accumulator bank holds the reserved field, which is written as zero in
+revision A and holds ``angle0`` (bits 7:0) to ``angle3`` (bits 31:24) in
+revision B.
