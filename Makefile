@@ -33,6 +33,32 @@ include tools/scan.mk
 include flow/flow.mk
 include flow/signoff.mk
 
+# REVISION A FREEZE
+# Revision A built from this tree must give the netlist of the frozen RTL, with the same synthesis script and constraints.
+FROZEN_COMMIT := d8487f0
+FROZEN_DIR := $(BUILD)/frozen
+
+.PHONY: frozen-check frozen-check-fails
+
+frozen-check: synth
+	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/tree
+	git archive $(FROZEN_COMMIT) rtl designs/ikebana_rpe.json | tar -x -C $(FROZEN_DIR)/tree
+	mkdir -p $(FROZEN_DIR)/tree/constraints $(FROZEN_DIR)/tree/tools
+	cp $(FLOW_SDC) $(FROZEN_DIR)/tree/constraints/
+	cp $(SYNTH_SCRIPT) $(FROZEN_DIR)/tree/tools/
+	cd $(FROZEN_DIR)/tree && $(call synth_command,designs/ikebana_rpe.json,$(abspath $(FROZEN_DIR))/synth) > $(abspath $(FROZEN_DIR))/synth.log 2>&1
+	$(PYTHON) scripts/compare_netlists.py $(FROZEN_DIR)/synth/$(FLOW_TOP).v $(FLOW_NETLIST)
+
+# The comparison must refuse a copy of the netlist with one inverter of another drive strength.
+frozen-check-fails: synth
+	@mkdir -p $(FROZEN_DIR)
+	sed '0,/sg13g2_inv_1 /s//sg13g2_inv_2 /' $(FLOW_NETLIST) > $(FROZEN_DIR)/damaged.v
+	@if $(PYTHON) scripts/compare_netlists.py $(FLOW_NETLIST) $(FROZEN_DIR)/damaged.v > $(FROZEN_DIR)/damaged.log; then \
+	  echo "frozen-check-fails: the damaged netlist passed"; exit 1; \
+	fi
+	@grep "NETLISTS DIFFER: 1 lines" $(FROZEN_DIR)/damaged.log
+	@echo "frozen-check-fails: the damaged netlist was refused"
+
 # CONSTRAINTS ON THE PLACED LAYOUT
 early: place
 	signoff run $(CONFIG) --early $(FLOW_DIR)/detail_place/$(FLOW_TOP).def --out $(BUILD)/signoff/early
