@@ -291,19 +291,26 @@ Orientation (revision B)
 
 Revision B estimates the direction of the edges of each region from the
 association of rows. Everything above holds unchanged in B; this section only
-adds the angle bins, their sums and the orientation field.
+adds the angle bins, the tiles' votes and the orientation field.
 
 Pairs
 ~~~~~
 
 While row ``y >= 1`` is associated, a current run ``c`` that gets a parent
 ``p`` in the sweep (the first previous run of its polarity that overlaps it)
-forms the pair ``(c, p)``. The pair counts when both starts are inside the
-row, ``S_c >= 1`` and ``S_p >= 1``, because a row's first run starts at the
-row's left end and not at an edge. A current run forms at most one pair, and
-a run without a parent (a start corner) forms none. Row 0 of a frame, the
-runs of a previous row that are left when a short current row ends, and the
-column runs of the column tracker form no pairs.
+forms the pair ``(c, p)``. The pair counts when all of these hold:
+
+* both starts are inside the row, ``S_c >= 1`` and ``S_p >= 1``, because a
+  row's first run starts at the row's left end and not at an edge;
+* ``c`` is not a split (``c.split = 0``), because the start of a second run
+  below one parent is not the continuation of the parent's edge;
+* ``c`` falls in a width bin of 1 to 4 (see *Width bins and module
+  estimates*), so that a run far wider than the module, such as a horizontal
+  bar or the background, gives no pair.
+
+A current run forms at most one pair, and a run without a parent (a start
+corner) forms none. Row 0 of a frame and the column runs of the column tracker
+form no pairs.
 
 The displacement of a counting pair is ``d = S_c - S_p`` in pixels per row
 (the two runs lie in adjacent rows). It is positive when the edge at the
@@ -349,71 +356,36 @@ angle3        8      95:88     counting pairs in angle bin 3
 The angle counts do not enter the class or the score of a tile, so B's
 classes, boxes, scores and tile counts are those of revision A.
 
-Region sums and the orientation
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Votes and the orientation
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A region keeps four angle sums ``A0`` to ``A3``, 16 bits each: ``Ak`` is
-``sat16`` of the sum of ``anglek`` over all the region's tiles, in every tile
-row. When two regions join, each sum becomes ``sat16`` of the two sums, which
-gives the same value in any order of joining. A region of the largest size
-(128 x 128 tiles of 255 each, 4,177,920) would need 22 bits a sum; the table
-has 64 spare bits for four sums, so a sum saturates once its tiles hold more
-than 65,535 pairs of its bin (257 tiles saturated in that bin, for example).
+When a tile row is classified, each tile of a class casts one vote for its
+dominant angle bin: the ``k`` with the largest ``anglek``, the smallest ``k``
+of equal largest counts. A tile whose four counts are all zero casts no vote.
 
-The orientation of a region is its dominant bin: the ``k`` with the largest
-``Ak``. Of bins with equal largest sums the smallest ``k`` wins, so sums that
-all saturate give 0. A region whose four sums are all zero has no counting
-pair, which is what a code with horizontal bars gives (its rows see no edge
-that continues from row to row, and only the column path finds it), and its
-orientation is 3 (flat).
+A region keeps four vote counts ``V0`` to ``V3``: ``Vk`` is the number of the
+region's tiles, in every tile row, that voted for bin ``k``. When two regions
+join, their counts add. A region holds at most 128 x 128 tiles, so a count
+needs at most 15 bits and never saturates in its 16-bit field, and the counts
+do not depend on the order of joining. Votes rather than sums of the angle
+counts keep the result exact at any region size, since sums of 8-bit counts
+would need 22 bits each and the region table has 64 spare bits.
+
+The orientation of a region is 3 (flat) when all four vote counts are zero,
+and otherwise the ``k`` with the largest ``Vk``, the smallest ``k`` of equal
+largest counts. A region without votes holds no counting pair, which is what
+a code with horizontal bars gives: its bars are wider than any width bin and
+only the column path finds it.
+
+For a 2D code the orientation tells edges near the axes (0 or 3) from a
+rotated code (1 or 2). A code rotated by 30 degrees has one family of edges
+in bin 1 and the other in bin 2, so 1 and 2 only tell which family had more
+pairs.
 
 The orientation is sent in bits 31:30 of the proposal word. Regions, their
 order, ``prop_tlast`` and every other field are those of revision A, and a
 frame ended by an error or a misplaced sof sends its open regions with their
 orientation like any other. ID reads 0x52504542 in revision B.
-
-Configuration
--------------
-
-Software writes the configuration registers and then the commit bit. The whole
-set is carried to clk_core in one handshake and stays there as the core's
-committed set. A frame takes the committed set that is in effect at its first
-beat, and every unit and the merge of each of its tile rows use that set,
-however far the frame's data lag behind the input. A commit therefore never
-changes a frame that has started.
-
-* After rst_core_n alone, the core fetches the committed set from the register
-  side before ``pix_ready`` rises.
-* After rst_reg_n alone, the register side loads the reset values into its
-  held set before it answers any fetch. A core that keeps running keeps its
-  set until the next commit.
-* After both resets the core therefore starts with the reset values.
-
-Throughput
-----------
-
-The sweep takes ``n + m - e`` steps for a row, where ``e`` counts the places
-at which a current and a previous run end at the same pixel (always at least
-one for full rows). With ``M = 4`` and ``W = 4,096``, ``n`` and ``m`` are at
-most 1,024 each, so a row needs at most 2,047 steps. ASSOC_LANES lanes do up
-to that many steps a cycle, which gives the worst row that each setting
-sustains within the row time of 1,024 cycles:
-
-============  ==========================================================
-ASSOC_LANES   rows sustained at full rate
-============  ==========================================================
-1             rows whose sweep needs at most one step a beat, give or take
-              the 64 entries of the backlog FIFO (about 512 runs a row
-              spread evenly over both rows)
-2             every row (2,047 steps in 1,024 cycles, and at most two steps
-              a beat at every point of the row)
-3             every row, with a third of the cycles spare
-============  ==========================================================
-
-With two lanes a row of the densest pattern uses every cycle, so the change
-of row must cost no cycle. The first runs of each row are kept in flops as
-they are written to the run buffer, and the next row's association starts
-from them while the buffer's read latency passes.
 
 Size
 ----
@@ -462,23 +434,28 @@ Revision B in the units
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 B's logic sits beside the association loop and in the units after it. None of
-it feeds the loop's comparison, pointer advance or comparand selection, so the
-loop's path is that of revision A.
+it feeds the loop's comparison, pointer advance or comparand selection. Only
+the capture of the parent start loads the select that picks the parent label,
+so the loop's slack in B is compared with A's at placement.
 
 * rpe_assoc keeps, with the parent label of the current run in progress, the
   start of that parent (12 bits), taken from the comparand that becomes the
-  parent. Each finished record carries it to the finish queue. The
-  displacement and its bin are computed from the queue's registered output,
-  after the loop, and travel with the run's width and corners.
-* rpe_scorer gathers the four angle counts with the other counts of the row
-  stream while the stream stays in one tile, and its same-tile bypass merges
-  them like the others. Each update carries the tile-store half of its own
-  tile row, so a pair found while the halves change goes with its run.
+  parent. Each finished record carries it and the split flag to the finish
+  queue. The displacement and its bin are computed from the queue's
+  registered output, after the loop, and travel with the run's width and
+  corners.
+* rpe_scorer counts a pair only when it bins the run into bins 1 to 4, and
+  gathers the four angle counts with the other counts of the row stream while
+  the stream stays in one tile. Its same-tile bypass merges them like the
+  others. Each update carries the tile-store half of its own tile row, so a
+  pair found while the halves change goes with its run.
 * rpe_tile_store writes the row stream's angle counts into the third bank
   (the reserved field) by the same first-write rule as the other fields.
-* rpe_region_merge reads the third bank with the tile, keeps the four sums in
-  the region table's third and fourth banks, adds them with ``sat16`` when
-  regions join, and derives the orientation as a region is sent.
+* rpe_region_merge reads the third bank with the tile, finds the tile's vote
+  as it classifies it, keeps the four vote counts in the region table's third
+  and fourth banks, adds them when regions join, and derives the orientation
+  as a region is sent. A new region's entry is written whole from its first
+  tile, so no earlier content of the table is read.
 * rpe_regs returns B's ID.
 
 A core reset clears these parts with the rest of clk_core's domain, and the
@@ -544,9 +521,9 @@ The region table keeps the box and class in its first bank. Its second bank
 holds the score and the saturated tile count of a live region, or, for a
 region that was absorbed into another in its tile row, a flag and the
 leftmost column of the region that took it. Its third and fourth banks are
-written as zero in revision A and hold the angle sums of revision B: ``A0`` in
-bits 15:0 and ``A1`` in bits 31:16 of the third bank, ``A2`` and ``A3`` in the
-fourth.
+written as zero in revision A and hold the vote counts of revision B: ``V0``
+in bits 15:0 and ``V1`` in bits 31:16 of the third bank, ``V2`` and ``V3`` in
+the fourth.
 
 A region is named by its tile row's half of the table and the leftmost tile
 column that it holds in that tile row, which is also the order in which it
