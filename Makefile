@@ -6,7 +6,7 @@ BUILD := build
 CONFIG := signoff/ikebana_rpe.toml
 CONFIG_B := signoff/ikebana_rpe_revb.toml
 
-.PHONY: all cases cases-check model-test bench mutants early ci picture clean
+.PHONY: all cases cases-check model-test bench mutants bench-b mutants-b early ci picture clean
 
 all: ci
 
@@ -27,10 +27,17 @@ bench:
 mutants:
 	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants
 
+bench-b:
+	signoff run $(CONFIG_B) --only lock,design,bench --out $(BUILD)/signoff/bench_revb
+
+mutants-b:
+	signoff run $(CONFIG_B) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants_revb
+
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include flow/flow.mk
+include flow/revb.mk
 include flow/signoff.mk
 
 # REVISION A FREEZE

@@ -13,6 +13,62 @@ set_dont_use $dont_use_cells
 flow::read_constraints $func_sdc
 flow::check_constrained $stage_dir/check_setup.rpt
 
+# FLOORPLAN OF REVISION A
+# A later revision takes outline, rows, tracks, blockages, macros and pins from the DEF of revision A's floorplan stage.
+# The reader matches cells and nets by name, and these differ between netlists, so it gets a copy with the macros alone.
+if {[info exists ::env(FLOORPLAN_DEF)] && $::env(FLOORPLAN_DEF) ne ""} {
+  set channel [open $::env(FLOORPLAN_DEF)]
+  set text [read $channel]
+  close $channel
+  set components_start [string first "\nCOMPONENTS " $text]
+  set components_end [string first "\nEND COMPONENTS" $text]
+  set nets_start [string first "\nNETS " $text]
+  set nets_end [string first "\nEND NETS" $text]
+  if {$components_start < 0 || $components_end < 0 || $nets_start < $components_end || $nets_end < 0} {
+    flow::fail "$::env(FLOORPLAN_DEF) has no COMPONENTS and NETS sections"
+  }
+  set source_macros {}
+  set statements {}
+  set body [string range $text [string first "\n" $text [expr {$components_start + 1}]] $components_end]
+  foreach statement [split $body ";"] {
+    if {[regexp {^\s*-\s+(\S+)\s+(\S+)} $statement -> name master] && $master in $macro_masters} {
+      lappend source_macros $name
+      lappend statements "    [string trim $statement] ;"
+    }
+  }
+  set copy_file $stage_dir/floorplan_source.def
+  set channel [open $copy_file w]
+  puts -nonewline $channel [string range $text 0 $components_start]
+  puts $channel "COMPONENTS [llength $statements] ;"
+  puts $channel [join $statements \n]
+  puts -nonewline $channel [string range $text [expr {$components_end + 1}] $nets_start]
+  puts -nonewline $channel [string range $text [expr {$nets_end + [string length "\nEND NETS\n"]}] end]
+  close $channel
+  read_def -floorplan_initialize $copy_file
+
+  set block [ord::get_db_block]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros [$inst getName] }
+  }
+  if {[lsort $macros] ne [lsort $source_macros]} {
+    flow::fail "the macros of the netlist and of $::env(FLOORPLAN_DEF) differ"
+  }
+  # DEF knows no FIRM, so the status that revision A's floorplan stage gives its macros is set again here.
+  foreach name $macros {
+    set inst [$block findInst $name]
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} { flow::fail "macro $name is not placed" }
+    $inst setPlacementStatus FIRM
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} { flow::fail "port [$bterm getName] has no pin" }
+  }
+  puts [format "floorplan of %s: %d rows, %d blockages, %d obstructions, %d macros, %d pins" [file tail $::env(FLOORPLAN_DEF)] \
+    [llength [$block getRows]] [llength [$block getBlockages]] [llength [$block getObstructions]] [llength $macros] [llength [$block getBTerms]]]
+  flow::save floorplan
+  exit
+}
+
 # OUTLINE
 set sites [expr {int(($die_width - 2 * $core_margin_x) / $site_width + 1e-6)}]
 set rows [expr {int(($die_height - 2 * $core_margin_y) / $row_height + 1e-6)}]

@@ -41,8 +41,11 @@ synth:
 	  $(call synth_command,$(DESIGN_JSON),$(FLOW_DIR)/synth),$(FLOW_NETLIST))
 
 # FLOORPLAN
-flow-floorplan: synth
-	$(call run_stage,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_NETLIST),$(call stage_command,floorplan),$(call checkpoint,floorplan))
+# With FLOORPLAN_DEF set, the stage copies the floorplan of that DEF instead of planning one (see flow/revb.mk).
+FLOORPLAN_DEF ?=
+
+flow-floorplan: synth $(if $(FLOORPLAN_DEF),flow-floorplan-source)
+	$(call run_stage,floorplan,flow/floorplan.tcl $(FLOW_COMMON) $(FLOW_SDC) $(FLOW_NETLIST)$(if $(FLOORPLAN_DEF), $(FLOORPLAN_COPY_INPUTS)),$(if $(FLOORPLAN_DEF),$(floorplan_copy_command),$(call stage_command,floorplan)),$(call checkpoint,floorplan))
 
 flow-scan-replace: flow-floorplan
 	$(call run_stage,scan_replace,flow/scan_replace.tcl $(FLOW_COMMON) $(call checkpoint,floorplan),$(call stage_command,scan_replace),$(call checkpoint,scan_replace))
