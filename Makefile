@@ -19,6 +19,7 @@ cases-check:
 
 model-test:
 	$(PYTHON) model/test_model.py
+	$(PYTHON) model/test_root_rule.py
 
 # FUNCTION CHECKS
 bench:

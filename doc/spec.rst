@@ -530,8 +530,13 @@ column that it holds in that tile row, which is also the order in which it
 is sent. One label row of 128 entries and 128 root pointers are held in
 flops. When a tile joins two regions, the survivor is the region that holds
 the smaller leftmost column, so one pointer step finds the root of every
-label of the previous tile row. This rule was argued from the planarity of
-the tile grid and is checked by an assertion in simulation, not proved. The third
+label of the previous tile row. The rule rests on the planarity of the tile
+grid. Two regions of the previous tile row never interleave along it, because
+two paths above the row that cross share a tile. ``model/test_root_rule.py``
+checks the merge against a union-find for every row of up to 7 tiles (4 with
+both classes) below every such arrangement of the row above, and for every
+frame of three tile rows up to 4 tiles wide (3 with both classes). Wider rows
+rest on the argument and on an assertion in simulation. The third
 tile-accumulator bank holds the reserved field, which is written as zero in
 revision A and holds ``angle0`` (bits 7:0) to ``angle3`` (bits 31:24) in
 revision B.
