@@ -46,7 +46,7 @@ ANTENNA_GDS ?= $(FINAL_GDS)
 ANTENNA_OUT ?= $(FLOW_DIR)/antenna_strict
 ANTENNA_THREADS ?= 4
 
-.PHONY: antenna-strict antenna-strict-fails
+.PHONY: antenna-strict antenna-margin
 
 antenna-strict:
 	@mkdir -p $(ANTENNA_OUT)
@@ -57,3 +57,19 @@ antenna-strict:
 	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(FLOW_TOP) \
 	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)/run.log 2>&1
 	$(FLOW_PYTHON) scripts/antenna_report.py $(ANTENNA_OUT)/antenna.lyrdb | tee $(ANTENNA_OUT)/summary.txt
+
+# The same copy at half the limits lists the gates between half and the whole limit with their ratios, for the record.
+antenna-margin:
+	@mkdir -p $(ANTENNA_OUT)_margin
+	test -f $(ANTENNA_GDS)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" \
+	  -e "s/^ant_b_ratio = .*/ant_b_ratio = drc_rules['Ant_b'].to_f \/ 2/; s/^ant_d_ratio = .*/ant_d_ratio = drc_rules['Ant_d'].to_f \/ 2/" \
+	  $(ANTENNA_DECK_DIR)/antenna.drc > $(ANTENNA_OUT)_margin/margin.drc
+	@test $$(grep -c "to_f / 2" $(ANTENNA_OUT)_margin/margin.drc) -eq 2 || { echo "antenna-margin: the limits were not halved"; exit 1; }
+	rm -f $(ANTENNA_OUT)_margin/antenna.lyrdb
+	klayout -b -r $(ANTENNA_OUT)_margin/margin.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(FLOW_TOP) \
+	  -rd report=$(abspath $(ANTENNA_OUT))_margin/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)_margin/run.log 2>&1
+	@status=0; $(FLOW_PYTHON) scripts/antenna_report.py $(ANTENNA_OUT)_margin/antenna.lyrdb --most 0 > $(ANTENNA_OUT)_margin/summary.txt || status=$$?; \
+	if [ $$status -gt 1 ]; then cat $(ANTENNA_OUT)_margin/summary.txt; exit 1; fi
+	@grep -E "worst|markers|no marker" $(ANTENNA_OUT)_margin/summary.txt

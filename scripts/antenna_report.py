@@ -2,6 +2,7 @@
 """Lists the markers of an antenna deck's report database and fails on any of them."""
 import argparse
 import collections
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -38,6 +39,7 @@ def main():
         print("antenna_report: the report has no items section")
         return 2
     counts = collections.Counter()
+    worst = (0.0, "", "")
     shown = 0
     for item in items.iter("item"):
         category = (item.findtext("category") or "").strip("'")
@@ -45,14 +47,20 @@ def main():
             print(f"antenna_report: a marker names the unknown category {category!r}")
             return 2
         counts[category] += 1
+        values = [value.text or "" for value in item.iter("value")]
+        for value in values:
+            found = re.match(r"\[#(sum_\w+|m1_ratio)\] float: (\S+)", value)
+            if found and float(found[2]) > worst[0]:
+                worst = (float(found[2]), found[1], values[0])
         if shown < args.most:
-            values = [value.text or "" for value in item.iter("value")]
             print(f"{category} in {(item.findtext('cell') or '').strip()}: {'; '.join(values)}")
             shown += 1
 
     for name in EXPECTED:
         print(f"{name:18s} {counts[name]:6d}  {categories[name]}")
     total = sum(counts.values())
+    if worst[1]:
+        print(f"worst cumulative ratio among the markers: {worst[0]:.1f} ({worst[1]}) at {worst[2]}")
     if total:
         print(f"ANTENNA FAIL: {total} markers")
         return 1
