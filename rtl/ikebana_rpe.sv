@@ -319,6 +319,10 @@ module ikebana_rpe
   logic [6:0]  record_tile;
   logic [12:0] record_width;
   logic [7:0]  record_corners;
+`ifdef RPE_REV_B
+  logic        record_pair;
+  logic [1:0]  record_angle;
+`endif
   logic [6:0]  record_tile_row;
   logic        record_tile_row_last;
 
@@ -348,6 +352,10 @@ module ikebana_rpe
     .record_tile          (record_tile),
     .record_width         (record_width),
     .record_corners       (record_corners),
+`ifdef RPE_REV_B
+    .record_pair          (record_pair),
+    .record_angle         (record_angle),
+`endif
     .record_tile_row      (record_tile_row),
     .record_tile_row_last (record_tile_row_last)
   );
@@ -372,6 +380,9 @@ module ikebana_rpe
   logic         row_update_write;
   logic [6:0]   row_update_tile;
   logic [31:0]  row_update_counts;
+`ifdef RPE_REV_B
+  logic [15:0]  row_update_angles;
+`endif
   tile_row_t    row_update_info;
   logic         column_update_valid;
   logic         column_update_ready;
@@ -392,6 +403,10 @@ module ikebana_rpe
     .record_tile          (record_tile),
     .record_width         (record_width),
     .record_corners       (record_corners),
+`ifdef RPE_REV_B
+    .record_pair          (record_pair),
+    .record_angle         (record_angle),
+`endif
     .record_tile_row      (record_tile_row),
     .record_tile_row_last (record_tile_row_last),
     .frame_config_valid   (frame_config_valid),
@@ -406,6 +421,9 @@ module ikebana_rpe
     .row_update_write     (row_update_write),
     .row_update_tile      (row_update_tile),
     .row_update_counts    (row_update_counts),
+`ifdef RPE_REV_B
+    .row_update_angles    (row_update_angles),
+`endif
     .row_update_info      (row_update_info),
     .column_update_valid  (column_update_valid),
     .column_update_ready  (column_update_ready),
@@ -435,6 +453,9 @@ module ikebana_rpe
     .row_update_write     (row_update_write),
     .row_update_tile      (row_update_tile),
     .row_update_counts    (row_update_counts),
+`ifdef RPE_REV_B
+    .row_update_angles    (row_update_angles),
+`endif
     .row_update_info      (row_update_info),
     .column_update_valid  (column_update_valid),
     .column_update_ready  (column_update_ready),

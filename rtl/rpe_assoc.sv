@@ -39,6 +39,10 @@ module rpe_assoc
   output logic [6:0]  record_tile,
   output logic [12:0] record_width,
   output logic [7:0]  record_corners,
+`ifdef RPE_REV_B
+  output logic        record_pair,
+  output logic [1:0]  record_angle,
+`endif
   output logic [6:0]  record_tile_row,
   output logic        record_tile_row_last
 );
@@ -70,6 +74,10 @@ module rpe_assoc
     logic [9:0]  label;
     logic        polarity;
     logic [11:0] start;
+`ifdef RPE_REV_B
+    logic        paired;            // has a parent and is not a split
+    logic [11:0] parent_start;
+`endif
   } finished_t;
 
   // BACKLOG FIFO
@@ -140,6 +148,9 @@ module rpe_assoc
   logic [1:0]        label_pending;       // new labels of the last cycle, added a cycle late
   logic              has_parent;
   logic [9:0]        parent;
+`ifdef RPE_REV_B
+  logic [11:0]       parent_start;
+`endif
   logic              split;
   logic              merge;
   logic [7:0]        ends;
@@ -422,6 +433,11 @@ module rpe_assoc
   logic [9:0] finish_label  [CWIN];
   logic       finish_carry  [CWIN];
   logic [2:0] finish_count  [CWIN];
+`ifdef RPE_REV_B
+  logic [11:0] step_parent_start   [LANES+1];
+  logic        finish_paired       [CWIN];
+  logic [11:0] finish_parent_start [CWIN];
+`endif
 
   always_comb begin
     step_go[0]     = !stall && current_here[0] && !current_run[0].empty;
@@ -437,11 +453,18 @@ module rpe_assoc
     step_new[0]    = '0;
     step_done[0]   = '0;
     step_end[0]    = 1'b0;
+`ifdef RPE_REV_B
+    step_parent_start[0] = parent_start;
+`endif
 
     for (int u = 0; u < CWIN; u++) begin
       finish_label[u]  = '0;
       finish_carry[u]  = 1'b0;
       finish_count[u]  = '0;
+`ifdef RPE_REV_B
+      finish_paired[u]       = 1'b0;
+      finish_parent_start[u] = '0;
+`endif
     end
 
     for (int k = 0; k < LANES; k++) begin
@@ -466,6 +489,9 @@ module rpe_assoc
       step_new[k+1]    = step_new[k];
       step_done[k+1]   = step_done[k];
       step_end[k+1]    = step_end[k];
+`ifdef RPE_REV_B
+      step_parent_start[k+1] = step_parent_start[k];
+`endif
       step_pass_c[k]   = 1'b0;
       step_pass_p[k]   = 1'b0;
 
@@ -480,6 +506,9 @@ module rpe_assoc
               step_parent[k+1] = 1'b1;
               step_label[k+1]  = window_label[pv];
               step_split[k+1]  = step_split[k] || step_child[k];
+`ifdef RPE_REV_B
+              step_parent_start[k+1] = window_start[WBITS'(pv)];
+`endif
             end else if (window_label[pv] != step_label[k]) begin
               step_merge[k+1] = 1'b1;
             end
@@ -504,6 +533,10 @@ module rpe_assoc
         finish_label[cu]  = step_parent[k+1] ? step_label[k+1] : label_plus[step_new[k]];
         finish_carry[cu]  = !step_fresh[k+1];
         finish_count[cu]  = corner_count;
+`ifdef RPE_REV_B
+        finish_paired[cu]       = step_parent[k+1] && !step_split[k+1];
+        finish_parent_start[cu] = step_parent_start[k+1];
+`endif
 
         step_new[k+1]    = step_new[k] + 2'(!step_parent[k+1]);
         step_done[k+1]   = step_done[k] + 2'd1;
@@ -550,6 +583,10 @@ module rpe_assoc
       finished[u].label        = finish_label[u];
       finished[u].polarity     = current_run[u].polarity;
       finished[u].start        = current_run[u].start;
+`ifdef RPE_REV_B
+      finished[u].paired       = finish_paired[u];
+      finished[u].parent_start = finish_parent_start[u];
+`endif
     end
     if (empty_take) begin
       finished_valid[0]      = 1'b1;
@@ -705,6 +742,26 @@ module rpe_assoc
   assign record_tile_row      = record.row[11:5];
   assign record_tile_row_last = record.frame_last || (record.row[4:0] == 5'd31);
 
+`ifdef RPE_REV_B
+  // ANGLE BIN OF THE PAIR
+  logic [12:0] displacement;
+
+  assign displacement = {1'b0, record.start} - {1'b0, record.parent_start};
+  assign record_pair  = record.paired && (record.start != '0) && (record.parent_start != '0);
+
+  always_comb begin
+    if (displacement == '0) begin
+      record_angle = 2'd0;
+    end else if (displacement == 13'd1 || displacement == 13'd2) begin
+      record_angle = 2'd1;
+    end else if (displacement == 13'h1fff || displacement == 13'h1ffe) begin
+      record_angle = 2'd2;
+    end else begin
+      record_angle = 2'd3;
+    end
+  end
+`endif
+
   // REGISTERS
   logic [2:0]  current_count_after [4];
   logic [3:0]  read_gap_after      [4];
@@ -757,6 +814,9 @@ module rpe_assoc
       label_pending      <= '0;
       has_parent         <= 1'b0;
       parent             <= '0;
+`ifdef RPE_REV_B
+      parent_start       <= '0;
+`endif
       split              <= 1'b0;
       merge              <= 1'b0;
       ends               <= '0;
@@ -853,6 +913,9 @@ module rpe_assoc
           label_pending      <= step_new[LANES];
           has_parent         <= step_parent[LANES];
           parent             <= step_label[LANES];
+`ifdef RPE_REV_B
+          parent_start       <= step_parent_start[LANES];
+`endif
           split              <= step_split[LANES];
           merge              <= step_merge[LANES];
           ends               <= step_fresh[LANES] ? 8'(step_added[LANES]) : ends_plus[step_added[LANES]];

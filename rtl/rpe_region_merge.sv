@@ -221,6 +221,11 @@ module rpe_region_merge
   read_kind_t      walk_kind;
   logic            open_step;
   logic            ended_over;
+`ifdef RPE_REV_B
+  logic [3:0][14:0] running_votes;       // V0 to V3, never above 128 x 128
+  logic [3:0][14:0] write_votes;
+  logic [3:0][14:0] table_votes;
+`endif
 
   assign table_record = region_t'({bank1_data[23:0], bank0_data[29:0]});
 
@@ -385,6 +390,33 @@ module rpe_region_merge
     recent_record <= hit_write ? write_record : near_record;
   end
 
+`ifdef RPE_REV_B
+  // The vote counts take their operand from copies of the source selects, so
+  // their wide multiplexer adds no load to the selects of the score adders.
+  logic             votes_up_running;
+  logic             votes_up_written;
+  logic             votes_recent_hit;
+  logic [3:0][14:0] near_votes;
+  logic [3:0][14:0] recent_votes;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      votes_up_running <= 1'b0;
+      votes_up_written <= 1'b0;
+      votes_recent_hit <= 1'b0;
+    end else begin
+      votes_up_running <= next_up_running;
+      votes_up_written <= next_up_written;
+      votes_recent_hit <= hit_write || hit_near;
+    end
+  end
+
+  always_ff @(posedge recent_clk) begin
+    near_votes   <= write_votes;
+    recent_votes <= hit_write ? write_votes : near_votes;
+  end
+`endif
+
   // CLASSIFICATION
   logic [1:0] tile_class;
   logic [7:0] tile_score;
@@ -398,6 +430,39 @@ module rpe_region_merge
     .tile_class        (tile_class),
     .tile_score        (tile_score)
   );
+
+`ifdef RPE_REV_B
+  // TILE VOTE
+  // The vote is found beside the classification and follows it through two
+  // stages, one-hot, and all zero for a tile without pairs.
+  logic [7:0] low_count;
+  logic [7:0] high_count;
+  logic       low_second;                // angle1 above angle0
+  logic       high_second;               // angle3 above angle2
+  logic [3:0] s2_vote;
+  logic [3:0] s3_vote;
+  logic [3:0] s4_vote;
+
+  assign low_second  = tile_record.reserved[15:8] > tile_record.reserved[7:0];
+  assign high_second = tile_record.reserved[31:24] > tile_record.reserved[23:16];
+  assign low_count   = low_second ? tile_record.reserved[15:8] : tile_record.reserved[7:0];
+  assign high_count  = high_second ? tile_record.reserved[31:24] : tile_record.reserved[23:16];
+
+  always_comb begin
+    if (tile_record.reserved == '0) begin
+      s2_vote = 4'b0000;
+    end else if (high_count > low_count) begin
+      s2_vote = high_second ? 4'b1000 : 4'b0100;
+    end else begin
+      s2_vote = low_second ? 4'b0010 : 4'b0001;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s3_vote <= s2_vote;
+    s4_vote <= s3_vote;
+  end
+`endif
 
   // STAGE 4: JOIN
   // The root of a region of the previous row never changes again once it has
@@ -586,6 +651,41 @@ module rpe_region_merge
     end
   end
 
+`ifdef RPE_REV_B
+  // VOTE COUNTS
+  // The counts feed no decision, so the join selects their operands ahead of
+  // one adder for each count, and the tile's vote is its carry.
+  logic [3:0][14:0] up_votes;
+  logic [3:0][14:0] result_votes;
+  logic             add_up;
+  logic             add_running;
+
+  always_comb begin
+    if (votes_up_running) begin
+      up_votes = running_votes;
+    end else if (votes_up_written) begin
+      up_votes = write_votes;
+    end else if (votes_recent_hit) begin
+      up_votes = recent_votes;
+    end else begin
+      up_votes = table_votes;
+    end
+  end
+
+  assign add_up      = move || continue_up || merge_union;
+  assign add_running = !open_new && !move && !continue_up;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      logic [14:0] up_part;
+      logic [14:0] running_part;
+      up_part         = add_up ? up_votes[k] : 15'd0;
+      running_part    = add_running ? running_votes[k] : 15'd0;
+      result_votes[k] = up_part + running_part + 15'(s4_vote[k]);
+    end
+  end
+`endif
+
   // RUNNING REGION
   // The region of the column just joined stays in flops and is written back
   // when the row leaves it, so a union writes only the forward pointer of the
@@ -603,6 +703,12 @@ module rpe_region_merge
     running_column <= next_column;
     running_record <= result_record;
   end
+
+`ifdef RPE_REV_B
+  always_ff @(posedge running_clk) begin
+    running_votes <= result_votes;
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -638,6 +744,13 @@ module rpe_region_merge
       write_record.x0 <= s4_root.column;
     end
   end
+
+`ifdef RPE_REV_B
+  // A forward entry keeps the counts it is given, since it is never read as a region.
+  always_ff @(posedge write_clk) begin
+    write_votes <= running_votes;
+  end
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -920,6 +1033,38 @@ module rpe_region_merge
     .wr_data (write_bank1)
   );
 
+`ifdef RPE_REV_B
+  // lint_off reason: the top bit of each count is written as zero
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] bank2_data;
+  logic [31:0] bank3_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  rpe_sram_tp256x32 u_table_bank2 (
+    .clk     (clk),
+    .rd_en   (table_read),
+    .rd_addr (table_read_address),
+    .rd_data (bank2_data),
+    .wr_en   (write_valid),
+    .wr_addr ({current_half, write_column}),
+    .wr_data ({1'b0, write_votes[1], 1'b0, write_votes[0]})
+  );
+
+  rpe_sram_tp256x32 u_table_bank3 (
+    .clk     (clk),
+    .rd_en   (table_read),
+    .rd_addr (table_read_address),
+    .rd_data (bank3_data),
+    .wr_en   (write_valid),
+    .wr_addr ({current_half, write_column}),
+    .wr_data ({1'b0, write_votes[3], 1'b0, write_votes[2]})
+  );
+
+  assign table_votes[0] = bank2_data[14:0];
+  assign table_votes[1] = bank2_data[30:16];
+  assign table_votes[2] = bank3_data[14:0];
+  assign table_votes[3] = bank3_data[30:16];
+`else
   // Banks 2 and 3 keep the angle sums of revision B and are only cleared here.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [31:0] bank2_data;
@@ -945,6 +1090,7 @@ module rpe_region_merge
     .wr_addr ({current_half, write_column}),
     .wr_data (32'd0)
   );
+`endif
 
   // READ RETURN
   read_kind_t read1_kind;
@@ -1035,6 +1181,52 @@ module rpe_region_merge
     end
   end
 
+`ifdef RPE_REV_B
+  // ORIENTATION
+  // All six comparisons are made at once, since a tree of them would follow
+  // the table read in series. Equal counts go to the smaller bin, and a region
+  // without votes is flat.
+  logic       above01;                   // V0 at least V1
+  logic       above02;
+  logic       above03;
+  logic       above12;
+  logic       above13;
+  logic       above23;
+  logic [1:0] table_orientation;
+  logic [1:0] queue_orientation [QUEUE_DEPTH];
+
+  assign above01 = table_votes[0] >= table_votes[1];
+  assign above02 = table_votes[0] >= table_votes[2];
+  assign above03 = table_votes[0] >= table_votes[3];
+  assign above12 = table_votes[1] >= table_votes[2];
+  assign above13 = table_votes[1] >= table_votes[3];
+  assign above23 = table_votes[2] >= table_votes[3];
+
+  always_comb begin
+    if (table_votes == '0) begin
+      table_orientation = 2'd3;
+    end else if (above01 && above02 && above03) begin
+      table_orientation = 2'd0;
+    end else if (above12 && above13) begin
+      table_orientation = 2'd1;
+    end else if (above23) begin
+      table_orientation = 2'd2;
+    end else begin
+      table_orientation = 2'd3;
+    end
+  end
+
+  always_ff @(posedge queue_clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push && queue_slot == 2'(i)) begin
+        queue_orientation[i] <= table_orientation;
+      end else if (queue_shift && i < QUEUE_DEPTH - 1) begin
+        queue_orientation[i] <= queue_orientation[i + 1];
+      end
+    end
+  end
+`endif
+
   // OUTPUT WORD
   region_t head_record;
 
@@ -1047,7 +1239,11 @@ module rpe_region_merge
     proposal.frame       = frame;
     proposal.tiles       = head_record.tiles;
     proposal.score       = head_record.score;
+`ifdef RPE_REV_B
+    proposal.orientation = direct ? table_orientation : queue_orientation[0];
+`else
     proposal.orientation = 2'b00;
+`endif
     proposal.class_code  = head_record.class_code;
     proposal.y1          = head_record.y1;
     proposal.x1          = head_record.x1;

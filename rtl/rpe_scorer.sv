@@ -15,6 +15,10 @@ module rpe_scorer
   input  logic [6:0]    record_tile,
   input  logic [12:0]   record_width,
   input  logic [7:0]    record_corners,
+`ifdef RPE_REV_B
+  input  logic          record_pair,
+  input  logic [1:0]    record_angle,
+`endif
   input  logic [6:0]    record_tile_row,
   input  logic          record_tile_row_last,
 
@@ -38,6 +42,9 @@ module rpe_scorer
   output logic          row_update_write,
   output logic [6:0]    row_update_tile,
   output logic [31:0]   row_update_counts,
+`ifdef RPE_REV_B
+  output logic [15:0]   row_update_angles,     // four 4-bit counts of one tile and row
+`endif
   output tile_row_t     row_update_info,
 
   // column-stream updates to the tile store
@@ -212,6 +219,21 @@ module rpe_scorer
     end
   end
 
+`ifdef RPE_REV_B
+  // A pair counts only for a run in bins 1 to 4, which is taken from the
+  // registered bins to keep the estimate loop unloaded.
+  logic [3:0] bin_pair;                          // one-hot angle bin of the run's pair
+  logic [3:0] bin_angles;
+
+  always_ff @(posedge clk) begin
+    if (record_take) begin
+      bin_pair <= record_pair ? (4'd1 << record_angle) : 4'd0;
+    end
+  end
+
+  assign bin_angles = (bin_counts != '0) ? bin_pair : 4'd0;
+`endif
+
   // ROW GATHER
   // Runs of one tile in one row are summed here, so the tile store sees one
   // update for each tile and row.
@@ -282,6 +304,24 @@ module rpe_scorer
     end
   end
 
+`ifdef RPE_REV_B
+  // A counted pair always comes with a run in bins 1 to 4, so the angle
+  // counts never make an update that the bins would not.
+  logic [3:0][3:0] gather_angles;
+
+  always_ff @(posedge clk) begin
+    if (gather_take) begin
+      for (int k = 0; k < 4; k++) begin
+        if (gather_merge) begin
+          gather_angles[k] <= gather_angles[k] + 4'(bin_angles[k]);
+        end else begin
+          gather_angles[k] <= 4'(bin_angles[k]);
+        end
+      end
+    end
+  end
+`endif
+
   // ROW QUEUE
   update_t   row_queue      [2];
   tile_row_t row_queue_info [2];
@@ -297,6 +337,11 @@ module rpe_scorer
   assign row_update_tile   = row_queue[row_queue_head].tile;
   assign row_update_counts = row_queue[row_queue_head].counts;
   assign row_update_info   = row_queue_info[row_queue_head];
+`ifdef RPE_REV_B
+  logic [15:0] row_queue_angles [2];
+
+  assign row_update_angles = row_queue_angles[row_queue_head];
+`endif
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -314,6 +359,14 @@ module rpe_scorer
       row_queue_info[row_queue_head ^ row_queue_count[0]] <= gather_info;
     end
   end
+
+`ifdef RPE_REV_B
+  always_ff @(posedge clk) begin
+    if (row_queue_push) begin
+      row_queue_angles[row_queue_head ^ row_queue_count[0]] <= gather_angles;
+    end
+  end
+`endif
 
   // COLUMN GATHER
   logic [5:0] column_bin1;
@@ -397,5 +450,13 @@ module rpe_scorer
       column_queue[column_queue_head ^ column_queue_count[0]] <= column_item;
     end
   end
+
+`ifdef RPE_REV_B
+  // CHECKS
+  // lint_off reason: the reset only disables the check
+  /* verilator lint_off SYNCASYNCNET */
+  assert property (@(posedge clk) disable iff (!rst_n) !gather_valid || gather_angles == '0 || row_item.write);
+  /* verilator lint_on SYNCASYNCNET */
+`endif
 
 endmodule

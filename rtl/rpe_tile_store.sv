@@ -13,6 +13,9 @@ module rpe_tile_store
   input  logic         row_update_write,
   input  logic [6:0]   row_update_tile,
   input  logic [31:0]  row_update_counts,
+`ifdef RPE_REV_B
+  input  logic [15:0]  row_update_angles,
+`endif
   input  tile_row_t    row_update_info,
 
   // column-stream updates
@@ -281,6 +284,9 @@ module rpe_tile_store
 
   // BANKS
   logic [31:0] reserved_read_data;
+`ifdef RPE_REV_B
+  logic [31:0] angle_write_data;
+`endif
 
   rpe_sram_tp256x32 u_row_bank (
     .clk     (clk),
@@ -302,6 +308,17 @@ module rpe_tile_store
     .wr_data (write_data[1])
   );
 
+`ifdef RPE_REV_B
+  rpe_sram_tp256x32 u_reserved_bank (
+    .clk     (clk),
+    .rd_en   (stream_read[0] || merge_read),
+    .rd_addr (stream_read[0] ? stage0_address[0] : merge_address),
+    .rd_data (reserved_read_data),
+    .wr_en   (stage2_valid[0]),
+    .wr_addr (stage2_address[0]),
+    .wr_data (angle_write_data)
+  );
+`else
   rpe_sram_tp256x32 u_reserved_bank (
     .clk     (clk),
     .rd_en   (merge_read),
@@ -311,6 +328,39 @@ module rpe_tile_store
     .wr_addr (stage2_address[0]),
     .wr_data (32'd0)
   );
+`endif
+
+`ifdef RPE_REV_B
+  // ANGLE COUNTS
+  // The row stream adds its angle counts to the reserved bank beside its
+  // own bank, with the same base and the same pipeline.
+  logic [15:0] angle_counts1;
+  logic [15:0] angle_counts2;
+  logic [31:0] angle_previous;
+  logic [31:0] angle_earlier;
+  logic [31:0] angle_base;
+
+  always_comb begin
+    case (stage2_base[0])
+      BASE_READ:     angle_base = reserved_read_data;
+      BASE_PREVIOUS: angle_base = angle_previous;
+      BASE_EARLIER:  angle_base = angle_earlier;
+      default:       angle_base = '0;
+    endcase
+    for (int b = 0; b < 4; b++) begin
+      logic [8:0] sum;
+      sum = 9'(angle_base[8*b +: 8]) + 9'(angle_counts2[4*b +: 4]);
+      angle_write_data[8*b +: 8] = sum[8] ? 8'hff : sum[7:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    angle_counts1  <= row_update_angles;
+    angle_counts2  <= angle_counts1;
+    angle_previous <= angle_write_data;
+    angle_earlier  <= angle_previous;
+  end
+`endif
 
   // Fields of a stream that did not touch the tile read as zero. The reserved
   // bank is written with the row stream and holds zeros in revision A.
