@@ -17,6 +17,8 @@ LIGHT = 220
 FLAG_FIGURES = 1
 FLAG_ALTERNATIVE = 2
 
+ORIENTATION_MASK = 3 << 30
+
 
 # IMAGES
 class Image:
@@ -147,6 +149,7 @@ class Case:
         self.steps = []
         self.alt_steps = None
         self.frames = []               # (beat index of the frame's sof, image) for the checks
+        self.bar_frames = []           # (beat index of the frame's sof, BarFrame)
 
     def add_frame(self, image, rows=None, extra=0):
         self.frames.append((len(self.beats), image, rows or image.height))
@@ -154,6 +157,10 @@ class Case:
 
     def configure(self, **fields):
         self.steps += config_steps(len(self.beats), **fields)
+
+    def add_bar_frame(self, bar_frame, rows=None):
+        self.bar_frames.append((len(self.beats), bar_frame))
+        self.beats += frame_beats(bar_frame.image(), rows)
 
 
 def tile_box(box):
@@ -420,7 +427,17 @@ def regions_cases():
         if score not in tile_sums(image):
             raise RuntimeError(f"regions_3: frame of seed {seed} has no classified tile of sum {score}")
         third.add_frame(image)
-    return [first, second, third]
+
+    # Regions whose leftmost tiles use root-pointer entries 3 and 66 continue into the second tile row, and one at 70 ends.
+    fourth = Case("regions_4")
+    fourth.configure(width=4096, height=64)
+    image = Image(4096, 64)
+    grating(image, 96, 0, 32, 64, intent=model.CLASS_1D)
+    grating(image, 2112, 0, 32, 64, intent=model.CLASS_1D)
+    grating(image, 2240, 0, 32, 32, intent=model.CLASS_1D)
+    image.add_noise(random.Random(404), 6)
+    fourth.add_frame(image)
+    return [first, second, third, fourth]
 
 
 def score_edge_frame(seed):
@@ -611,9 +628,266 @@ def random_cases(seed=1):
     return cases
 
 
+# ORIENTATION CASES
+# Frames of dark bars on a light ground, given row by row, so that the counting pairs can be
+# found from the bars alone and compared with the model's region sums.
+ORIENTATION_SETTINGS = dict(density=1, corner=255, noise=255)
+
+
+class BarFrame:
+    def __init__(self, width, height):
+        self.width = width
+        self.height = height
+        self.bars = [[] for _ in range(height)]
+        self.regions = []              # (orientation, set of (tile_row, tile))
+
+    def bar(self, edges, width=8, first_row=0):
+        for k, x in enumerate(edges):
+            self.bars[first_row + k].append((x, width))
+
+    def grating(self, x0, x1, rows, bar=4):
+        """Bars of bar pixels at a period of two bars, the first at x0."""
+        for y in rows:
+            self.bars[y] += [(x, bar) for x in range(x0, x1 - bar + 1, 2 * bar)]
+
+    def region(self, orientation, tile_rows, tiles):
+        self.regions.append((orientation, {(r, t) for r in tile_rows for t in tiles}))
+
+    def region_of(self, orientation, tiles):
+        self.regions.append((orientation, set(tiles)))
+
+    def runs(self, y):
+        """Runs of row y as (start, polarity, last pixel), light first."""
+        found = []
+        x = 0
+        for start, width in sorted(self.bars[y]):
+            if start < x + 4 and start != 0:
+                raise RuntimeError(f"bars closer than 4 pixels in row {y} at {start}")
+            if start > x:
+                found.append((x, 1, start - 1))
+            found.append((start, 0, start + width - 1))
+            x = start + width
+        if x < self.width:
+            if self.width - x < 4:
+                raise RuntimeError(f"bar within 4 pixels of the row's end in row {y}")
+            found.append((x, 1, self.width - 1))
+        return found
+
+    def image(self):
+        image = Image(self.width, self.height)
+        for y, bars in enumerate(self.bars):
+            for start, width in bars:
+                image.rows[y][start:start + width] = bytes([DARK]) * width
+        return image
+
+    def angle_counts(self, rows=None, saturate=True):
+        """Tile angle counts from the pairs of the bars, by the pair rule of revision B. Only
+        the width bins are taken from the model's row path."""
+        counts = {}
+        row_path = model.RowPath(8)
+        previous = None
+        for y in range(self.height if rows is None else rows):
+            current = self.runs(y)
+            for k, (start, polarity, last) in enumerate(current):
+                found = row_path.bin_run(last - start + 1)
+                if previous is None:
+                    continue
+                parent = next((p for p in previous
+                               if p[1] == polarity and p[0] <= last and start <= p[2]), None)
+                if parent is None or start < 1 or parent[0] < 1 or found == 0:
+                    continue
+                # a split: an earlier run of the row already overlaps the parent
+                if any(c[1] == polarity and c[0] <= parent[2] and parent[0] <= c[2]
+                       for c in current[:k]):
+                    continue
+                tile = counts.setdefault((y // 32, start // 32), [0] * 4)
+                angle = model.angle_bin(start - parent[0])
+                tile[angle] = model.sat8(tile[angle] + 1) if saturate else tile[angle] + 1
+            previous = current
+        return counts
+
+
+def bar_edges(start, moves, rows):
+    """Left edges of a bar over rows, moving by the pattern of moves from row 1 on."""
+    edges = [start]
+    for y in range(1, rows):
+        edges.append(edges[-1] + moves[(y - 1) % len(moves)])
+    return edges
+
+
+def tile_bar(frame, tile, moves, offset=16, first_row=0, rows=None):
+    """A bar of 8 pixels that stays inside its tile, with the light run after it."""
+    rows = frame.height - first_row if rows is None else rows
+    edges = bar_edges(32 * tile + offset, moves, rows)
+    if min(edges) < 32 * tile + 4 or max(edges) > 32 * tile + 23:
+        raise RuntimeError(f"bar of tile {tile} leaves its tile")
+    frame.bar(edges, first_row=first_row)
+
+
+def check_orientation(case, frames, engine):
+    """Every intended region is sent once with the votes of its tiles and its orientation."""
+    problems = []
+    by_start = {frame.first_beat: frame for frame in engine.frames}
+    for first_beat, bar_frame in frames:
+        frame = by_start[first_beat]
+        counts = bar_frame.angle_counts(len(frame.rows))
+        sent = [region for entry in frame.tile_rows for region in entry["sent"]]
+        if len(sent) != len(bar_frame.regions):
+            problems.append(f"frame {frame.number}: {len(sent)} regions, "
+                            f"{len(bar_frame.regions)} intended")
+        for orientation, tiles in bar_frame.regions:
+            box = (min(t for _, t in tiles), min(r for r, _ in tiles),
+                   max(t for _, t in tiles), max(r for r, _ in tiles))
+            match = [r for r in sent if (r.x0, r.y0, r.x1, r.y1) == box]
+            votes = [0] * 4
+            for tile in tiles:
+                vote = model.dominant(counts.get(tile, [0] * 4))
+                if vote is not None:
+                    votes[vote] += 1
+            if len(match) != 1:
+                problems.append(f"frame {frame.number}: no single region at {box}")
+            elif match[0].tiles != len(tiles) or match[0].votes != votes:
+                problems.append(f"frame {frame.number}: region {box} of {match[0].tiles} tiles "
+                                f"has votes {match[0].votes}, its {len(tiles)} tiles {votes}")
+            elif model.orientation(votes) != orientation:
+                problems.append(f"frame {frame.number}: region {box} has votes {votes}, "
+                                f"orientation {model.orientation(votes)}, intended {orientation}")
+    return problems
+
+
+UPRIGHT = [0]
+RIGHT = [1, 1, 1, -3]
+LEFT = [-1, -1, -1, 3]
+FLAT = [3, -3]
+ZAGZIG = [-1, 1]
+
+
+def bars_of(frame, first_tile, patterns, orientation):
+    """A region of two tile rows with one bar a tile column."""
+    for tile, moves in enumerate(patterns, first_tile):
+        tile_bar(frame, tile, moves)
+    frame.region(orientation, range(2), range(first_tile, first_tile + len(patterns)))
+
+
+def bins_frame():
+    """One region for each bin, ties of two bins, and a tile whose own counts tie."""
+    frame = BarFrame(512, 64)
+    layout = [(1, [UPRIGHT], 0), (3, [RIGHT], 1), (5, [LEFT], 2), (7, [FLAT], 3),
+              (9, [RIGHT, LEFT], 1), (12, [LEFT, FLAT], 2), (15, [ZAGZIG], 1)]
+    for first_tile, patterns, orientation in layout:
+        bars_of(frame, first_tile, patterns, orientation)
+    return frame
+
+
+def ties_frame():
+    """Ties of bins 0 and 3, of three bins and of all four, and bin 3 over bin 1."""
+    frame = BarFrame(512, 64)
+    layout = [(1, [UPRIGHT, FLAT], 0), (4, [RIGHT, LEFT, FLAT], 1),
+              (8, [UPRIGHT, RIGHT, LEFT, FLAT], 0), (13, [FLAT, RIGHT, FLAT], 3)]
+    for first_tile, patterns, orientation in layout:
+        bars_of(frame, first_tile, patterns, orientation)
+    return frame
+
+
+def crossing_frame():
+    """Bars that lean across tile boundaries, so that parents start in other tiles."""
+    frame = BarFrame(512, 64)
+    frame.bar(bar_edges(36, [1], 64))
+    frame.region_of(1, [(0, 1), (0, 2), (1, 2), (1, 3)])
+    frame.bar(bar_edges(32 * 8 + 20, [-1], 64))
+    frame.region_of(2, [(0, 7), (0, 8), (1, 6), (1, 7)])
+    frame.bar(bar_edges(32 * 10 + 4, [2, 2, 2, -3, -3], 64))
+    frame.region(1, range(2), [10])
+    return frame
+
+
+def flat_frame():
+    """Bars across the whole row, too wide for a width bin, so that no tile votes."""
+    frame = BarFrame(128, 64)
+    y = 0
+    for k, height in enumerate((5, 7, 4, 9, 6, 12, 4, 8, 5, 4)):
+        if k % 2 == 0:
+            for row in range(y, y + height):
+                frame.bars[row].append((0, 128))
+        y += height
+    frame.region(3, range(2), range(4))
+    return frame
+
+
+def silent_frame():
+    """Tiles whose bar lasts one row, and so give no vote, beside a tile that votes for 3."""
+    frame = BarFrame(256, 64)
+    frame.bar([48], first_row=10)
+    frame.bar([48], first_row=40)
+    tile_bar(frame, 2, FLAT)
+    frame.region(3, range(2), [1, 2])
+    return frame
+
+
+def join_frame():
+    """Two arms that join in the second tile row. Neither arm nor either tile row alone has
+    the region's orientation."""
+    frame = BarFrame(256, 64)
+    for tile, upper, lower in ((1, UPRIGHT, FLAT), (3, LEFT, RIGHT)):
+        edges = bar_edges(32 * tile + 16, upper, 32)
+        edges += bar_edges(edges[-1] + lower[0], lower[1:] + lower[:1], 32)
+        frame.bar(edges)
+    tile_bar(frame, 2, LEFT, first_row=32)
+    frame.region_of(2, [(0, 1), (0, 3), (1, 1), (1, 2), (1, 3)])
+    return frame
+
+
+def tile_saturation_frame():
+    """Two tiles of 256 pairs in bin 0, whose votes tie with two votes for bin 1 only if the
+    counts saturate rather than wrap."""
+    frame = BarFrame(256, 64)
+    frame.grating(32, 96, range(31, 64))
+    tile_bar(frame, 3, RIGHT, offset=4)
+    frame.region_of(0, [(0, 0), (0, 1), (0, 2), (0, 3), (1, 1), (1, 2), (1, 3)])
+    raw = frame.angle_counts(saturate=False)
+    if raw[(1, 1)][0] != 256 or raw[(1, 2)][0] != 256:
+        raise RuntimeError("tile saturation frame: the grating does not reach 256 pairs")
+    return frame
+
+
+def vote_count_frame():
+    """More than 255 tiles voting for bin 0 against fewer for bin 1, so that a vote count of
+    8 bits would lose bin 0."""
+    frame = BarFrame(4096, 65)
+    frame.grating(4, 32 * 88, range(65))
+    for tile in range(88, 127):
+        tile_bar(frame, tile, RIGHT)
+    frame.region(0, range(3), range(127))
+    return frame
+
+
+def orientation_cases():
+    first = Case("orientation_1")
+    for bar_frame in (bins_frame(), ties_frame(), crossing_frame(), flat_frame(),
+                      silent_frame()):
+        first.configure(width=bar_frame.width, height=bar_frame.height, **ORIENTATION_SETTINGS)
+        first.add_bar_frame(bar_frame)
+    # a frame cut at row 40 by the next sof sends its open regions with their orientation
+    cut = bins_frame()
+    first.configure(width=cut.width, height=cut.height, **ORIENTATION_SETTINGS)
+    first.add_bar_frame(cut, rows=40)
+    first.add_bar_frame(ties_frame())
+
+    second = Case("orientation_2")
+    for bar_frame in (join_frame(), tile_saturation_frame()):
+        second.configure(width=bar_frame.width, height=bar_frame.height, **ORIENTATION_SETTINGS)
+        second.add_bar_frame(bar_frame)
+
+    third = Case("orientation_3")
+    bar_frame = vote_count_frame()
+    third.configure(width=bar_frame.width, height=bar_frame.height, **ORIENTATION_SETTINGS)
+    third.add_bar_frame(bar_frame)
+    return [first, second, third]
+
+
 BUILDERS = [workload_cases, dense_cases, backpressure_cases, malformed_cases, regions_cases,
             registers_cases, core_reset_cases, reg_reset_cases, reset_sweep_cases,
-            halves_cases, small_cases, random_cases]
+            halves_cases, small_cases, random_cases, orientation_cases]
 
 
 # FILES
@@ -634,6 +908,22 @@ def expectation_files(prefix, case, engine):
     }
 
 
+def revision_b_files(case, steps, engine, prefix):
+    """B's proposals, which differ from A's in the orientation field alone."""
+    revision_b = model.run_engine(case.beats, steps, "b")
+    if len(revision_b.proposals) != len(engine.proposals):
+        raise RuntimeError(f"{case.name}: revision B sends {len(revision_b.proposals)} proposals, "
+                           f"A {len(engine.proposals)}")
+    for (word_b, last_b), (word_a, last_a) in zip(revision_b.proposals, engine.proposals):
+        if last_b != last_a or word_b & ~ORIENTATION_MASK != word_a:
+            raise RuntimeError(f"{case.name}: revision B's {word_b:016x} differs from A's "
+                               f"{word_a:016x} outside the orientation")
+    if revision_b.batches != engine.batches or revision_b.counts != engine.counts:
+        raise RuntimeError(f"{case.name}: revision B's batches or counts differ from A's")
+    text = hex_lines((tlast << 64 | word for word, tlast in revision_b.proposals), 17)
+    return {prefix + "revb.expect.hex": text}, revision_b
+
+
 def case_files(case):
     engine = model.run_engine(case.beats, case.steps)
     files = {
@@ -642,6 +932,8 @@ def case_files(case):
                                               for at, address, data in case.steps), 16),
     }
     files.update(expectation_files(case.name + ".", case, engine))
+    b_files, revision_b = revision_b_files(case, case.steps, engine, case.name + ".")
+    files.update(b_files)
     alternative = None
     if case.alt_steps is not None:
         alternative = model.run_engine(case.beats, case.alt_steps)
@@ -652,16 +944,18 @@ def case_files(case):
         files[case.name + ".alt.counts.hex"] = alt_files[case.name + ".alt.counts.hex"]
         files[case.name + ".alt.config.hex"] = hex_lines((at << 48 | address << 40 | data
                                                           for at, address, data in case.alt_steps), 16)
+        alt_b_files, _ = revision_b_files(case, case.alt_steps, alternative, case.name + ".")
+        files[case.name + ".revb.alt.expect.hex"] = alt_b_files[case.name + ".revb.expect.hex"]
         if alternative.proposals == engine.proposals:
             raise RuntimeError(f"{case.name}: both configuration sets give the same proposals")
         if max(at for at, _, _ in case.alt_steps) > 0xFFFF:
             raise RuntimeError(f"{case.name}: a step lies beyond beat 65535")
     if case.steps and max(at for at, _, _ in case.steps) > 0xFFFF:
         raise RuntimeError(f"{case.name}: a step lies beyond beat 65535")
-    return files, engine, alternative
+    return files, engine, alternative, revision_b
 
 
-def summary(case, engine, problems):
+def summary(case, engine, problems, revision_b=None):
     classes = {"1D": 0, "2D": 0}
     for word, _ in engine.proposals:
         classes[model.CLASS_NAMES[model.decode_proposal(word)["class"]]] += 1
@@ -670,6 +964,11 @@ def summary(case, engine, problems):
             f"proposals {len(engine.proposals):4d} (1D {classes['1D']}, 2D {classes['2D']})  "
             f"batches {len(engine.batches):3d}  sof/eol errors "
             f"{counts['sof_errors']}/{counts['eol_errors']}")
+    if revision_b is not None:
+        bins = [0] * 4
+        for word, _ in revision_b.proposals:
+            bins[model.decode_proposal(word)["orientation"]] += 1
+        text += "  orientations " + "/".join(str(n) for n in bins)
     if problems:
         text += "\n" + "\n".join("    " + problem for problem in problems)
     return text
@@ -687,16 +986,17 @@ def main():
     failed = False
     for builder in BUILDERS:
         for case in builder():
-            files, engine, alternative = case_files(case)
+            files, engine, alternative, revision_b = case_files(case)
             problems = check_intent(case, engine)
-            print(summary(case, engine, problems))
+            problems += check_orientation(case, case.bar_frames, revision_b)
+            print(summary(case, engine, problems, revision_b))
             if alternative is not None:
                 print(summary(Case(case.name + ".alt"), alternative, []).replace(
                     "beats       0", f"beats {len(case.beats):7d}"))
             failed |= bool(problems)
             wanted.update(files)
     if failed:
-        print("a case does not give its intended classes")
+        print("a case does not give its intended classes or orientations")
         return 1
 
     os.makedirs(args.out, exist_ok=True)

@@ -49,6 +49,11 @@ FIELDS = ("row_bin1", "row_bin2", "row_bin34", "corners",
           "col_bin1", "col_bin2", "col_bin34", "col_out")
 ROW_BIN1, ROW_BIN2, ROW_BIN34, CORNERS, COL_BIN1, COL_BIN2, COL_BIN34, COL_OUT = range(8)
 
+REVISIONS = ("a", "b")
+ANGLE_FIELDS = ("angle0", "angle1", "angle2", "angle3")
+VOTE_FIELDS = ("V0", "V1", "V2", "V3")
+ORIENTATION_FLAT = 3
+
 
 def sat8(value):
     return min(value, 255)
@@ -120,8 +125,8 @@ def polarities(pixels, threshold):
 
 # RUNS
 class Run:
-    __slots__ = ("start", "width", "polarity", "label", "parent", "split", "merge",
-                 "ends", "children", "start_corner", "corners", "bin")
+    __slots__ = ("start", "width", "polarity", "label", "parent", "parent_start", "split",
+                 "merge", "ends", "children", "start_corner", "corners", "bin")
 
     def __init__(self, start, width, polarity):
         self.start = start
@@ -129,6 +134,7 @@ class Run:
         self.polarity = polarity
         self.label = None
         self.parent = None
+        self.parent_start = None
         self.split = 0
         self.merge = 0
         self.ends = 0
@@ -140,6 +146,16 @@ class Run:
     @property
     def end(self):
         return self.start + self.width - 1
+
+    @property
+    def angle(self):
+        """Angle bin of the run's pair, None when the run forms no counting pair. The width
+        bin must be set first."""
+        if self.parent_start is None or self.start < 1 or self.parent_start < 1:
+            return None
+        if self.split or self.bin == 0:
+            return None
+        return angle_bin(self.start - self.parent_start)
 
 
 def find_runs(s, min_run):
@@ -210,6 +226,7 @@ def associate(current, previous, y, labels):
         if c.polarity == p.polarity:
             if c.parent is None:
                 c.parent = p.label
+                c.parent_start = p.start
                 if p.children >= 1:
                     c.split = 1
             elif p.label != c.parent:
@@ -310,6 +327,29 @@ class ColumnTracker:
         return events
 
 
+# ANGLE BINS
+def angle_bin(displacement):
+    if displacement == 0:
+        return 0
+    if 1 <= displacement <= 2:
+        return 1
+    if -2 <= displacement <= -1:
+        return 2
+    return 3
+
+
+def dominant(counts):
+    """Bin of the largest count, the smallest of equal ones, None when all are zero."""
+    if not any(counts):
+        return None
+    return counts.index(max(counts))
+
+
+def orientation(votes):
+    found = dominant(votes)
+    return ORIENTATION_FLAT if found is None else found
+
+
 # TILE RECORDS
 def add(record, field, amount):
     record[field] = sat8(record[field] + amount)
@@ -323,6 +363,11 @@ def charge_row_run(record, run):
     elif run.bin in (3, 4):
         add(record, ROW_BIN34, 1)
     add(record, CORNERS, run.corners)
+
+
+def charge_angle(angles, run):
+    if run.angle is not None:
+        angles[run.angle] = sat8(angles[run.angle] + 1)
 
 
 def charge_column_event(record, found):
@@ -353,12 +398,13 @@ def classify(record, config):
 
 # REGIONS
 class Region:
-    def __init__(self, kind, tile_row, column, score):
+    def __init__(self, kind, tile_row, column, score, vote=None):
         self.kind = kind
         self.x0 = self.x1 = column
         self.y0 = self.y1 = tile_row
         self.score = score
         self.tiles = 1
+        self.votes = [1 if k == vote else 0 for k in range(4)]
 
     def absorb(self, other):
         self.x0 = min(self.x0, other.x0)
@@ -367,6 +413,11 @@ class Region:
         self.y1 = max(self.y1, other.y1)
         self.score += other.score
         self.tiles += other.tiles
+        self.votes = [mine + theirs for mine, theirs in zip(self.votes, other.votes)]
+
+    @property
+    def orientation(self):
+        return orientation(self.votes)
 
 
 class RegionTable:
@@ -390,7 +441,7 @@ class RegionTable:
         self.parent[rb] = ra
         self.region[ra].absorb(self.region.pop(rb))
 
-    def add_tile_row(self, tile_row, classes, scores):
+    def add_tile_row(self, tile_row, classes, scores, angles=None):
         """Adds tile row R and returns the regions that ended at R-1, in proposal order."""
         row = {}
         for t, kind in enumerate(classes):
@@ -398,7 +449,8 @@ class RegionTable:
                 continue
             tile = (tile_row, t)
             self.parent[tile] = tile
-            self.region[tile] = Region(kind, tile_row, t, scores[t])
+            vote = dominant(angles[t]) if angles is not None else None
+            self.region[tile] = Region(kind, tile_row, t, scores[t], vote)
             row[t] = kind
             if row.get(t - 1) == kind:
                 self.join((tile_row, t - 1), tile)
@@ -424,12 +476,14 @@ class RegionTable:
         return self.regions_of_row(tile_row, self.previous_row)
 
 
-def proposal_word(region, frame_number):
+def proposal_word(region, frame_number, revision="a"):
+    orientation_field = region.orientation if revision == "b" else 0
     return (region.x0
             | region.y0 << 7
             | region.x1 << 14
             | region.y1 << 21
             | region.kind << 28
+            | orientation_field << 30
             | sat16(region.score) << 32
             | sat8(region.tiles) << 48
             | (frame_number % 16) << 56)
@@ -533,7 +587,10 @@ def split_frames(beats, config_steps, counts):
 
 # ENGINE
 class Engine:
-    def __init__(self):
+    def __init__(self, revision="a"):
+        if revision not in REVISIONS:
+            raise ValueError(f"unknown revision {revision}")
+        self.revision = revision
         self.columns = ColumnTracker()
         self.counts = {"frames_started": 0, "frames_ended": 0, "sof_errors": 0,
                        "eol_errors": 0, "proposals": 0}
@@ -552,7 +609,7 @@ class Engine:
         if not regions:
             return
         for k, region in enumerate(regions):
-            word = proposal_word(region, frame.number)
+            word = proposal_word(region, frame.number, self.revision)
             tlast = 1 if k == len(regions) - 1 else 0
             self.proposals.append((word, tlast))
             frame.proposals.append((word, tlast))
@@ -567,6 +624,7 @@ class Engine:
         regions = RegionTable()
         previous = None
         records = None
+        angles = None
         frame.row_dump = []
 
         row_count = len(frame.rows)
@@ -575,6 +633,7 @@ class Engine:
             tile_row = y // TILE
             if y % TILE == 0:
                 records = [[0] * len(FIELDS) for _ in range(tiles_per_row)]
+                angles = [[0] * len(ANGLE_FIELDS) for _ in range(tiles_per_row)]
 
             # row path
             s = polarities(pixels, config.gradient)
@@ -582,6 +641,8 @@ class Engine:
             for run in associate(current, previous, y, labels):
                 run.bin = row_path.bin_run(run.width)
                 charge_row_run(records[run.start // TILE], run)
+                if self.revision == "b":
+                    charge_angle(angles[run.start // TILE], run)
 
             # column path
             events = self.columns.row(run_polarities(current), y, column_path)
@@ -596,31 +657,33 @@ class Engine:
             if not (tile_row_full or frame_ends_here):
                 continue
             merged_as_last = frame_ends_here and not (tile_row_full and frame.end == END_SOF_AT_ROW)
-            self.merge_tile_row(frame, regions, tile_row, records, merged_as_last, last_beat)
+            self.merge_tile_row(frame, regions, tile_row, records, angles, merged_as_last,
+                                last_beat)
 
         # The frame's end was seen only at the next sof, after its last tile row had been
         # merged as an inner one, so the regions still open are sent by themselves.
         if frame.end == END_SOF_AT_ROW and row_count % TILE == 0 and row_count > 0:
             self.send(frame, regions.open_regions(last_tile_row), frame.rows[-1][1])
 
-    def merge_tile_row(self, frame, regions, tile_row, records, last, last_beat):
+    def merge_tile_row(self, frame, regions, tile_row, records, angles, last, last_beat):
         classes, scores = [], []
         for record in records:
             kind, score = classify(record, frame.config)
             classes.append(kind)
             scores.append(score)
-        ended = regions.add_tile_row(tile_row, classes, scores)
+        ended = regions.add_tile_row(tile_row, classes, scores, angles)
         batch = list(ended)
         if last:
             batch += regions.open_regions(tile_row)
         frame.tile_rows.append({"tile_row": tile_row, "records": [list(r) for r in records],
+                                "angles": [list(a) for a in angles],
                                 "classes": classes, "scores": scores, "ended": ended,
                                 "last": last, "sent": batch})
         self.send(frame, batch, last_beat)
 
 
-def run_engine(beats, config_steps):
-    return Engine().run(beats, config_steps)
+def run_engine(beats, config_steps, revision="a"):
+    return Engine(revision).run(beats, config_steps)
 
 
 # FILES
@@ -641,12 +704,16 @@ def read_case(prefix):
 
 def write_dump(engine, directory):
     os.makedirs(directory, exist_ok=True)
+    revision_b = engine.revision == "b"
     with open(os.path.join(directory, "runs.txt"), "w") as out:
-        out.write("# frame row Er Ec : runs as start/polarity/width/label/corners/bin\n")
+        if revision_b:
+            out.write("# frame row Er Ec : runs as start/polarity/width/label/corners/bin/angle "
+                      "(- for no counting pair)\n")
+        else:
+            out.write("# frame row Er Ec : runs as start/polarity/width/label/corners/bin\n")
         for frame in engine.frames:
             for y, runs, events, row_estimate, column_estimate in frame.row_dump:
-                text = " ".join(f"{r.start}/{r.polarity}/{r.width}/{r.label}/{r.corners}/{r.bin}"
-                                for r in runs)
+                text = " ".join(run_text(r, revision_b) for r in runs)
                 out.write(f"{frame.number} {y} {row_estimate} {column_estimate} : {text}\n")
     with open(os.path.join(directory, "column_events.txt"), "w") as out:
         out.write("# frame row : column events as x/length/bin\n")
@@ -656,22 +723,34 @@ def write_dump(engine, directory):
                     text = " ".join(f"{x}/{length}/{found}" for x, length, found in events)
                     out.write(f"{frame.number} {y} : {text}\n")
     with open(os.path.join(directory, "tiles.txt"), "w") as out:
-        out.write("# frame tile_row tile " + " ".join(FIELDS) + " class score\n")
+        names = FIELDS + ANGLE_FIELDS if revision_b else FIELDS
+        out.write("# frame tile_row tile " + " ".join(names) + " class score"
+                  + (" vote (- for none)\n" if revision_b else "\n"))
         for frame in engine.frames:
             for entry in frame.tile_rows:
                 for t, record in enumerate(entry["records"]):
-                    if any(record) or entry["classes"][t]:
-                        fields = " ".join(str(v) for v in record)
-                        out.write(f"{frame.number} {entry['tile_row']} {t} {fields} "
-                                  f"{CLASS_NAMES[entry['classes'][t]]} {entry['scores'][t]}\n")
+                    values = record + entry["angles"][t] if revision_b else record
+                    if any(values) or entry["classes"][t]:
+                        fields = " ".join(str(v) for v in values)
+                        text = (f"{frame.number} {entry['tile_row']} {t} {fields} "
+                                f"{CLASS_NAMES[entry['classes'][t]]} {entry['scores'][t]}")
+                        if revision_b:
+                            vote = dominant(entry["angles"][t]) if entry["classes"][t] else None
+                            text += " -" if vote is None else f" {vote}"
+                        out.write(text + "\n")
     with open(os.path.join(directory, "regions.txt"), "w") as out:
-        out.write("# frame merged_tile_row class x0 y0 x1 y1 tiles score\n")
+        header = "# frame merged_tile_row class x0 y0 x1 y1 tiles score"
+        out.write(header + (" " + " ".join(VOTE_FIELDS) + " orientation\n" if revision_b else "\n"))
         for frame in engine.frames:
             for entry in frame.tile_rows:
                 for region in entry["sent"]:
-                    out.write(f"{frame.number} {entry['tile_row']} {CLASS_NAMES[region.kind]} "
-                              f"{region.x0} {region.y0} {region.x1} {region.y1} "
-                              f"{region.tiles} {region.score}\n")
+                    text = (f"{frame.number} {entry['tile_row']} {CLASS_NAMES[region.kind]} "
+                            f"{region.x0} {region.y0} {region.x1} {region.y1} "
+                            f"{region.tiles} {region.score}")
+                    if revision_b:
+                        text += " " + " ".join(str(v) for v in region.votes)
+                        text += f" {region.orientation}"
+                    out.write(text + "\n")
     with open(os.path.join(directory, "proposals.txt"), "w") as out:
         out.write("# tlast word : decoded fields\n")
         for word, tlast in engine.proposals:
@@ -679,15 +758,24 @@ def write_dump(engine, directory):
             out.write(f"{tlast} {word:016x} : {fields}\n")
 
 
+def run_text(run, revision_b):
+    text = f"{run.start}/{run.polarity}/{run.width}/{run.label}/{run.corners}/{run.bin}"
+    if revision_b:
+        text += "/-" if run.angle is None else f"/{run.angle}"
+    return text
+
+
 def main():
     parser = argparse.ArgumentParser(description="Reference model of Ikebana-RPE.")
     parser.add_argument("case", help="case path without suffix, for example tests/cases/workload_1")
     parser.add_argument("--dump", metavar="DIR", help="write intermediate results into DIR")
     parser.add_argument("--out", metavar="FILE", help="write proposals in the expect format")
+    parser.add_argument("--revision", choices=REVISIONS, default="a",
+                        help="revision to model (b adds the orientation)")
     args = parser.parse_args()
 
     beats, steps = read_case(args.case)
-    engine = run_engine(beats, steps)
+    engine = run_engine(beats, steps, args.revision)
     if args.dump:
         write_dump(engine, args.dump)
     if args.out:

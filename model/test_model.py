@@ -169,6 +169,120 @@ def test_proposal_word():
            5 | 3 << 7 | 9 << 14 | 4 << 21 | 2 << 28 | 65535 << 32 | 255 << 48 | 1 << 56)
 
 
+# REVISION B
+def test_angle_bins():
+    expect("angle bins of displacements -4 to 4", [model.angle_bin(d) for d in range(-4, 5)],
+           [3, 3, 2, 2, 0, 1, 1, 3, 3])
+
+
+def associate_binned(current, previous, bins):
+    model.associate(current, previous, 3, model.LabelCounter())
+    for run, found in zip(current, bins):
+        run.bin = found
+    return [run.angle for run in current]
+
+
+def test_pairs():
+    # the bar moves right by 2, and the light run after it follows
+    previous = runs_of([(0, 10, 1, 0), (10, 8, 0, 1), (18, 14, 1, 2)])
+    current = [model.Run(0, 12, 1), model.Run(12, 8, 0), model.Run(20, 12, 1)]
+    expect("pairs of a bar moved by 2", associate_binned(current, previous, [1, 1, 2]),
+           [None, 1, 1])
+
+
+def test_left_pairs():
+    previous = runs_of([(0, 20, 1, 0), (20, 6, 0, 1), (26, 6, 1, 2)])
+    current = [model.Run(0, 19, 1), model.Run(19, 6, 0), model.Run(25, 7, 1)]
+    expect("pairs of a bar moved left by 1", associate_binned(current, previous, [2, 1, 1]),
+           [None, 2, 2])
+
+
+def test_pairs_not_counted():
+    # a run at the row's start, a run with no parent, and a parent at the row's start
+    previous = runs_of([(0, 16, 1, 0), (16, 16, 0, 1)])
+    current = [model.Run(0, 4, 1), model.Run(4, 8, 0), model.Run(12, 20, 1)]
+    expect("no pair at a start, without a parent or from a parent at 0",
+           associate_binned(current, previous, [1, 1, 3]), [None, None, None])
+
+
+def test_split_and_wide_runs():
+    # A bar appears inside the light run after a bar: the light run behind it is a split. The
+    # first bar is too wide for a width bin.
+    previous = runs_of([(0, 4, 1, 0), (4, 8, 0, 1), (12, 20, 1, 2)])
+    current = [model.Run(0, 4, 1), model.Run(4, 8, 0), model.Run(12, 6, 1), model.Run(18, 6, 0),
+               model.Run(24, 8, 1)]
+    got = associate_binned(current, previous, [1, 0, 1, 1, 1])
+    expect("no pair from a split or a run of bin 0",
+           (got, [r.split for r in current]), ([None, None, 0, None, None], [0, 0, 0, 0, 1]))
+
+
+def test_votes():
+    cases = [[0, 0, 0, 0], [5, 5, 0, 0], [0, 5, 5, 5], [0, 0, 7, 7], [255] * 4,
+             [1, 2, 3, 4], [0, 0, 0, 1], [9, 3, 9, 9], [0, 1, 0, 0]]
+    expect("tile votes: the largest count, the smallest bin on ties, none when all zero",
+           [model.dominant(counts) for counts in cases], [None, 0, 1, 2, 0, 3, 3, 0, 1])
+
+
+def test_orientation_rule():
+    cases = [[0, 0, 0, 0], [2, 2, 0, 0], [0, 3, 3, 3], [0, 0, 1, 1], [1, 1, 1, 1],
+             [0, 0, 0, 1], [300, 299, 0, 0], [0, 256, 0, 255]]
+    expect("orientation: the most votes, the smallest bin on ties, flat without votes",
+           [model.orientation(votes) for votes in cases], [3, 0, 1, 2, 0, 3, 0, 1])
+
+
+def test_tile_saturation():
+    angles = [0, 0, 0, 0]
+    run = model.Run(40, 8, 0)
+    run.parent_start = 37
+    run.bin = 1
+    for _ in range(300):
+        model.charge_angle(angles, run)
+    expect("tile angle count saturates at 255", angles, [0, 0, 0, 255])
+
+
+def test_region_votes():
+    region = model.Region(model.CLASS_1D, 0, 0, 0, 0)
+    for column in range(1, 300):
+        region.absorb(model.Region(model.CLASS_1D, 0, column, 0, 0 if column < 270 else 1))
+    region.absorb(model.Region(model.CLASS_1D, 1, 0, 0, None))
+    expect("votes add past 255, a tile without a vote adds none",
+           (region.votes, region.orientation), ([270, 30, 0, 0], 0))
+    table = model.RegionTable()
+    table.add_tile_row(0, [1, 0, 1], [1, 0, 1], [[0, 4, 0, 0], [0] * 4, [0, 0, 3, 0]])
+    table.add_tile_row(1, [1, 1, 1], [1, 1, 1], [[0, 0, 5, 0], [0, 0, 0, 0], [0, 9, 0, 0]])
+    joined = table.open_regions(1)
+    expect("U shape adds the votes of both arms", [(r.votes, r.orientation) for r in joined],
+           [([0, 2, 2, 0], 1)])
+
+
+def bar_frame_beats(edges):
+    """A frame of 32 pixels a row with one dark bar of 8 pixels at the given left edges."""
+    beats = []
+    for y, edge in enumerate(edges):
+        pixels = [220] * 32
+        pixels[edge:edge + 8] = [30] * 8
+        for c in range(8):
+            data = sum(pixels[4 * c + k] << (8 * k) for k in range(4))
+            beats.append((c == 7) << 33 | (y == 0 and c == 0) << 32 | data)
+    return beats
+
+
+def test_bar_frame():
+    # The bar moves by +1, +2, +3 and 0. Each row gives a pair for the bar and one for the
+    # light run after it, which is 10 to 15 pixels wide and so in a width bin.
+    steps = [(0, model.ADDRESS_WIDTH, 0), (0, model.ADDRESS_HEIGHT, 4),
+             (0, model.ADDRESS_DENSITY, 1), (0, model.ADDRESS_CORNER, 255),
+             (0, model.ADDRESS_NOISE, 255), (0, model.ADDRESS_COMMIT, 1)]
+    beats = bar_frame_beats([8, 9, 11, 14, 14])
+    revision_b = model.run_engine(beats, steps, "b")
+    revision_a = model.run_engine(beats, steps)
+    word_b, word_a = revision_b.proposals[0][0], revision_a.proposals[0][0]
+    expect("tile angle counts of a leaning bar", revision_b.frames[0].tile_rows[0]["angles"],
+           [[2, 4, 0, 2]])
+    expect("orientation in bits 31:30 of B only", (word_b >> 30 & 3, word_a >> 30 & 3,
+                                                   word_b & ~(3 << 30) == word_a), (1, 0, True))
+
+
 for test in [value for key, value in sorted(globals().items()) if key.startswith("test_")]:
     test()
 print(f"{results['passed']} passed, {results['failed']} failed")
