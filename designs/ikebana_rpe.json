@@ -68,7 +68,7 @@
       "+test=dense",
       "+test=backpressure",
       "+test=malformed",
-      "+test=regions",
+      "+test=regions +also=orientation",
       "+test=registers",
       "+test=core_reset",
       "+test=reg_reset",

@@ -146,10 +146,15 @@ module ikebana_rpe_tb;
   localparam logic [7:0] A_ERRORS = 8'h14;
   localparam logic [7:0] A_PROPOSALS = 8'h15;
 
+  // Revision B checks its own expectations, which differ from A's in the orientation alone.
 `ifdef RPE_REV_B
   localparam logic [31:0] ID_VALUE = 32'h52504542;
+  localparam string EXPECT_FILE = ".revb.expect.hex";
+  localparam string ALT_EXPECT_FILE = ".revb.alt.expect.hex";
 `else
   localparam logic [31:0] ID_VALUE = 32'h52504541;
+  localparam string EXPECT_FILE = ".expect.hex";
+  localparam string ALT_EXPECT_FILE = ".alt.expect.hex";
 `endif
 
   real min_reset_ns;                      // the specification's minimum, +reset_ns for diagnosis
@@ -377,8 +382,8 @@ module ikebana_rpe_tb;
       alt_batch_mem[i] = '1;
     end
     if (n_props > 0) begin
-      need_file({base, ".expect.hex"});
-      $readmemh({base, ".expect.hex"}, expect_mem, 0, n_props - 1);
+      need_file({base, EXPECT_FILE});
+      $readmemh({base, EXPECT_FILE}, expect_mem, 0, n_props - 1);
     end
     if (n_batches > 0) begin
       need_file({base, ".batches.hex"});
@@ -386,14 +391,14 @@ module ikebana_rpe_tb;
     end
     for (int i = 0; i < n_props; i++)
       if (expect_mem[i][67:65] != 3'd0)
-        fail($sformatf("%s.expect.hex line %0d is unset or out of range", base, i + 1));
+        fail($sformatf("%s%s line %0d is unset or out of range", base, EXPECT_FILE, i + 1));
 
     n_alt = 0;
     n_alt_batches = 0;
     if (has_alt) begin
       // The alternative files carry no count, so the unset lines mark their end.
-      if (file_exists({base, ".alt.expect.hex"}))
-        $readmemh({base, ".alt.expect.hex"}, alt_mem);
+      need_file({base, ALT_EXPECT_FILE});
+      $readmemh({base, ALT_EXPECT_FILE}, alt_mem);
       if (file_exists({base, ".alt.batches.hex"}))
         $readmemh({base, ".alt.batches.hex"}, alt_batch_mem);
       while (n_alt < MAX_PROPS && alt_mem[n_alt][67:65] == 3'd0)
@@ -937,9 +942,9 @@ module ikebana_rpe_tb;
   endfunction
 
   function automatic string word_text(input logic [64:0] word);
-    return $sformatf("%016h tlast %0d (x0 %0d y0 %0d x1 %0d y1 %0d class %0d score %0d tiles %0d frame %0d)",
+    return $sformatf("%016h tlast %0d (x0 %0d y0 %0d x1 %0d y1 %0d class %0d orientation %0d score %0d tiles %0d frame %0d)",
                      word[63:0], word[64], word[6:0], word[13:7], word[20:14], word[27:21],
-                     word[29:28], word[47:32], word[55:48], word[59:56]);
+                     word[29:28], word[31:30], word[47:32], word[55:48], word[59:56]);
   endfunction
 
   always @(posedge clk_core) begin
@@ -2174,6 +2179,7 @@ module ikebana_rpe_tb;
   // MAIN
   initial begin
     string text;
+    string also_name;
     // A falling edge at 1 ns lets the asynchronous resets act before the first clock edge.
     rst_core_n = 1'b1;
     rst_reg_n = 1'b1;
@@ -2226,10 +2232,18 @@ module ikebana_rpe_tb;
     reset_release(1'b1, 1'b1);
     wait_reg_domain();
 
+    // +also=NAME runs the cases of a second plain run after those of the first.
+    also_name = "";
+    void'($value$plusargs("also=%s", also_name));
     case (test_name)
-      "workload", "dense", "malformed", "regions", "small": begin
+      "workload", "dense", "malformed", "regions", "small", "orientation": begin
         figures_valid = 1'b1;
         run_cases(1'b0);
+        if (also_name != "") begin
+          test_name = also_name;
+          run_cases(1'b0);
+          also_name = "";
+        end
       end
       "backpressure": begin
         idle_percent = 20;
@@ -2258,6 +2272,8 @@ module ikebana_rpe_tb;
       default:
         fail("unknown run");
     endcase
+    if (also_name != "")
+      fail($sformatf("+also=%s follows only a plain run", also_name));
 
     if (figures_valid && rows_measured > 0) begin
       $display("FIGURE cycles_per_row %0d", worst_row_cycles);
