@@ -4,7 +4,9 @@ Ikebana-RPE design review
 The plan was reviewed by working concrete cases through it, and each fault
 below was shown with its failing case. Rows 1 to 13 come from the review of
 the architecture plan, rows 14 to 19 from the second review of the
-specification. The design carries every fix listed. Runs are testbench runs
+specification, and rows 20 to 29 from the review of revision B, which worked
+cases through the requirements and the revision B part of the specification
+with the sections of revision A that it builds on. The design carries every fix listed. Runs are testbench runs
 (``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
 against the limits), the floorplan check (``scripts/check_floorplan``), the
 size check and the goals check.
@@ -175,3 +177,83 @@ size check and the goals check.
      - A misplaced sof ends the old frame and starts the new one
        (:doc:`spec`, section Frames and rows).
      - malformed (a sensor that sends one row fewer every frame)
+   * - 20
+     - A code with horizontal bars (bars 4 rows thick, 200 pixels long) gives
+       pairs of a bar with itself in the next row, d = 0, so its region
+       reports 0 (upright), the same as vertical bars.
+     - serious
+     - A pair counts only when its current run falls in a width bin of 1 to
+       4, so bars and background far wider than the module give none
+       (:doc:`spec`, section Orientation (revision B)).
+     - orientation_1 (full-width bars give no vote, orientation 3),
+       workload (a region expected at 3 by this rule), model self-checks
+   * - 21
+     - Sums of the tiles' angle counts saturate at 65,535 in a large region
+       (bars at 60 degrees, 160,000 pairs), and the tie rule then reports 0
+       where 1 dominates.
+     - medium
+     - Each tile votes for its dominant bin and the region counts votes,
+       which need 15 bits at most and never saturate.
+     - orientation_3 (265 against 78 votes, beyond 8 bits), orientation_2
+       (votes of two tile rows joined)
+   * - 22
+     - The tie rule (smallest bin) and the rule for all-zero sums (3)
+       contradict each other.
+     - medium
+     - One rule: 3 without votes, else the largest count with the smallest
+       bin on ties.
+     - orientation_1 (ties of two, three and four bins, no votes)
+   * - 23
+     - A previous row cut short by an eol error leaves current runs that the
+       sweep never finishes.
+     - medium
+     - No fix, since the case cannot arise. An eol error ends the frame, so the next row is row 0 of a
+       new frame and has no previous row (:doc:`spec`, section Frames and
+       rows).
+     - malformed
+   * - 24
+     - A tile whose only event is a pair from a run of width bin 0 with no
+       corners may get no update, so its angle count is lost.
+     - medium
+     - A counting pair needs a run in bins 1 to 4, which always updates its
+       tile's row bins, so the angle count travels with that update.
+     - orientation_1, orientation_2 against the model
+   * - 25
+     - The region table's spare banks hold earlier contents after a reset
+       or for a reused entry, and nothing says how a new region's counts
+       start.
+     - medium
+     - A new region's entry is written whole from its first tile, so no
+       earlier content is read (:doc:`spec`, section Revision B in the
+       units).
+     - core_reset, reset_sweep (B's expectations), four-state check of B
+   * - 26
+     - The figures given for the saturation of a region sum were wrong.
+     - low
+     - Gone with the votes of row 21.
+     - .
+   * - 27
+     - A split run (d of 8 or more) and a narrow run under a wide
+       background parent add false bin-3 pairs.
+     - low
+     - A split forms no pair. A narrow run below a background parent that
+       starts inside the row still forms one at the top row of a code; the
+       few such pairs rarely decide a tile's vote, and this is left as it
+       is.
+     - model self-checks (split excluded)
+   * - 28
+     - A 2D code rotated by 30 degrees has one edge family in bin 1 and the
+       other in bin 2, so 1 and 2 carry no meaning of their own for 2D.
+     - medium
+     - No fix: a square grid's orientation repeats every 90 degrees. The
+       specification says that for 2D the field tells near-axis (0 or 3)
+       from rotated (1 or 2).
+     - .
+   * - 29
+     - The capture of the parent start loads the late select of the
+       association loop, so the loop's path is not exactly that of
+       revision A.
+     - low
+     - The specification says so, and the loop's slack in B is compared with
+       A's at placement.
+     - run r09
