@@ -3,7 +3,9 @@ FLOW_DIR ?= $(BUILD)/flow
 DESIGN_JSON ?= designs/ikebana_rpe.json
 FLOW_TOP := ikebana_rpe
 FLOW_SDC := constraints/ikebana_rpe.func.sdc
-FLOW_COMMON := flow/settings.tcl flow/util.tcl flow/flow.mk tools/tools.mk
+# A revision may add settings of its own, read after flow/settings.tcl and keyed with it.
+FLOW_SETTINGS_EXTRA ?=
+FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS_EXTRA) flow/util.tcl flow/flow.mk tools/tools.mk
 FLOW_PYTHON ?= python3
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 
@@ -29,7 +31,7 @@ define run_stage
 	fi
 endef
 
-stage_command = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) $(call pnr_command,flow/$(1).tcl)
+stage_command = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA) $(call pnr_command,flow/$(1).tcl)
 checkpoint = $(FLOW_DIR)/$(1)/$(FLOW_TOP).odb
 
 # SYNTHESIS

@@ -13,8 +13,8 @@ set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
 # SRAM ANTENNA DIODES
-# The SRAM abstracts carry no antenna values, so check_antennas can't see a long net into or out of a macro.
-# A diode is placed beside each driven SRAM input and beside each gate that an SRAM output drives.
+# A diode is placed beside each driven SRAM input and beside each gate that an SRAM output drives, because the long
+# nets at the macro pins reach their gates only on the upper layers, where the kit's stricter deck counts no diode.
 set diode_master [[ord::get_db] findMaster $antenna_cell]
 set diodes 0
 proc flow::add_diode {net x y} {

@@ -135,3 +135,8 @@ set grt_setup_margin 0.05
 set antenna_margin 30
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_seed 0
+
+# REVISION
+if {[info exists ::env(FLOW_SETTINGS_EXTRA)] && $::env(FLOW_SETTINGS_EXTRA) ne ""} {
+  source $::env(FLOW_SETTINGS_EXTRA)
+}
