@@ -6,7 +6,7 @@ BUILD := build
 CONFIG := signoff/ikebana_rpe.toml
 CONFIG_B := signoff/ikebana_rpe_revb.toml
 
-.PHONY: all cases cases-check model-test bench mutants bench-b mutants-b early ci picture clean
+.PHONY: all cases cases-check model-test bench mutants bench-b mutants-b early early-b ci picture clean
 
 all: ci
 
@@ -37,6 +37,7 @@ mutants-b:
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
+include tools/monitors.mk
 include flow/flow.mk
 include flow/revb.mk
 include flow/signoff.mk
@@ -71,13 +72,17 @@ frozen-check-fails: synth
 early: place
 	signoff run $(CONFIG) --early $(FLOW_DIR)/detail_place/$(FLOW_TOP).def --out $(BUILD)/signoff/early
 
+early-b: revb-place
+	signoff run $(CONFIG_B) --early $(BUILD)/flow/revb/detail_place/$(FLOW_TOP).def --out $(BUILD)/signoff/early_revb
+
 # LAYOUT PICTURE
 picture: finish
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_routed.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test cases-check mutants xcheck xcheck-fails place eqcheck scan-sim scan-sim-fails early check-floorplan check-floorplan-fails eqcheck-fails
+CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b xcheck xcheck-fails place eqcheck \
+  scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan eqcheck-fails compare-layouts compare-layouts-fails
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -396,7 +396,10 @@ ASSOC_LANES is already at the smallest value that sustains the row rate.
 Run r03 synthesized the engine with each setting: 31,759 cells with one lane,
 35,176 with two and 36,364 with three. One lane needs about 2,046 cycles for
 the densest pair of rows, twice the row time, so two lanes are the planned
-size. The frozen revision A RTL gives 35,163 cells at synthesis (run r06).
+size. The frozen revision A RTL gives 35,163 cells at synthesis (run r06),
+and revision B gives 37,679, 7.2% more (run r09). In revision A's placeable
+core of 1,702,130 um2 the scan-inserted netlists take 48.1% (A) and 51.3%
+(B).
 
 Units and pipeline
 ------------------

@@ -73,3 +73,10 @@ antenna-margin:
 	@status=0; $(FLOW_PYTHON) scripts/antenna_report.py $(ANTENNA_OUT)_margin/antenna.lyrdb --most 0 > $(ANTENNA_OUT)_margin/summary.txt || status=$$?; \
 	if [ $$status -gt 1 ]; then cat $(ANTENNA_OUT)_margin/summary.txt; exit 1; fi
 	@grep -E "worst|markers|no marker" $(ANTENNA_OUT)_margin/summary.txt
+
+# LOOP SLACK AT PLACEMENT
+# The association loop and the region merge's running record, compared between the revisions.
+.PHONY: loop-slack
+
+loop-slack: place
+	LOOP_DEF=$(FLOW_DIR)/detail_place/$(FLOW_TOP).def openroad -no_init -no_splash -exit scripts/loop_slack.tcl
