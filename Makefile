@@ -82,7 +82,7 @@ picture: finish
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b xcheck xcheck-fails place eqcheck \
-  scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan eqcheck-fails compare-layouts compare-layouts-fails
+  scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan eqcheck-fails compare-layouts compare-layouts-fails monitors monitors-fails
 
 ci:
 	@passed=0; failed=0; failures=""; \
