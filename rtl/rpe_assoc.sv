@@ -56,8 +56,10 @@ module rpe_assoc
   localparam int PSLOTS   = 8;
   localparam int FQ_DEPTH = 4;
   localparam int PBITS    = (ASSOC_LANES > 2) ? 2 : 1;
-  localparam int WBITS    = (ASSOC_LANES > 1) ? 2 : 1;
   localparam int FBITS    = (ASSOC_LANES > 1) ? 2 : 1;
+`ifdef RPE_REV_B
+  localparam int WBITS    = (ASSOC_LANES > 1) ? 2 : 1;  // index into the window starts
+`endif
 
   typedef struct packed {
     logic        empty;
@@ -299,7 +301,7 @@ module rpe_assoc
 
   // PREVIOUS WINDOW
   logic [11:0] window_start    [LANES+1];
-  logic        window_polarity [LANES+1];
+  logic        window_polarity [LANES];
   logic        window_valid    [LANES+1];
   logic [9:0]  window_label    [LANES];
   logic        previous_exists [LANES];
@@ -477,7 +479,7 @@ module rpe_assoc
       cu = step_u[k];
       pv = step_v[k][PBITS-1:0];
       no_previous = row_zero_now || !previous_exists[pv];
-      same        = current_run[cu].polarity == window_polarity[WBITS'(pv)];
+      same        = current_run[cu].polarity == window_polarity[pv];
 
       step_fresh[k+1]  = step_fresh[k];
       step_parent[k+1] = step_parent[k];
@@ -620,7 +622,7 @@ module rpe_assoc
   run_token_t  current_run_next     [CWIN];
   logic        current_here_next    [CWIN];
   logic [11:0] window_start_next    [LANES+1];
-  logic        window_polarity_next [LANES+1];
+  logic        window_polarity_next [LANES];
   logic        window_valid_next    [LANES+1];
   logic        previous_exists_next [LANES];
   logic        previous_last_next   [LANES];
@@ -632,20 +634,20 @@ module rpe_assoc
     end
     for (int s = 0; s <= LANES; s++) begin
       if (row_end) begin
-        window_start_next[s]    = change_start[s];
-        window_polarity_next[s] = change_polarity[s];
-        window_valid_next[s]    = index_plus[current_pass] > 11'(s);
+        window_start_next[s] = change_start[s];
+        window_valid_next[s] = index_plus[current_pass] > 11'(s);
       end else begin
-        window_start_next[s]    = previous_candidate_start[s + int'(previous_pass)];
-        window_polarity_next[s] = previous_candidate_polarity[s + int'(previous_pass)];
-        window_valid_next[s]    = previous_candidate_valid[s + int'(previous_pass)];
+        window_start_next[s] = previous_candidate_start[s + int'(previous_pass)];
+        window_valid_next[s] = previous_candidate_valid[s + int'(previous_pass)];
       end
     end
     for (int v = 0; v < LANES; v++) begin
       if (row_end) begin
+        window_polarity_next[v] = change_polarity[v];
         previous_exists_next[v] = index_plus[current_pass] > 11'(v);
         previous_last_next[v]   = index_plus[current_pass] == 11'(v + 1);
       end else begin
+        window_polarity_next[v] = previous_candidate_polarity[v + int'(previous_pass)];
         previous_exists_next[v] = left_minus[previous_pass] > 11'(v);
         previous_last_next[v]   = left_minus[previous_pass] == 11'(v + 1);
       end
@@ -785,11 +787,11 @@ module rpe_assoc
         current_here[u] <= 1'b0;
       end
       for (int s = 0; s <= LANES; s++) begin
-        window_start[s]    <= '0;
-        window_polarity[s] <= 1'b0;
-        window_valid[s]    <= 1'b0;
+        window_start[s] <= '0;
+        window_valid[s] <= 1'b0;
       end
       for (int v = 0; v < LANES; v++) begin
+        window_polarity[v] <= 1'b0;
         previous_exists[v] <= 1'b0;
         previous_last[v]   <= 1'b0;
       end
@@ -838,11 +840,11 @@ module rpe_assoc
 
       // previous window
       for (int s = 0; s <= LANES; s++) begin
-        window_start[s]    <= window_start_next[s];
-        window_polarity[s] <= window_polarity_next[s];
-        window_valid[s]    <= window_valid_next[s];
+        window_start[s] <= window_start_next[s];
+        window_valid[s] <= window_valid_next[s];
       end
       for (int v = 0; v < LANES; v++) begin
+        window_polarity[v] <= window_polarity_next[v];
         previous_exists[v] <= previous_exists_next[v];
         previous_last[v]   <= previous_last_next[v];
       end

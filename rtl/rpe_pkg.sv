@@ -53,7 +53,7 @@ package rpe_pkg;
     logic        row_last;           // last run of its row
     logic        frame_last;         // last run, or empty token, of the frame
     logic        polarity;
-    logic [11:0] start;
+    logic [11:0] start;              // zero from the coder, rebuilt by the association
     logic [12:0] next_start;         // next run's start, or the row length
   } run_token_t;
 

@@ -218,7 +218,6 @@ module rpe_run_coder
   // DECISION STAGE
   logic       decided_valid;
   logic       decided_close;
-  logic       decided_row_first;
   logic [9:0] decided_index;
   logic       decided_started;
   logic [1:0] decided_lane;
@@ -236,7 +235,6 @@ module rpe_run_coder
     if (!rst_n) begin
       decided_valid         <= 1'b0;
       decided_close         <= 1'b0;
-      decided_row_first     <= 1'b0;
       decided_index         <= 10'd0;
       decided_started       <= 1'b0;
       decided_lane          <= 2'd0;
@@ -252,7 +250,6 @@ module rpe_run_coder
     end else if (advance) begin
       decided_valid         <= stage_valid;
       decided_close         <= stage_close;
-      decided_row_first     <= stage_row_first;
       decided_index         <= stage_index;
       decided_started       <= started;
       decided_lane          <= fire_lane;
@@ -270,13 +267,10 @@ module rpe_run_coder
 
   // TOKENS OF THIS BEAT
   // A start in the last beat of a row finishes two runs in one beat.
-  logic [11:0] run_start;
   logic        first_pending;      // next token is the first of its frame
   logic [1:0]  token_push;
   logic        decided_code;
-  logic [11:0] start_in;
   logic [11:0] new_start;
-  logic [11:0] start_out;
   logic        row_done;
   logic        close_open_row;
   run_token_t  token_first;
@@ -285,21 +279,15 @@ module rpe_run_coder
   logic        token_frame_first;
 
   assign decided_code      = decided_valid && !decided_close;
-  assign start_in          = decided_row_first ? 12'd0 : run_start;
   assign new_start         = {decided_index, decided_lane} + 12'd1 - 12'(decided_min_run);
-  assign start_out         = decided_started ? new_start : start_in;
   assign row_done          = decided_code && decided_row_last;
   assign close_open_row    = decided_valid && decided_close && (decided_index != 10'd0);
   assign token_frame_first = first_pending || decided_frame_first;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      run_start     <= 12'd0;
       first_pending <= 1'b0;
     end else if (advance && decided_valid) begin
-      if (decided_code) begin
-        run_start <= start_out;
-      end
       first_pending <= token_frame_first && !token_push[0];
     end
   end
@@ -311,13 +299,11 @@ module rpe_run_coder
       token_final.frame_last = 1'b1;
       token_final.row_last   = close_open_row;
       token_final.polarity   = close_open_row && decided_polarity_out;
-      token_final.start      = close_open_row ? run_start : 12'd0;
       token_final.next_start = close_open_row ? {1'b0, decided_index, 2'b00} : 13'd0;
     end else begin
       token_final.frame_last = decided_frame_last;
       token_final.row_last   = 1'b1;
       token_final.polarity   = decided_polarity_out;
-      token_final.start      = start_out;
       token_final.next_start = {1'b0, decided_index, 2'b00} + 13'd4;
     end
   end
@@ -329,7 +315,6 @@ module rpe_run_coder
     if (decided_started) begin
       token_first.frame_first = token_frame_first;
       token_first.polarity    = decided_polarity_in;
-      token_first.start       = start_in;
       token_first.next_start  = {1'b0, new_start};
       token_push[0]           = 1'b1;
       if (row_done) begin
