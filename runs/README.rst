@@ -78,3 +78,43 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 963,731 cells
      - ``r06_first_signoff.rst``
+   * - r07 antenna
+     - f491349
+     - strict antenna deck
+     - .
+     - .
+     - .
+     - .
+     - 0 antenna markers (A)
+     - .
+     - ``r07_antenna.rst``
+   * - r08 unused registers
+     - d8487f0
+     - synthesis
+     - .
+     - .
+     - .
+     - .
+     - .
+     - 35,163 cells (A), unchanged
+     - ``r08_unused_registers.rst``
+   * - r09 revision B placement
+     - 50f27b7
+     - detailed placement
+     - +1.196
+     - 0.000
+     - not run
+     - not routed
+     - not routed
+     - 872,855 scan-inserted
+     - ``r09_revb_placement.rst``
+   * - r10 revision B route
+     - 587fd20
+     - GDS
+     - +1.441
+     - 0.000
+     - +0.300 slow, +0.096 fast
+     - 0
+     - 0 router markers
+     - 2,489,044 design
+     - ``r10_revb_route.rst``
