@@ -89,7 +89,7 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - .
      - ``r07_antenna.rst``
    * - r08 unused registers
-     - d8487f0
+     - 8e32b90
      - synthesis
      - .
      - .
