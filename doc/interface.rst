@@ -52,14 +52,14 @@ A frame of ``H`` rows of ``W`` pixels is ``H * W / 4`` beats, the first with
 pix_sof and the last of every row with pix_eol. Beats outside a frame without
 pix_sof are dropped. The errors and their outcome:
 
-============================  ==========  =====================================================
-case                          counted as  outcome
-============================  ==========  =====================================================
-pix_sof while a frame is open sof error   the open frame ends at the previous beat and this
-                                          beat starts a new frame
-pix_eol before the row's end  eol error   the row ends at this beat and the frame ends
-no pix_eol at the row's end   eol error   the row ends at this beat and the frame ends
-============================  ==========  =====================================================
+=============================  ==========  =====================================================
+case                           counted as  outcome
+=============================  ==========  =====================================================
+pix_sof while a frame is open  sof error   the open frame ends at the previous beat and this
+                                           beat starts a new frame
+pix_eol before the row's end   eol error   the row ends at this beat and the frame ends
+no pix_eol at the row's end    eol error   the row ends at this beat and the frame ends
+=============================  ==========  =====================================================
 
 After an eol error the beats up to the next pix_sof are dropped. A short frame
 (its next pix_sof comes early) is a sof error. A height that is not a

@@ -506,15 +506,15 @@ All 13 macros sit behind wrappers that tie the BIST inputs low and A_DLY and
 B_DLY high, and register the read data with no logic in front of the
 register. Read data are used in the second cycle after the address.
 
-=================  =====  ==============================  =================
-group              count  macro                           used by
-=================  =====  ==============================  =================
-column state       2      RM_IHPSG13_2P_512x32_c2_bm_bist rpe_column_tracker
-run buffer         2      RM_IHPSG13_1P_512x64_c2_bm_bist rpe_run_buffer
-tile accumulator   3      RM_IHPSG13_2P_256x32_c2_bm_bist rpe_tile_store
-region table       4      RM_IHPSG13_2P_256x32_c2_bm_bist rpe_region_merge
-proposal FIFO      2      RM_IHPSG13_2P_256x32_c2_bm_bist rpe_proposal_out
-=================  =====  ==============================  =================
+=================  =====  ===============================  =================
+group              count  macro                            used by
+=================  =====  ===============================  =================
+column state       2      RM_IHPSG13_2P_512x32_c2_bm_bist  rpe_column_tracker
+run buffer         2      RM_IHPSG13_1P_512x64_c2_bm_bist  rpe_run_buffer
+tile accumulator   3      RM_IHPSG13_2P_256x32_c2_bm_bist  rpe_tile_store
+region table       4      RM_IHPSG13_2P_256x32_c2_bm_bist  rpe_region_merge
+proposal FIFO      2      RM_IHPSG13_2P_256x32_c2_bm_bist  rpe_proposal_out
+=================  =====  ===============================  =================
 
 The two-port wrappers assert that the ports never meet on one address in a
 cycle in which one of them writes, because the macro does not resolve that
