@@ -118,3 +118,23 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 router markers
      - 2,489,044 design
      - ``r10_revb_route.rst``
+   * - r11 revision B sign-off
+     - b128cde
+     - sign-off
+     - +1.318
+     - 0.000
+     - +0.077 fast, +0.284 slow
+     - 0
+     - 0 (deck and router)
+     - 1,021,139 cells
+     - ``r11_revb_signoff.rst``
+   * - r12 revision A sign-off
+     - b128cde
+     - sign-off
+     - +1.117
+     - 0.000
+     - +0.096 fast, +0.312 slow
+     - 0
+     - 0 (deck and router)
+     - 963,731 cells
+     - ``r12_reva_signoff.rst``

@@ -9,17 +9,17 @@ the grid is built by the same stage script. The layout comparison of the
 placed layouts passes: die, 432 rows, 14 track grids, 13 macros, 203 pins,
 21 blockages, 9 via definitions and 42,366 grid shapes are equal.
 
-=========================================  ==============  ==============
-figure (``make place``, slow corner)       revision A      revision B
-=========================================  ==============  ==============
-cells at synthesis                         35,163          37,679
-scan-inserted cell area                    819,036 um2     872,855 um2
-utilization of the placeable core          48.1%           51.3%
-scan chains on clk_core                    7 x 1,257-1,258 7 x 1,339-1,340
-worst setup slack after placement          +1.203 ns       +1.196 ns
-association loop, worst slack              +1.738 ns       +1.771 ns
-region merge running record, worst slack   +1.622 ns       +1.550 ns
-=========================================  ==============  ==============
+========================================  ===============  ===============
+figure (``make place``, slow corner)      revision A       revision B
+========================================  ===============  ===============
+cells at synthesis                        35,163           37,679
+scan-inserted cell area                   819,036 um2      872,855 um2
+utilization of the placeable core         48.1%            51.3%
+scan chains on clk_core                   7 x 1,257-1,258  7 x 1,339-1,340
+worst setup slack after placement         +1.203 ns        +1.196 ns
+association loop, worst slack             +1.738 ns        +1.771 ns
+region merge running record, worst slack  +1.622 ns        +1.550 ns
+========================================  ===============  ===============
 
 The loop figures come from ``make loop-slack`` on each placed layout (ideal
 clocks, placement parasitics). The capture of the parent start beside the

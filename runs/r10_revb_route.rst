@@ -24,17 +24,17 @@ routing reserve or from placement. Each try ran the routing stage on the same
 clock-tree database (placement tries from global placement), and was judged
 at global route.
 
-=====  ======================================================  ============
-try    change                                                  overflow
-=====  ======================================================  ============
-m3a    Metal3 reserve 0.45 (A: 0.5)                            2 edges
-m3b    Metal3 region reserve 0.3 in the east channels          33 edges
-m3c    as m3a, routability-driven global placement             2 edges
-m3e    as m3a, region merge cells padded by one site           35 edges
-m3f    Metal3 reserve 0.4                                      1 edge
-m3h    Metal3 0.45, Metal5 0.05                                0
-m3i    Metal5 reserve 0.05 (A: 0.15), Metal3 as A              0
-=====  ======================================================  ============
+===  ==============================================  ========
+try  change                                          overflow
+===  ==============================================  ========
+m3a  Metal3 reserve 0.45 (A: 0.5)                    2 edges
+m3b  Metal3 region reserve 0.3 in the east channels  33 edges
+m3c  as m3a, routability-driven global placement     2 edges
+m3e  as m3a, region merge cells padded by one site   35 edges
+m3f  Metal3 reserve 0.4                              1 edge
+m3h  Metal3 0.45, Metal5 0.05                        0
+m3i  Metal5 reserve 0.05 (A: 0.15), Metal3 as A      0
+===  ==============================================  ========
 
 Metal5 carries no cell pin and only 13.6% of its tracks are used, so its
 reserve for pin access is not needed, and lowering it lets the router take
@@ -43,18 +43,18 @@ the crossing on Metal5. We kept m3i, the smallest change, in
 settings and its layout: its final DEF rebuilt from this tree is identical
 to that of run r06.
 
-=========================================  ==============  ==============
-figure                                     revision A      revision B
-=========================================  ==============  ==============
-global route overflow                      0               0
-router markers after detailed route        0               0
-antenna nets after detailed route          0               0
-SRAM antenna diodes                        4,310           4,402
-setup slack, slow, extracted (final)       +0.774 ns       +1.441 ns
-hold slack, slow / fast (final)            +0.272 / +0.105 +0.300 / +0.096
-design area                                2,431,636 um2   2,489,044 um2
-wire length, vias                          2.94 m          3.23 m, 406,005
-=========================================  ==============  ==============
+====================================  ===============  ===============
+figure                                revision A       revision B
+====================================  ===============  ===============
+global route overflow                 0                0
+router markers after detailed route   0                0
+antenna nets after detailed route     0                0
+SRAM antenna diodes                   4,310            4,402
+setup slack, slow, extracted (final)  +0.774 ns        +1.441 ns
+hold slack, slow / fast (final)       +0.272 / +0.105  +0.300 / +0.096
+design area                           2,431,636 um2    2,489,044 um2
+wire length, vias                     2.94 m           3.23 m, 406,005
+====================================  ===============  ===============
 
 The layout comparison of the final DEFs passes with the same counts as at
 placement.
