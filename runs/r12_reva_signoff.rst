@@ -59,5 +59,5 @@ survivors of r06.
 The project's own checks on the same build: the floorplan and scan check
 (PASS, 48.1%), the scan shift simulation of the routed netlist (SCAN PASS, 8
 chains in 2,644 cycles), the four-state check (XCHECK PASS) and the clock
-report (clk_core 1.639 to 1.890 ns at slow, spread 0.251 ns). The strict
-antenna deck on this layout is in run r07.
+report (clk_core 1.639 to 1.890 ns at slow, spread 0.251 ns), and the strict
+antenna deck (no marker in 28 rules; the ratios are in run r07).
