@@ -6,7 +6,7 @@ BUILD := build
 CONFIG := signoff/ikebana_rpe.toml
 CONFIG_B := signoff/ikebana_rpe_revb.toml
 
-.PHONY: all cases cases-check model-test bench mutants bench-b mutants-b early early-b ci picture clean
+.PHONY: all cases cases-check model-test bench mutants bench-b mutants-b early early-b ci clean
 
 all: ci
 
@@ -41,6 +41,7 @@ include tools/monitors.mk
 include flow/flow.mk
 include flow/revb.mk
 include flow/signoff.mk
+include flow/views.mk
 
 # REVISION A FREEZE
 # Revision A built from this tree must give the netlist of the frozen RTL, with the same synthesis script and constraints.
@@ -75,9 +76,13 @@ early: place
 early-b: revb-place
 	signoff run $(CONFIG_B) --early $(BUILD)/flow/revb/detail_place/$(FLOW_TOP).def --out $(BUILD)/signoff/early_revb
 
-# LAYOUT PICTURE
-picture: finish
-	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_routed.png \
+# LAYOUT PICTURES
+.PHONY: pictures
+
+pictures: finish revb-finish
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
+	IMAGE_DEF=$(BUILD)/flow/revb/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 
 # CONTINUOUS INTEGRATION
@@ -96,4 +101,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views

@@ -4,12 +4,19 @@
 SIGNOFF_CONFIG ?= $(CONFIG)
 SIGNOFF_OUT ?= $(BUILD)/signoff/ikebana_rpe
 SIGNOFF_CORES ?= 8
+# A release run adds --release; --record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-strict
 CLOCK_OUT := $(FLOW_DIR)/clocks
 
 .PHONY: signoff signoff-a signoff-b signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final
 
-signoff: signoff-a signoff-b
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory signoff-a || status=1; \
+	$(MAKE) --no-print-directory signoff-b || status=1; \
+	echo "signoff: both revisions in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	exit $$status
 
 signoff-a:
 	@$(MAKE) --no-print-directory signoff-revision
@@ -20,7 +27,7 @@ signoff-b:
 
 signoff-revision: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \

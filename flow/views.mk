@@ -1,0 +1,115 @@
+# HAND-OFF VIEWS
+# Each revision's views are written from its own final layout into build/views/a or build/views/b.
+VIEWS_REVISION ?= a
+VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_TOLERANCE_NS ?= 0.005
+NOTCH_UM := 732.8 525.2
+# The sign-off corners take the nominal extraction with its capacitance times 1.12 (slow) and 0.88 (fast).
+SPEF_SCALE_slow := 1.12
+SPEF_SCALE_fast := 0.88
+TECH_LEF = $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
+
+# Sample ports and their clocks, for the timing agreement of the models with the block.
+VIEW_SAMPLES_func := pix_valid clk_core pix_data[0] clk_core pix_data[31] clk_core prop_tready clk_core \
+  reg_req clk_reg reg_addr[0] clk_reg reg_wdata[0] clk_reg \
+  pix_ready clk_core prop_tvalid clk_core prop_tdata[0] clk_core prop_tlast clk_core \
+  reg_ack clk_reg reg_rdata[0] clk_reg reg_irq clk_reg
+VIEW_SAMPLES_shift := scan_in[0] clk_core scan_in[6] clk_core scan_in[7] clk_reg \
+  scan_out[0] clk_core scan_out[6] clk_core scan_out[7] clk_reg
+
+views_session = VIEW_SAMPLES_func="$(VIEW_SAMPLES_func)" VIEW_SAMPLES_shift="$(VIEW_SAMPLES_shift)" FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA) $(call pnr_command,$(1))
+
+.PHONY: help views views-a views-b views-revision views-compare views-check views-check-fails
+
+help:
+	@echo "make ci              checks of every landing (model, bench, mutants, placement, equivalence, scan, floorplan)"
+	@echo "make gds             revision A to GDS in build/flow (revb-gds: revision B in build/flow/revb)"
+	@echo "make signoff         both revisions to GDS, the sign-off command and the project's own checks"
+	@echo "make views           hand-off views of both revisions, each checked:"
+	@echo "                       build/views/{a,b}/ikebana_rpe.gds           merged GDS"
+	@echo "                       build/views/{a,b}/ikebana_rpe.lef           LEF abstract"
+	@echo "                       build/views/{a,b}/ikebana_rpe_{slow,fast}_{func,shift}.lib   Liberty models"
+	@echo "                       build/views/{a,b}/ikebana_rpe.v             netlist without physical-only cells"
+	@echo "                       build/views/{a,b}/ikebana_rpe.phys.v        netlist with them and the supplies"
+	@echo "                       build/views/{a,b}/ikebana_rpe_{slow,typ,fast}.spef   parasitics"
+	@echo "                       build/views/{a,b}/ikebana_rpe.{func,shift}.sdc       constraints of each mode"
+	@echo "make pictures        layout pictures of both revisions into doc/images"
+
+views: views-a views-b views-compare views-check-fails
+
+views-a: gds
+	@$(MAKE) --no-print-directory views-revision VIEWS_REVISION=a
+
+views-b: revb-gds
+	@$(revb_make) views-revision VIEWS_REVISION=b
+
+views-revision:
+	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
+	cp $(FINAL_GDS) $(VIEWS_DIR)/$(FLOW_TOP).gds
+	$(call views_session,flow/views.tcl) > $(VIEWS_DIR)/physical.log 2>&1 || { tail -20 $(VIEWS_DIR)/physical.log; exit 1; }
+	$(FLOW_PYTHON) scripts/scale_spef.py $(VIEWS_DIR)/$(FLOW_TOP)_typ.spef $(SPEF_SCALE_slow) $(VIEWS_DIR)/$(FLOW_TOP)_slow.spef
+	$(FLOW_PYTHON) scripts/scale_spef.py $(VIEWS_DIR)/$(FLOW_TOP)_typ.spef $(SPEF_SCALE_fast) $(VIEWS_DIR)/$(FLOW_TOP)_fast.spef
+	$(FLOW_PYTHON) scripts/abstract_lef.py $(VIEWS_DIR)/abstract_router.lef $(FINAL_DEF) $(TECH_LEF) $(VIEWS_DIR)/$(FLOW_TOP).lef
+	@for mode in $(VIEW_MODES); do \
+	  VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_WRITE_SDC=1 $(call views_session,flow/views_timing.tcl) > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
+	  for corner in $(VIEW_CORNERS); do \
+	    echo "views: $$corner corner, $$mode mode"; \
+	    VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_WRITE_SDC=0 \
+	      $(call views_session,flow/views_timing.tcl) > $(VIEWS_DIR)/model_$${corner}_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/model_$${corner}_$$mode.log; exit 1; }; \
+	  done; \
+	done
+	@$(MAKE) --no-print-directory views-check
+	@ls -l $(VIEWS_DIR)/$(FLOW_TOP)*
+
+# VIEW CHECKS
+views-check:
+	$(FLOW_PYTHON) scripts/check_abstract.py $(VIEWS_DIR)/$(FLOW_TOP).lef $(FINAL_DEF) --notch $(NOTCH_UM)
+	@for run in $(FLOW_TOP).v:$(FLOW_TOP).func.sdc $(FLOW_TOP).v:$(FLOW_TOP).shift.sdc $(FLOW_TOP).phys.v:; do \
+	  netlist=$${run%%:*}; sdc=$${run#*:}; log=$(VIEWS_DIR)/check_$$netlist$${sdc:+_$$sdc}.log; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_NETLIST=$$netlist VIEW_SDC=$$sdc openroad -no_init -no_splash -exit scripts/check_netlists.tcl > $$log 2>&1 || true; \
+	  grep "^NETLIST" $$log || { tail -5 $$log; exit 1; }; \
+	  grep -q "^NETLIST PASS" $$log; \
+	done
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  $(FLOW_PYTHON) scripts/check_model.py $(VIEWS_DIR)/$(FLOW_TOP)_$${corner}_$$mode.lib $$mode | tail -1; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEW_TOLERANCE_NS=$(VIEW_TOLERANCE_NS) \
+	    openroad -no_init -no_splash -exit scripts/check_views.tcl > $(VIEWS_DIR)/check_$${corner}_$$mode.log 2>&1 || true; \
+	  grep -E "^(VIEWS|FAULT)" $(VIEWS_DIR)/check_$${corner}_$$mode.log || { tail -5 $(VIEWS_DIR)/check_$${corner}_$$mode.log; exit 1; }; \
+	  grep -q "^VIEWS PASS" $(VIEWS_DIR)/check_$${corner}_$$mode.log; \
+	done; done
+
+views-compare:
+	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b/$(FLOW_TOP).lef
+
+# Each check must refuse a damaged copy: a pin moved into the notch, a model without the arcs of pix_valid
+# (refused by the arc check and by the timing agreement), and revision B's pins with one pin moved by one track.
+DAMAGED_VIEWS = $(VIEWS_DIR)/damaged
+
+views-check-fails:
+	rm -rf $(DAMAGED_VIEWS) && mkdir -p $(DAMAGED_VIEWS)
+	cp $(VIEWS_DIR)/$(FLOW_TOP).v $(VIEWS_DIR)/port_paths_slow_func.txt $(DAMAGED_VIEWS)/
+	$(FLOW_PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); m=re.search(r"(\n  PIN pix_valid\n.*?RECT)\s+\S+ \S+ \S+ \S+ ;",t,re.S); open(sys.argv[2],"w").write(t[:m.end(1)]+" 2000 1500 2000.72 1500.2 ;"+t[m.end():])' \
+	  $(VIEWS_DIR)/$(FLOW_TOP).lef $(DAMAGED_VIEWS)/$(FLOW_TOP).lef
+	$(FLOW_PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); s=t.index("pin(\"pix_valid\")"); e=t.index("\n    }\n",s); b=re.sub(r"\n      timing\(\) \{.*?\n      \}","",t[s:e],flags=re.S); open(sys.argv[2],"w").write(t[:s]+b+t[e:])' \
+	  $(VIEWS_DIR)/$(FLOW_TOP)_slow_func.lib $(DAMAGED_VIEWS)/$(FLOW_TOP)_slow_func.lib
+	$(FLOW_PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); m=re.search(r"(\n  PIN prop_tvalid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+) ;",t,re.S); open(sys.argv[2],"w").write(t[:m.start(2)]+"%s %.2f %s %.2f ;"%(m[2],float(m[3])+0.42,m[4],float(m[5])+0.42)+t[m.end():])' \
+	  $(BUILD)/views/b/$(FLOW_TOP).lef $(DAMAGED_VIEWS)/revb_pin_moved.lef
+	@refused=0; \
+	if $(FLOW_PYTHON) scripts/check_abstract.py $(DAMAGED_VIEWS)/$(FLOW_TOP).lef $(FINAL_DEF) --notch $(NOTCH_UM) > $(DAMAGED_VIEWS)/abstract.log 2>&1; then \
+	  echo "views-check-fails: the abstract with a pin in the notch passed"; \
+	elif grep "pin pix_valid on Metal. at .* lies in the notch" $(DAMAGED_VIEWS)/abstract.log; then refused=$$((refused + 1)); fi; \
+	if $(FLOW_PYTHON) scripts/check_model.py $(DAMAGED_VIEWS)/$(FLOW_TOP)_slow_func.lib func > $(DAMAGED_VIEWS)/arcs.log 2>&1; then \
+	  echo "views-check-fails: the model without the arcs of pix_valid passed the arc check"; \
+	elif grep "input pix_valid lacks a setup or hold arc" $(DAMAGED_VIEWS)/arcs.log; then refused=$$((refused + 1)); fi; \
+	VIEWS_DIR=$(DAMAGED_VIEWS) VIEW_CORNER=slow VIEW_MODE=func VIEW_TOLERANCE_NS=$(VIEW_TOLERANCE_NS) \
+	  openroad -no_init -no_splash -exit scripts/check_views.tcl > $(DAMAGED_VIEWS)/model.log 2>&1 || true; \
+	if ! grep -q "^VIEWS FAIL" $(DAMAGED_VIEWS)/model.log; then \
+	  echo "views-check-fails: the model without the arcs of pix_valid passed the timing agreement"; \
+	elif grep "pix_valid max: no path on the model" $(DAMAGED_VIEWS)/model.log; then refused=$$((refused + 1)); fi; \
+	if $(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(VIEWS_DIR)/$(FLOW_TOP).lef $(DAMAGED_VIEWS)/revb_pin_moved.lef > $(DAMAGED_VIEWS)/compare.log 2>&1; then \
+	  echo "views-check-fails: revision B's pins with one pin moved passed"; \
+	elif grep "only in .*revb_pin_moved.lef: pin prop_tvalid" $(DAMAGED_VIEWS)/compare.log; then refused=$$((refused + 1)); fi; \
+	echo "views-check-fails: $$refused of 4 refusals seen"; \
+	[ $$refused -eq 4 ]
