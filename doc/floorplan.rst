@@ -215,12 +215,12 @@ Pins
 =====  =====================================  =========  ================================================
 edge   ports                                  layers     placement
 =====  =====================================  =========  ================================================
-west   pix_valid, pix_data[31:0], pix_sof,    Metal5     within the height of CS1, 1.68 um apart, routed
-       pix_eol, pix_ready (36)                           east over the west stack on Metal5
+west   pix_valid, pix_data[31:0], pix_sof,    Metal3,    within the height of CS1, alternating layers,
+       pix_eol, pix_ready (36)                Metal5     routed east over the west stack on Metal5
 east   prop_tvalid, prop_tdata[63:0],         Metal3,    within the FIFO channel, alternating layers,
        prop_tlast, prop_tready (67)           Metal5     1.68 um apart on each
-south  reg_* (76), clk_core, clk_reg,         Metal2,    under the band, the clocks in its middle and
-       rst_core_n, rst_reg_n, scan_en,        Metal4     the register port toward the crossings
+south  reg_* (76), clk_core, clk_reg,         Metal2     under the band, the clocks in its middle and
+       rst_core_n, rst_reg_n, scan_en,                   the register port toward the crossings
        scan_mode, scan_in[7:0],
        scan_out[7:0] (98)
 north  none                                   none       the notch holds no pin
@@ -243,9 +243,11 @@ Power grid
 * Nothing is placed on TopMetal2, which belongs to the SoC.
 * The notch holds no strap, rail or via of the block.
 
-The first widths are the kit's (2.2 um straps at a 75.6 um pitch on
-TopMetal1). They are not derived here. The sign-off drop analysis, against the
-specification's 3% a rail, settles them.
+The TopMetal1 straps are 4.0 um wide at a pitch of 75.6 um for each net, and
+the Metal5 straps 2.2 um wide at 40 um (``flow/settings.tcl``). These widths
+are not derived here. The sign-off drop analysis, against the
+specification's 3% a rail, settles them: the worst rail drops 0.198% in
+revision A (run r12) and 0.181% in revision B (run r11).
 
 Routing layers
 --------------
@@ -255,7 +257,7 @@ layer      direction   use
 =========  ==========  ==================================================
 Metal1     horizontal  rails, cell pins, short local wiring
 Metal2     vertical    signals, macro pins, south pins
-Metal3     horizontal  signals, channel runs, east pins
+Metal3     horizontal  signals, channel runs, west and east pins
 Metal4     vertical    signals outside the macros, macro supply stripes
 Metal5     horizontal  signals (the only signal layer over a macro), macro
                        straps, west and east pins
