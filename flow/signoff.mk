@@ -4,7 +4,7 @@
 SIGNOFF_CONFIG ?= $(CONFIG)
 SIGNOFF_OUT ?= $(BUILD)/signoff/ikebana_rpe
 SIGNOFF_CORES ?= 8
-# A release run adds --release; --record renews runs/signoff.csv.
+# A release run adds --release. The sign-off command takes --record only in a run without --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-strict
 CLOCK_OUT := $(FLOW_DIR)/clocks

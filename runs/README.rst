@@ -138,3 +138,23 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 963,731 cells
      - ``r12_reva_signoff.rst``
+   * - r13 release 1.0, revision A
+     - 01add00
+     - release sign-off
+     - +1.117
+     - 0.000
+     - +0.096 fast, +0.312 slow
+     - 0
+     - 0 (deck and router)
+     - 963,731 cells
+     - ``r13_release.rst``
+   * - r13 release 1.0, revision B
+     - 01add00
+     - release sign-off
+     - +1.318
+     - 0.000
+     - +0.077 fast, +0.284 slow
+     - 0
+     - 0 (deck and router)
+     - 1,021,139 cells
+     - ``r13_release.rst``

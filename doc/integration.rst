@@ -1,0 +1,429 @@
+Ikebana-RPE integration
+=======================
+
+Ikebana-RPE is delivered as a hardened, flat block in IHP SG13G2 with 13 SRAM
+macros inside. It takes pixels on clk_core (115 MHz), sends proposals on an
+AXI4-Stream port on the same clock, and is configured over a register port on
+clk_reg (50 MHz). Revisions A and B share one outline, one pin list, one macro
+placement and one power grid, so either can be placed in the same footprint.
+Both are signed off, revision A in runs r06 and r12 and revision B in run
+r11, and both are released as release 1.0 by the release runs r13, whose
+final layouts have the same checksums as those of r12 and r11. These notes
+give what the SoC needs to place, feed, clock and time the
+block. The behaviour at the ports is defined in the interface and the
+specification.
+
+All coordinates are in um in the block's own frame, with the origin at the
+southwest corner of the die. Physical figures were read from the final DEFs
+of runs r12 (A) and r11 (B), whose pin and blockage sections are identical.
+
+Outline and notch
+-----------------
+
+The block is a rectangle less a notch in the northeast corner. The notch is
+blocked for placement and on every layer from Metal1 to TopMetal2, and holds
+no cell, wire, strap or via of the block. The SoC places its fuse bank there.
+
+=========================  ===========================  ==================
+figure                     lower left, upper right      size
+=========================  ===========================  ==================
+die                        (0, 0), (2320.8, 1655.64)    2320.8 x 1655.64
+core                       (10.08, 11.34),              2300.64 x 1632.96
+                           (2310.72, 1644.30)
+notch (northeast)          (1588.0, 1130.44),           732.8 x 525.2
+                           (2320.8, 1655.64)
+=========================  ===========================  ==================
+
+The die area is 3,842,409 um2, or 3,457,543 um2 less the notch (r06).
+
+Over the block the SoC may route on TopMetal2 only. Metal1 to Metal5 carry
+the block's signals and macro straps, and TopMetal1 carries its supply straps.
+Inside the notch every layer belongs to the SoC.
+
+Signal pins
+-----------
+
+Every signal pin is a shape 0.2 um wide along the edge and 0.72 um deep, on
+the die edge. Positions are pin centres along the edge (y on the west and
+east edges, x on the south edge). No pin sits on the north edge or in the
+notch. The pins of A and B were compared shape by shape and are identical.
+
+==================  ====  =====  =====  ==================  ===================
+port                dir   width  side   layer               position (um)
+==================  ====  =====  =====  ==================  ===================
+pix_valid           in    1      west   Metal3              1376.34
+pix_ready           out   1      west   Metal5              1368.78
+pix_data            in    32     west   Metal3 (17 bits),   1356.18 to 1372.98
+                                        Metal5 (15 bits)
+pix_sof             in    1      west   Metal3              1367.10
+pix_eol             in    1      west   Metal5              1366.26
+prop_tvalid         out   1      east   Metal3              184.38
+prop_tready         in    1      east   Metal5              180.18
+prop_tdata          out   64     east   Metal3 (39 bits),   161.70 to 218.82
+                                        Metal5 (25 bits)
+prop_tlast          out   1      east   Metal5              189.42
+reg_rdata           out   32     south  Metal2              835.68 to 906.72
+reg_wdata[11:0]     in    12     south  Metal2              851.04 to 887.52
+reg_addr            in    8      south  Metal2              859.68 to 868.32
+reg_we              in    1      south  Metal2              871.20
+reg_req             in    1      south  Metal2              873.12
+reg_ack             out   1      south  Metal2              878.88
+reg_irq             out   1      south  Metal2              901.92
+reg_wdata[31:12]    in    20     south  Metal2              1399.20 to 1438.56
+clk_reg             in    1      south  Metal2              1462.56
+rst_reg_n           in    1      south  Metal2              1463.52
+clk_core            in    1      south  Metal2              1464.48
+rst_core_n          in    1      south  Metal2              1465.44
+scan_mode           in    1      south  Metal2              1555.68
+scan_out            out   8      south  Metal2              1556.64 to 1563.36
+scan_en             in    1      south  Metal2              1564.32
+scan_in             in    8      south  Metal2              1654.56 to 1670.88
+==================  ====  =====  =====  ==================  ===================
+
+The bits of a bus are not in index order along the edge. Their exact places
+are in the abstract (see *Views*). reg_wdata[31:12] are read by neither
+revision and sit apart from the rest of the register port, but they are
+ordinary input pins.
+
+Supply pins and the SoC grid
+----------------------------
+
+The block's supply pins are its TopMetal1 straps. They run north to south,
+4.0 um wide, at a pitch of 75.6 um for each net, with VSS 37.8 um east of
+each VDD strap. The Metal1 rails and the Metal5 macro straps join them
+through via stacks inside the block.
+
+======  ======  ======================  ====================================
+net     straps  centres (x, um)         extent (y, um)
+======  ======  ======================  ====================================
+VDD     31      30.08 to 2298.08        11.12 to 1644.52 for the 21 straps
+                                        west of x = 1588.0, 11.12 to
+                                        1128.80 for the 10 below the notch
+VSS     30      67.88 to 2260.28        10.71 to 1644.52 or 1644.93 for the
+                                        21 straps west of x = 1588.0, 11.12
+                                        to 1128.80 for the 9 below the notch
+======  ======  ======================  ====================================
+
+The SoC feeds the block from its TopMetal2 grid through TopVia2 onto these
+straps. Every strap must be connected, because the block's drop figures
+assume that all 31 VDD and 30 VSS shapes are held at the supply (see *IR
+drop and power*). TopMetal2, whose preferred direction is east to west, is
+left entirely to the SoC. The block draws nothing on it outside the notch
+blockage.
+
+SoC straps on TopMetal2 above the block must meet rule TM2.bR of the kit's
+design rules (SG13G2 Open Source Layout Rules, Rev. 0.4, section 5.25
+TopMetal2). Two TopMetal2 lines must be at least 5.00 um apart when at least
+one of them is wider than 5.0 um and they run side by side for more than
+50.0 um. The rule is not checked inside IND regions. Straps that cross the
+block run side by side for far more than 50 um, and the wider spacing then
+applies to every strap over 5.0 um wide. The general minimum space (TM2.b) and width
+(TM2.a) are 2.00 um.
+
+Clocks
+------
+
+The two clocks are asynchronous to each other, and every crossing is
+synchronized inside the block. Each clock enters on its own pin and has its
+own tree.
+
+=========  ==========  =============  =================  ================
+clock      func        shift          setup uncertainty  hold uncertainty
+=========  ==========  =============  =================  ================
+clk_core   8.695 ns    40 ns          0.26 ns            0.05 ns
+           (115 MHz)   (25 MHz)
+clk_reg    20 ns       40 ns          0.6 ns             0.05 ns
+           (50 MHz)    (25 MHz)
+=========  ==========  =============  =================  ================
+
+Both modes are timed with 5% early and late derates on cells and nets.
+
+The insertion delays below run from the clock pin to the clock pins of the
+block's registers on the extracted layout. They are the same in func and
+shift mode.
+
+=========  ======  =======================  =======================
+clock      corner  A, r12 (ns)              B, r11 (ns)
+                   min / mean / max         min / mean / max
+=========  ======  =======================  =======================
+clk_core   slow    1.639 / 1.726 / 1.890    1.675 / 1.759 / 1.886
+clk_core   fast    0.741 / 0.787 / 0.852    0.742 / 0.789 / 0.863
+clk_reg    slow    0.829 / 0.842 / 0.851    0.851 / 0.862 / 0.870
+clk_reg    fast    0.375 / 0.380 / 0.384    0.376 / 0.381 / 0.384
+=========  ======  =======================  =======================
+
+clk_core has 8,803 register sinks in A and 9,376 in B, and clk_reg has 334
+in both. The sign-off timer uses its own extraction, in which the slow and
+fast corners take the kit's nominal capacitance times 1.12 and 0.88. It puts
+the mean arrival of clk_core at 1.786 ns (slow) and 0.758 ns (fast) in A
+(r06, r12), and at 1.816 ns and 0.762 ns in B (r11). The registers that face
+the ports lie within 0.085 ns (A, r06) and 0.080 ns (B, r11) of that mean at
+the slow corner.
+
+The SRAM clock pins are fed early on a branch of their own. A buffer beside
+the clk_core pin drives a separate tree to the 24 SRAM clock pins, which is
+balanced apart from the register tree (the clocking notes, section Early
+clock on the SRAM clock pins). The required lead over the mean register
+arrival is 0.73 to 1.8 ns at the slow corner and 0.29 to 1.8 ns at the fast
+corner. On the final layouts the leads are 0.884 to 0.899 ns (slow) and
+0.353 to 0.364 ns (fast) in A (r12), and 0.937 to 0.953 ns and 0.369 to
+0.382 ns in B (r11). The earliest sinks of clk_core are therefore the SRAM
+clock pins, not the registers.
+
+Resets
+------
+
+rst_core_n and rst_reg_n are asynchronous and active low. Each is
+synchronized inside for its release, and each may be asserted alone. The
+outcome of each is given in the interface, section Resets.
+
+=============  =========================================  ==================================
+reset          ports while in reset                       after the release
+=============  =========================================  ==================================
+rst_core_n     pix_ready and prop_tvalid low. The         The core fetches the committed
+               register side keeps its registers and      set, then raises pix_ready. A
+               its held set.                              frame in progress is lost, and the
+                                                          source starts again with pix_sof.
+rst_reg_n      reg_ack and reg_irq low, reg_rdata 0,      The register side loads the reset
+               registers at their reset values, a         values before it answers a fetch.
+               pending commit dropped. The core keeps     The domain leaves reset on the
+               running with its set.                      second rising edge of clk_reg.
+=============  =========================================  ==================================
+
+Each reset must be held low for at least 100 ns with both clocks running
+(5 cycles of clk_reg, about 12 of clk_core). A shorter pulse leaves the
+outcome undefined. rst_core_n is the ARESETn of the proposal stream, and the
+SoC's proposal sink must be reset with it. In scan_mode the reset pins drive
+the flop resets directly, with no synchronizer.
+
+Scan
+----
+
+The block holds eight chains of mux-D scan flops. No chain crosses between
+the clocks, so no lockup latch is needed. The chain lengths were counted in
+the final netlists of r12 (A) and r11 (B), and agree with the floorplan and
+scan check of r11.
+
+=======  ================  ===========  ===============  ===============
+chains   ports             clock        length, A (r12)  length, B (r11)
+=======  ================  ===========  ===============  ===============
+0 to 6   scan_in[6:0],     clk_core     1,257 to 1,258   1,339 to 1,340
+         scan_out[6:0]
+7        scan_in[7],       clk_reg      334              334
+         scan_out[7]
+=======  ================  ===========  ===============  ===============
+
+=====  =======  =========  ====================================================
+mode   scan_en  scan_mode  what the block does
+=====  =======  =========  ====================================================
+func   0        0          normal operation, resets through the synchronizers
+shift  1        1          every flop loads its scan input, every clock gate is
+                           open, the reset pins drive the flop resets directly
+=====  =======  =========  ====================================================
+
+In shift both clocks run at 40 ns (25 MHz) from their own pins. The routed
+netlists passed a shift simulation that flushed all eight chains (2,644
+cycles in A, r12, and 2,808 in B, r11). In functional operation scan_en and
+scan_mode must be held at 0.
+
+Port budgets
+------------
+
+The block is timed against the budgets below. Every input is driven by
+sg13g2_buf_2 and every output is loaded with 20 fF. Delays are measured from
+the mean arrival of the interface's clock at the block's registers (see
+*Clocks*), not from the clock pin. Every minimum delay is 0 ns.
+
+==========================================  =========  =======  ========  ==========
+ports                                       clock      mode     input     output
+                                                                max (ns)  max (ns)
+==========================================  =========  =======  ========  ==========
+pix_valid, pix_data, pix_sof, pix_eol,      clk_core   func,    3.5       .
+prop_tready                                            shift
+pix_ready, prop_tvalid, prop_tdata,         clk_core   func,    .         4.3
+prop_tlast                                             shift
+reg_req, reg_we, reg_addr, reg_wdata        clk_reg    func,    9.0       .
+                                                       shift
+reg_ack, reg_rdata, reg_irq                 clk_reg    func,    .         9.0
+                                                       shift
+scan_in[6:0], scan_out[6:0]                 clk_core   func     3.5       4.3
+scan_in[7], scan_out[7]                     clk_reg    func     3.5       4.3
+scan_en, scan_mode                          both       func     3.5       .
+scan_in, scan_out, scan_en, scan_mode       as above   shift    10.0      10.0
+==========================================  =========  =======  ========  ==========
+
+The SoC must meet these figures at the pins:
+
+* An input must arrive at its pin no later than the input budget after the
+  clock edge at the mean register arrival, and must not change before that
+  edge.
+* The path from an output pin to the SoC's capturing register, setup
+  included, must fit in the output budget before the next edge at the mean
+  register arrival. The block assumes that the SoC needs no hold time beyond
+  that edge.
+* The SoC's clock on each interface must be balanced to the mean register
+  arrival of the block, or the difference must be taken from these budgets.
+* The reset pins are bounded by 8.695 ns to the block's synchronizers, with
+  no hold relation to either clock. The SoC only has to meet the minimum
+  pulse of 100 ns.
+
+IR drop and power
+-----------------
+
+The specification's limit is a static drop of 3% of the supply on each rail,
+from the SoC's supply to the cells. The block's figures below were measured
+with the supply fed at its TopMetal1 pins, held ideal at all 31 VDD and 30
+VSS shapes. The SoC's own drop above those pins is not included. The share
+left to the SoC's grid is 3% less the block's figure on the same rail.
+
+======  =================  =================  ===============================
+rail    A, r12             B, r11             left to the SoC (either
+                                              revision)
+======  =================  =================  ===============================
+VDD     0.153% (1.84 mV)   0.150% (1.80 mV)   2.847% (34.16 mV)
+VSS     0.198% (2.38 mV)   0.181% (2.17 mV)   2.802% (33.62 mV)
+======  =================  =================  ===============================
+
+The share applies at every strap, including the ten VDD and nine VSS straps
+below the notch. Only the static drop has been analysed.
+
+The power of the workload run at the typical corner is 35.5 mW for A (r12)
+and 37.2 mW for B (r11).
+
+Revisions A and B
+-----------------
+
+B adds a coarse orientation of each region and changes nothing else at the
+ports. Its classes, boxes, scores, tile counts and proposal order are those
+of A.
+
+=====================================  =============  ==========================
+item                                   revision A     revision B
+=====================================  =============  ==========================
+ID register (0x00)                     0x52504541     0x52504542
+proposal word, bits 31:30              0              dominant angle bin of the
+                                                      region (0 upright, 1 right,
+                                                      2 left, 3 flat)
+tile record, reserved field (32 bits)  zero           angle0 to angle3
+region table, third and fourth banks   zero           vote counts V0 to V3
+other registers and fields             as B           as A
+=====================================  =============  ==========================
+
+The tile records and the region table are held in SRAM inside the block.
+Their angle and vote fields cannot be read over the register port and show
+only through the orientation field of the proposal word.
+
+The two revisions are drop-in replacements in one footprint. The final DEFs
+of r12 and r11 have the same die, pins and blockages, and the same
+placement of the 13 macros and the same supply grid. The layout comparison
+of r11 found the same 432 rows, 14 track grids, 13 macros, 203 pins, 21
+blockages, 9 vias and 42,366 grid shapes. Software tells them apart by the
+ID register.
+
+Views
+-----
+
+The hand-off views are built by ``make views`` into ``build/views/a/`` for
+revision A and ``build/views/b/`` for revision B, from the final layout of
+each revision's own build. Each folder holds the same set of files.
+
+=================================  ==========================================
+file                               contents
+=================================  ==========================================
+``ikebana_rpe.gds``                merged GDS of the block
+``ikebana_rpe.lef``                abstract. Pins as routed, with the router's
+                                   antenna figures. Metal1 to Metal5 are
+                                   obstructed over the block except the notch
+                                   and a pocket of one spacing around each
+                                   pin, TopMetal1 is obstructed except over
+                                   the supply pins, and nothing is drawn on
+                                   TopMetal2 or in the notch
+``ikebana_rpe_slow_func.lib``,     Liberty models, one for each corner and
+``ikebana_rpe_fast_func.lib``,     mode, each written in a session with only
+``ikebana_rpe_slow_shift.lib``,    that corner's libraries and from the mode's
+``ikebana_rpe_fast_shift.lib``     constraints without the driving cell
+``ikebana_rpe.v``                  netlist without physical-only cells (fill,
+                                   decap and antenna diodes)
+``ikebana_rpe.phys.v``             netlist with them and the supply
+                                   connections
+``ikebana_rpe_typ.spef``,          parasitics. The typical file is the kit's
+``ikebana_rpe_slow.spef``,         nominal extraction, and the slow and fast
+``ikebana_rpe_fast.spef``          files scale its capacitance by 1.12 and
+                                   0.88, as the sign-off corners do
+``ikebana_rpe.func.sdc``,          mode constraints as written by the timer
+``ikebana_rpe.shift.sdc``          after the block's constraints are read,
+                                   for flat timing with the netlist. Port
+                                   budgets refer to a register clock pin of
+                                   the block, as the block's own constraints
+                                   do
+=================================  ==========================================
+
+The models are meant to be timed with propagated clocks from the block's
+clock pins. Their setup and hold arcs already hold the block's derated
+paths and its clock insertion, but their clock-to-output arcs are
+underated, so the SoC must apply the specification's 5% early and late
+derates to the models' cell delays as it does to its own cells. Timed so,
+they agree with the block's own timing to within 1 ps. With ideal clocks
+at the SoC the timer adds the models' clock tree delays instead, which this
+check does not cover.
+
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
+
+``make views`` runs every check below on both revisions. Each check is also
+run on a damaged copy of its input, which it must refuse
+(``views-check-fails``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - compares
+     - result, A and B
+     - damaged copy
+   * - abstract
+     - the notch, the obstructions on Metal1 to TopMetal2 and every pin shape of the LEF against the routed DEF (``scripts/check_abstract.py``)
+     - pass for both (r13): 203 pins and 262 shapes as in the DEF, nothing in the notch or on TopMetal2, open area on Metal2, Metal3 and Metal5 only around pins
+     - pin pix_valid moved into the notch: refused
+   * - netlists
+     - each netlist linked in OpenROAD against the kit's views, and the SDC of each mode read back onto the netlist with the slow SPEF (``scripts/check_netlists.tcl``)
+     - pass for both (r13): A 49,522 instances (128,113 with physical-only cells), B 52,581 (128,444), both SDCs read back
+     - none
+   * - arcs
+     - setup and hold arcs on every timed input, a clock-to-output arc on every timed output, a capacitance on every input, insertion delays on each clock (``scripts/check_model.py``)
+     - pass for all eight models (r13): in func 58 inputs with setup and hold and 100 outputs with clock-to-output arcs, in shift the 8 scan inputs and outputs
+     - arcs of pix_valid removed: refused
+   * - load and timing
+     - LEF, Liberty model and a top netlist linked in OpenROAD with equal pins, and the slack of sample port paths on the model against the block's extracted timing, within 0.005 ns, at both corners and in both modes (``scripts/check_views.tcl``)
+     - pass for all eight models (r13): 201 pins in all three views, 80 port paths a revision, at most 1 ps apart
+     - arcs of pix_valid removed: no path on the model, refused
+   * - pins of A and B
+     - every pin shape, direction and use of the two abstracts (``scripts/check_abstract.py --compare-pins``)
+     - pass (r13): 203 pins and 262 shapes in common
+     - one pin of B moved by one track: refused
+
+What was not checked
+--------------------
+
+* The SoC's own IR drop above the supply pins. The block's figures start at
+  its TopMetal1 pins, and dynamic drop was not analysed.
+* Capture in scan. Only the shift and functional modes are constrained and
+  signed off, so capture with scan_mode at 1 and scan_en at 0 has not been
+  timed at any frequency.
+* Extraction corners. The kit provides one extraction model, which is
+  nominal. The slow and fast parasitics are its capacitance times 1.12 and
+  0.88 (sign-off reports of r11 and r12), not separate process corners.
+* SRAM corners. The kit's SRAM models are given at 1.08 V and 125 C, at
+  1.20 V and 25 C, and at 1.32 V and -55 C, while the fast corner of the
+  standard cells is at -40 C. The fast corner therefore times the macros at
+  -55 C and the cells at -40 C.
+* The worst antenna ratio inside the block is 198.7 in A (r07) and 199.9 in B
+  (r11), against a limit of 200, and the SoC's wiring on an input pin adds
+  to the ratio of the gates behind it.
+* The abstract's antenna figures are the router's and were not checked
+  against the GDS.
+* The written SDCs read back onto the netlists, but the slacks of that flat
+  timing were not held to the sign-off figures. On the views' own
+  extraction OpenROAD gives +1.075 ns (A) and +1.239 ns (B) of setup slack
+  at the slow corner, against +1.117 ns and +1.318 ns from the sign-off
+  command (r13).
