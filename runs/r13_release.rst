@@ -151,10 +151,10 @@ layout comparison with A            .                            PASS, die, 432 
                                                                  vias, 42,366 grid shapes
 ==================================  ===========================  ===========================
 
-The runs at half the antenna limits (``make antenna-margin``) are not part of
-``make signoff``. They were run on the same checkout after it, and on its
-first build, whose GDS files hold the same layout as the release build's
-(KLayout's layout comparison).
+The runs at half the antenna limits (``make antenna-margin``, 16 and 31
+minutes) are not part of ``make signoff``. They were run on the release build
+after ``make views``, and list 2,288 (A) and 2,352 (B) gates between half
+and the whole limit.
 
 Views
 -----
