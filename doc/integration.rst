@@ -388,7 +388,7 @@ run on a damaged copy of its input, which it must refuse
    * - netlists
      - each netlist linked in OpenROAD against the kit's views, and the SDC of each mode read back onto the netlist with the slow SPEF (``scripts/check_netlists.tcl``)
      - pass for both (r13): A 49,522 instances (128,113 with physical-only cells), B 52,581 (128,444), both SDCs read back
-     - none
+     - a filler cell added to the netlist without physical-only cells: refused
    * - arcs
      - setup and hold arcs on every timed input, a clock-to-output arc on every timed output, a capacitance on every input, insertion delays on each clock (``scripts/check_model.py``)
      - pass for all eight models (r13): in func 58 inputs with setup and hold and 100 outputs with clock-to-output arcs, in shift the 8 scan inputs and outputs

@@ -83,13 +83,16 @@ views-check:
 views-compare:
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b/$(FLOW_TOP).lef
 
-# Each check must refuse a damaged copy: a pin moved into the notch, a model without the arcs of pix_valid
-# (refused by the arc check and by the timing agreement), and revision B's pins with one pin moved by one track.
+# Each check must refuse a damaged copy: a pin moved into the notch, a filler cell in the netlist without
+# physical-only cells, a model without the arcs of pix_valid (refused by the arc check and by the timing
+# agreement), and revision B's pins with one pin moved by one track.
 DAMAGED_VIEWS = $(VIEWS_DIR)/damaged
 
 views-check-fails:
 	rm -rf $(DAMAGED_VIEWS) && mkdir -p $(DAMAGED_VIEWS)
-	cp $(VIEWS_DIR)/$(FLOW_TOP).v $(VIEWS_DIR)/port_paths_slow_func.txt $(DAMAGED_VIEWS)/
+	cp $(VIEWS_DIR)/port_paths_slow_func.txt $(VIEWS_DIR)/physical_masters.txt $(DAMAGED_VIEWS)/
+	$(FLOW_PYTHON) -c 'import sys; t=open(sys.argv[1]).read(); e=t.rindex("endmodule"); open(sys.argv[2],"w").write(t[:e]+"  sg13g2_fill_1 damaged_filler ();\n"+t[e:])' \
+	  $(VIEWS_DIR)/$(FLOW_TOP).v $(DAMAGED_VIEWS)/$(FLOW_TOP).v
 	$(FLOW_PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); m=re.search(r"(\n  PIN pix_valid\n.*?RECT)\s+\S+ \S+ \S+ \S+ ;",t,re.S); open(sys.argv[2],"w").write(t[:m.end(1)]+" 2000 1500 2000.72 1500.2 ;"+t[m.end():])' \
 	  $(VIEWS_DIR)/$(FLOW_TOP).lef $(DAMAGED_VIEWS)/$(FLOW_TOP).lef
 	$(FLOW_PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); s=t.index("pin(\"pix_valid\")"); e=t.index("\n    }\n",s); b=re.sub(r"\n      timing\(\) \{.*?\n      \}","",t[s:e],flags=re.S); open(sys.argv[2],"w").write(t[:s]+b+t[e:])' \
@@ -100,6 +103,10 @@ views-check-fails:
 	if $(FLOW_PYTHON) scripts/check_abstract.py $(DAMAGED_VIEWS)/$(FLOW_TOP).lef $(FINAL_DEF) --notch $(NOTCH_UM) > $(DAMAGED_VIEWS)/abstract.log 2>&1; then \
 	  echo "views-check-fails: the abstract with a pin in the notch passed"; \
 	elif grep "pin pix_valid on Metal. at .* lies in the notch" $(DAMAGED_VIEWS)/abstract.log; then refused=$$((refused + 1)); fi; \
+	VIEWS_DIR=$(DAMAGED_VIEWS) VIEW_NETLIST=$(FLOW_TOP).v openroad -no_init -no_splash -exit scripts/check_netlists.tcl > $(DAMAGED_VIEWS)/netlist.log 2>&1 || true; \
+	if ! grep -q "^NETLIST FAIL" $(DAMAGED_VIEWS)/netlist.log; then \
+	  echo "views-check-fails: the netlist with a filler cell passed as one without physical-only cells"; \
+	elif grep "^NETLIST FAIL: .* 1 physical-only" $(DAMAGED_VIEWS)/netlist.log; then refused=$$((refused + 1)); fi; \
 	if $(FLOW_PYTHON) scripts/check_model.py $(DAMAGED_VIEWS)/$(FLOW_TOP)_slow_func.lib func > $(DAMAGED_VIEWS)/arcs.log 2>&1; then \
 	  echo "views-check-fails: the model without the arcs of pix_valid passed the arc check"; \
 	elif grep "input pix_valid lacks a setup or hold arc" $(DAMAGED_VIEWS)/arcs.log; then refused=$$((refused + 1)); fi; \
@@ -111,5 +118,5 @@ views-check-fails:
 	if $(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(VIEWS_DIR)/$(FLOW_TOP).lef $(DAMAGED_VIEWS)/revb_pin_moved.lef > $(DAMAGED_VIEWS)/compare.log 2>&1; then \
 	  echo "views-check-fails: revision B's pins with one pin moved passed"; \
 	elif grep "only in .*revb_pin_moved.lef: pin prop_tvalid" $(DAMAGED_VIEWS)/compare.log; then refused=$$((refused + 1)); fi; \
-	echo "views-check-fails: $$refused of 4 refusals seen"; \
-	[ $$refused -eq 4 ]
+	echo "views-check-fails: $$refused of 5 refusals seen"; \
+	[ $$refused -eq 5 ]
