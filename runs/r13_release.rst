@@ -4,8 +4,8 @@ r13 Release 1.0
 We cloned commit 01add00 into an empty folder with an empty build folder and
 followed the README: ``make ci``, then ``make signoff
 SIGNOFF_FLAGS=--release`` and ``make views``. Every later commit up to the
-release changes only documents, run records and one comment in
-``flow/signoff.mk``.
+release changes only documents, run records, one comment in
+``flow/signoff.mk`` and the damaged-copy test of the views.
 
 * ``make ci`` (through ``.ci/run`` with an empty HOME): 22 passed, 0 failed,
   in about 18 minutes.
@@ -13,7 +13,10 @@ release changes only documents, run records and one comment in
   nothing to GDS, SIGNOFF PASS with the release bars for each, and every own
   check passed. ``signoff: both revisions in 101 min, passed`` (6,061 s on
   15 cores, with 8 sign-off jobs).
-* ``make views``: both revisions' views written and checked, 155 s.
+* ``make views``: both revisions' views written and checked, 155 s. The
+  damaged-copy test of the views gained a netlist case in commit 5038657,
+  and ``make views-check-fails`` at that commit on the same build saw all
+  5 refusals.
 
 The first call, with ``SIGNOFF_FLAGS="--release --record"``, stopped at once
 for each revision with ``SIGNOFF ERROR: CI and releases compare figures with
@@ -21,8 +24,10 @@ the record; write it in a run of your own``. The release runs therefore
 compared their figures with ``runs/signoff.csv`` as recorded by runs r06
 (A) and r11 (B), and every figure lay within the record's bounds (``record
 17 of 17 items passed`` in both). The final DEFs of both revisions have the
-checksums of those runs' layouts (A d138a916, B ee745d0b), so the csv was
-not written again.
+checksums of those runs' layouts (A d138a916, B ee745d0b). After the
+release runs, ``signoff run --record`` of each configuration on the same
+build (about 28 and 24 minutes) gave SIGNOFF PASS with 29 checks and wrote
+``runs/signoff.csv``, which came out byte for byte as committed.
 
 Sign-off reports
 ----------------
@@ -175,7 +180,8 @@ model against the block's timing   VIEWS PASS, 80 port paths, at     VIEWS PASS,
                                    most 1 ps apart                   most 1 ps apart
 pins of A and B                    ABSTRACT PASS, 203 pins and 262   .
                                    shapes in common
-damaged copies                     4 of 4 refusals seen              .
+damaged copies                     4 of 4 refusals seen, 5 of 5      .
+                                   with the netlist case of 5038657
 =================================  ================================  ================================
 
 The slacks of the SDC read-back are OpenROAD's, on the views' own
