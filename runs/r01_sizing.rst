@@ -1,8 +1,8 @@
 r01 Sizing of the association lanes
 ====================================
 
-We synthesized the full revision A RTL of commit a49ae2b at the slow corner
-for each allowed value of ASSOC_LANES and measured the worst row with the
+The full revision A RTL of commit a49ae2b was synthesized at the slow corner
+for each allowed value of ASSOC_LANES, and the run measured the worst row with the
 bench's dense run (rows of 1,024 and 1,023 runs of 4 pixels, offset by 2
 pixels from row to row, source never idle).
 
@@ -21,8 +21,8 @@ measured in the project bench's dense run (1,024 cycles on every row).
 
 Every setting is far above the planned 30,500 cells. The value nearest in
 size is one lane, and it cannot sustain the worst row, so it would break the
-throughput requirement for a saving of 2,600 cells (5%). We set
-ASSOC_LANES to 2, the smallest value that sustains every row.
+throughput requirement for a saving of 2,600 cells (5%). ASSOC_LANES is
+set to 2, the smallest value that sustains every row.
 
 Where the cells go, from the unit synthesis runs:
 

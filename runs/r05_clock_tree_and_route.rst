@@ -16,8 +16,8 @@ to 2.389 ns, and 32 pins ended outside the window.
 
 A buffered clock wire costs about 0.41 ns a millimetre at the slow corner
 and 0.25 ns at the fast one (measured on chains of buf_16), and the
-column-state pair lies 2.5 mm from the clk_core port. We therefore gave the
-24 SRAM clock pins a tree of their own, from a buf_16 beside the port, kept
+column-state pair lies 2.5 mm from the clk_core port. The flow therefore gives
+the 24 SRAM clock pins a tree of their own, from a buf_16 beside the port, kept
 out of timing repair. Buffers in front of the register root would be added
 if the lead fell short. The current layout needs none.
 

@@ -1,9 +1,9 @@
 r06 First full sign-off of revision A
 =====================================
 
-We cloned commit 29f21bb into an empty folder, built it to GDS with the
+Commit 29f21bb was cloned into an empty folder and built to GDS with the
 flow's make targets (about a minute: the stages from synthesis to the GDS
-merge) and ran ``signoff run signoff/ikebana_rpe.toml --record``, then the
+merge). ``signoff run signoff/ikebana_rpe.toml --record`` ran on it, then the
 project's own checks of ``make signoff``: the clock report, the floorplan and
 scan check of the routed layout, the scan shift simulation of the routed
 netlist and the four-state check. The layout is the one of run r05: the

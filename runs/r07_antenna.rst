@@ -1,9 +1,9 @@
 r07 SRAM antenna values and the strict antenna deck
 ===================================================
 
-The router's antenna check sees a macro pin only through its LEF, so we
-read the three SRAM LEFs of the kit (ihp-sg13g2 0.3.0,
-``libs.ref/sg13g2_sram/lef``). Every signal input carries an antenna gate
+The router's antenna check sees a macro pin only through its LEF, so the
+three SRAM LEFs of the kit (ihp-sg13g2 0.3.0, ``libs.ref/sg13g2_sram/lef``)
+were read. Every signal input carries an antenna gate
 area and every output a diffusion area:
 
 ===============================  ===========================  ====================
@@ -22,7 +22,7 @@ that said the abstracts carry no antenna values was wrong and was corrected.
 The diodes that the stage places beside each driven SRAM input and each gate
 that an SRAM output drives stay.
 
-The kit's deck counts a diode that only a higher metal joins, so we ran a
+The kit's deck counts a diode that only a higher metal joins, so the run used a
 run-time copy that judges every layer without it (``make antenna-strict``),
 and the same copy at half the limits (``make antenna-margin``) to read the
 ratios, on the final GDS of revision A (run r06's layout).

@@ -2,8 +2,8 @@ r08 Register bits that synthesis removes from revision A
 ========================================================
 
 Synthesis of the frozen revision A RTL (d8487f0) keeps 9,137 register bits
-and removes 260 as unread (fate ``removed`` in ``registers.tsv``). We sorted
-them into 16 groups and judged each by the field it holds, not by its bit
+and removes 260 as unread (fate ``removed`` in ``registers.tsv``). They were
+sorted into 16 groups, each judged by the field it holds, not by its bit
 number. A bit is dead when neither revision reads it, no assertion reads it
 and it is not part of an SRAM wrapper's read register, which loads the full
 macro word by design. Revision B was synthesized before any edit to see what
@@ -15,8 +15,8 @@ is removed as well.
 Revision A is frozen, so every edit had to leave both netlists as they
 were (``make frozen-check`` for A). The netlist names each flip-flop by register and bit number. A field
 taken out of a packed struct renumbers the bits above it, and synthesis then
-maps the design differently, as the cell counts below show. We tried four of
-the dead groups this way and kept none of those edits.
+maps the design differently, as the cell counts below show. Four of the dead
+groups were tried this way, and none of those edits was kept.
 
 ===========================================================  =================  =========
 edit tried on revision A                                     cells (35,163)     netlist
@@ -140,7 +140,7 @@ Allowing unread registers to go unpaired is refused together with pairing, so th
 registers. Even with all five dead groups removed, 42 bits would stay
 unpaired.
 
-We did not run the equivalence check of the placed netlist (``make
-eqcheck``), the mutants, or any layout stage. We did not try to remove
-``current_run[1][29]``. The four edits that change the netlist were not
+The equivalence check of the placed netlist (``make eqcheck``), the mutants
+and the layout stages were not run. ``current_run[1][29]`` was
+not taken out. The four edits that change the netlist were not
 benched.

@@ -38,7 +38,7 @@ m3i  Metal5 reserve 0.05 (A: 0.15), Metal3 as A      0
 
 Metal5 carries no cell pin and only 13.6% of its tracks are used, so its
 reserve for pin access is not needed, and lowering it lets the router take
-the crossing on Metal5. We kept m3i, the smallest change, in
+the crossing on Metal5. m3i, the smallest change, is kept in
 ``flow/settings_revb.tcl``, which only B's stages read. Revision A keeps its
 settings and its layout: its final DEF rebuilt from this tree is identical
 to that of run r06.

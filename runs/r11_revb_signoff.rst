@@ -1,10 +1,10 @@
 r11 Sign-off of revision B
 ==========================
 
-We cloned commit b128cde into an empty folder, built both revisions to GDS
-with ``make gds revb-gds`` (2 min 18 s, 8 threads) and ran ``signoff run
-signoff/ikebana_rpe_revb.toml --record`` (about 41 minutes with 7 jobs), then
-the project's own checks of ``make signoff`` on the same build. The final
+Commit b128cde was cloned into an empty folder, and both revisions were built
+to GDS with ``make gds revb-gds`` (2 min 18 s, 8 threads). ``signoff run
+signoff/ikebana_rpe_revb.toml --record`` ran on it (about 41 minutes with 7
+jobs), then the project's own checks of ``make signoff`` on the same build. The final
 DEFs of both revisions have the same checksums as those of the working
 builds of runs r09 and r10. The run at half the antenna limits was made on
 that working build of B.
@@ -76,7 +76,7 @@ same deck at half the limits        2,352 markers, worst cumulative ratio 199.9
 ==================================  ==============================================
 
 The worst antenna ratio sits 0.05% under the limit of 200. It passes, and
-we left it, since a change to B's routing would need another full sign-off.
+was left so, since a change to B's routing would need another full sign-off.
 
 =============================  ===============  ===============
 figure                         A (r06, r12)     B (r11)

@@ -1,7 +1,7 @@
 r12 Revision A still signed off
 ===============================
 
-On the same clean checkout of commit b128cde as run r11, we ran ``signoff
+On the same clean checkout of commit b128cde as run r11, the run was ``signoff
 run signoff/ikebana_rpe.toml`` without ``--record``, so that its ``record``
 check holds the figures to those of run r06 within 2%. Since r06 the flow's
 scripts gained revision B's floorplan copy, its own settings file and the

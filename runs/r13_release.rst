@@ -1,8 +1,8 @@
 r13 Release 1.0
 ===============
 
-We cloned commit 01add00 into an empty folder with an empty build folder and
-followed the README: ``make ci``, then ``make signoff
+Commit 01add00 was cloned into an empty folder with an empty build folder, and
+the README's commands were run: ``make ci``, then ``make signoff
 SIGNOFF_FLAGS=--release`` and ``make views``. Every later commit up to the
 release changes only documents, run records, one comment in
 ``flow/signoff.mk`` and the damaged-copy test of the views.
