@@ -9,7 +9,7 @@ FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS_EXTRA) flow/util.tcl flow/flow.
 FLOW_PYTHON ?= python3
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 
-.PHONY: synth floorplan place cts flow-cts route flow-route finish flow-finish gds flow-floorplan flow-scan-replace flow-pdn flow-global-place flow-scan-stitch flow-detail-place \
+.PHONY: synth floorplan place cts flow-cts route flow-route finish flow-finish gds flow-floorplan flow-scan-replace flow-pdn flow-spares flow-global-place flow-scan-stitch flow-detail-place \
         check-floorplan check-floorplan-fails
 
 # STAGE RUNNER
@@ -57,9 +57,13 @@ flow-pdn: flow-scan-replace
 
 floorplan: flow-pdn
 
+# SPARE CELLS
+flow-spares: flow-pdn
+	$(call run_stage,spares,flow/spares.tcl $(FLOW_COMMON) $(call checkpoint,pdn),$(call stage_command,spares),$(call checkpoint,spares))
+
 # PLACEMENT
-flow-global-place: flow-pdn
-	$(call run_stage,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,pdn),$(call stage_command,global_place),$(call checkpoint,global_place))
+flow-global-place: flow-spares
+	$(call run_stage,global_place,flow/global_place.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,spares),$(call stage_command,global_place),$(call checkpoint,global_place))
 
 flow-scan-stitch: flow-global-place
 	$(call run_stage,scan_stitch,flow/scan_stitch.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,global_place),$(call stage_command,scan_stitch),$(call checkpoint,scan_stitch))
@@ -101,7 +105,10 @@ DAMAGED_DEF := $(FLOW_DIR)/check/damaged.def
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST_DEF=$(CHECK_NETLIST_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
-# The check must refuse a copy of the layout with one cell moved into the northeast corner, inside the notch.
+# The check must refuse a copy of the layout with one cell moved into the northeast corner, inside the notch, and a copy
+# with spare group g17 removed and one input of group g03 cut from its tie cell.
+DAMAGED_SPARES_DEF := $(FLOW_DIR)/check/damaged_spares.def
+
 check-floorplan-fails:
 	@mkdir -p $(dir $(DAMAGED_DEF))
 	$(FLOW_PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); d=re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)",t); x,y=int(d[1])-20000,int(d[2])-20000; t=re.sub(r"(- \S+ sg13g2_\S+ .*?\+ PLACED \( )\d+ \d+",lambda m:m[1]+"%d %d"%(x,y),t,count=1,flags=re.S); open(sys.argv[2],"w").write(t)' $(CHECK_DEF) $(DAMAGED_DEF)
@@ -111,3 +118,11 @@ check-floorplan-fails:
 	@grep "FAULT" $(DAMAGED_DEF).log
 	@grep -q "lies in the notch" $(DAMAGED_DEF).log || { echo "check-floorplan-fails: the fault was not seen"; exit 1; }
 	@echo "check-floorplan-fails: the damaged layout was refused"
+	$(FLOW_PYTHON) scripts/damage_spares.py $(CHECK_DEF) $(DAMAGED_SPARES_DEF) g17 spare_g03_nand2_0/A
+	@if CHECK_DEF=$(DAMAGED_SPARES_DEF) CHECK_NETLIST_DEF=$(CHECK_NETLIST_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl > $(DAMAGED_SPARES_DEF).log 2>&1; then \
+	  echo "check-floorplan-fails: the layout with damaged spares passed"; exit 1; \
+	fi
+	@grep "FAULT" $(DAMAGED_SPARES_DEF).log
+	@grep -q "FAULT: spare group g17 is missing" $(DAMAGED_SPARES_DEF).log && grep -q "FAULT: spare input spare_g03_nand2_0/A floats" $(DAMAGED_SPARES_DEF).log \
+	  || { echo "check-floorplan-fails: the spare faults were not seen"; exit 1; }
+	@echo "check-floorplan-fails: the layout with damaged spares was refused"

@@ -4,7 +4,7 @@ set flow_dir $::env(FLOW_DIR)
 set stage_dir $flow_dir/global_place
 file mkdir $stage_dir
 flow::read_timing $place_corners
-flow::load pdn
+flow::load spares
 flow::read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells

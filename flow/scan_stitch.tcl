@@ -12,8 +12,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Each scan flop belongs to the clock port that its clock pin traces back to, through buffers, inverters and clock gates.
 set scan_masters [dict values $scan_flop_map]
 foreach domain [dict keys $scan_chains] { set members($domain) {} }
+# Spare flops stay out of the chains.
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ni $scan_masters} continue
+  if {[[$inst getMaster] getName] ni $scan_masters || [string match $spare_pattern [$inst getName]]} continue
   set net [[$inst findITerm CLK] getNet]
   set domain ""
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {

@@ -104,6 +104,27 @@ set scan_band_height 60.0               ;# serpentine bands for ordering by loca
 # First stages of synchronizers, which must never end a chain, matched on names without escapes.
 set scan_sync_first_stage {{*.stage\[0\]*}}
 
+# SPARE CELLS
+# A group holds what a small compare and gate need in a metal-only change: NAND2, NOR2 and inverters for gating and
+# polarity, AND2 and OR2, a MUX2 to select or hold a value, an XOR2 for a bit of a compare, and one scan flop for a new
+# state bit (kept out of the chains, clock tied low). The grid covers the core band between the two macro stacks.
+set spare_mix {
+  nand2 sg13g2_nand2_1 2
+  nor2  sg13g2_nor2_1  2
+  inv   sg13g2_inv_1   2
+  and2  sg13g2_and2_1  1
+  or2   sg13g2_or2_1   1
+  mux2  sg13g2_mux2_1  1
+  xor2  sg13g2_xor2_1  1
+  flop  sg13g2_sdfrbpq_1 1
+}
+set spare_columns 5
+set spare_rows 10
+set spare_tie_cell sg13g2_tielo
+set spare_tie_fanout 8                  ;# Liberty's fanout limit
+set spare_pattern spare_g*
+set spare_mouth_depth 40.0             ;# into the band from a channel between two macros
+
 # PLACEMENT
 set place_density 0.56
 set assoc_pattern *u_assoc*

@@ -79,6 +79,9 @@ proc flow::check_constrained {report} {
     set port [get_ports -quiet $name]
     if {[llength $port] && [get_property $port direction] eq "input" && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
     if {[string match "Warning: There are * unconstrained endpoints." $line]} continue
+    # Spare flops have their clock tied low by design, so their clock pins are unclocked and their pins constant.
+    if {[string match "$::spare_pattern/*" $name]} continue
+    if {[string match "Warning: There are * unclocked register/latch pins." $line]} continue
     lappend faults $line
   }
   if {[llength $faults]} { flow::fail "timing setup is not clean, see $report" }
@@ -200,4 +203,28 @@ proc flow::check_overflow {report} {
   set edges [regexp -all -line {^violation type:} [read $channel]]
   close $channel
   if {$edges} { flow::fail "global route overflows on $edges gcell edges, see $report" }
+}
+
+# The core band that holds the spare groups: between the halos of the west and the east macro stack, over the rows'
+# height. Returns left, bottom, right and top in microns.
+proc flow::spare_band {} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set die [$block getDieArea]
+  set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+  set left [$die xMin]
+  set right [$die xMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$box xMax] < $middle} { set left [expr {max($left, [$box xMax])}] } else { set right [expr {min($right, [$box xMin])}] }
+  }
+  set bottom [$die yMax]
+  set top [$die yMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set bottom [expr {min($bottom, [$box yMin])}]
+    set top [expr {max($top, [$box yMax])}]
+  }
+  list [expr {$left / $dbu + $::macro_halo}] [expr {$bottom / $dbu}] [expr {$right / $dbu - $::macro_halo}] [expr {$top / $dbu}]
 }

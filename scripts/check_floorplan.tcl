@@ -247,7 +247,7 @@ foreach {interface edge anchor patterns} $pin_groups {
 set scan_masters [dict values $scan_flop_map]
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} { incr scan_flops }
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match $spare_pattern [$inst getName]]} { incr scan_flops }
 }
 proc clock_port {inst} {
   set net [[$inst findITerm CLK] getNet]
@@ -323,6 +323,138 @@ foreach {domain numbers} $scan_chains {
   if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} { fault "chains on $domain are unbalanced: $lengths" }
 }
 if {$chained != $scan_flops} { fault "$chained of $scan_flops scan flops are on a chain" }
+
+# SPARE CELLS
+# Every planned group is there with its mix, each spare input is driven by a tie cell of its own group, outputs are
+# open, no spare lies under a macro halo, in the notch or in a channel mouth, and no spare flop is on a chain.
+set planned_mix {}
+set planned_inputs 0
+foreach {kind master_name count} $spare_mix {
+  dict incr planned_mix $master_name $count
+  foreach mterm [[$db findMaster $master_name] getMTerms] {
+    if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr planned_inputs $count }
+  }
+}
+dict incr planned_mix $spare_tie_cell [expr {($planned_inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+set spare_groups {}
+set spare_count 0
+set spare_area 0.0
+set mix_total {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match $spare_pattern $name]} continue
+  if {![regexp {^spare_(g[0-9]+)_} $name -> group]} { fault "spare $name names no group"; continue }
+  set master [$inst getMaster]
+  dict lappend spare_groups $group $inst
+  dict incr mix_total [$master getName]
+  incr spare_count
+  set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight]) / $dbu / $dbu}]
+  if {[$inst getPlacementStatus] ne "FIRM" && [$inst getPlacementStatus] ne "LOCKED"} { fault "spare $name is [$inst getPlacementStatus], not fixed" }
+  set box [box_of [$inst getBBox]]
+  if {[overlaps $box $notch]} { fault "spare $name lies in the notch" }
+  foreach cut $blocked {
+    if {[overlaps $box $cut]} { fault "spare $name lies in a placement blockage or macro halo"; break }
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      if {$net eq "NULL"} { fault "spare input $name/[$mterm getName] floats"; continue }
+      set drivers [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
+      if {[llength $drivers] != 1 || [[[lindex $drivers 0] getInst] getMaster] ne [$db findMaster $spare_tie_cell] ||
+          ![string match spare_${group}_* [[[lindex $drivers 0] getInst] getName]]} {
+        fault "spare input $name/[$mterm getName] is not tied by a tie cell of group $group"
+      }
+    } elseif {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL" && [$master getName] ne $spare_tie_cell} {
+      fault "spare output $name/[$mterm getName] drives [$net getName]"
+    }
+  }
+}
+set expected_groups [expr {$spare_columns * $spare_rows}]
+for {set index 0} {$index < $expected_groups} {incr index} {
+  set group [format g%02d $index]
+  if {![dict exists $spare_groups $group]} { fault "spare group $group is missing"; continue }
+  set mix {}
+  foreach inst [dict get $spare_groups $group] { dict incr mix [[$inst getMaster] getName] }
+  foreach master_name [lsort -unique [concat [dict keys $mix] [dict keys $planned_mix]]] {
+    set have [expr {[dict exists $mix $master_name] ? [dict get $mix $master_name] : 0}]
+    set want [expr {[dict exists $planned_mix $master_name] ? [dict get $planned_mix $master_name] : 0}]
+    if {$have != $want} { fault "spare group $group has $have $master_name, the plan $want" }
+  }
+}
+if {[dict size $spare_groups] != $expected_groups} { fault "[dict size $spare_groups] spare groups, the plan has $expected_groups" }
+
+# Channel mouths: the part of the band within spare_mouth_depth of a channel between two stacked macros.
+set band_left 0
+set band_right $die_right
+foreach inst $macros {
+  lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+  if {$x1 < $die_right / 2} { set band_left [expr {max($band_left, $x1 + $halo)}] } else { set band_right [expr {min($band_right, $x0 - $halo)}] }
+}
+set depth [expr {round($spare_mouth_depth * $dbu)}]
+set mouths {}
+foreach stack [list $west_stack $east_stack] {
+  set previous {}
+  foreach {group bank orient channel} $stack {
+    if {[llength $previous] && [lindex $previous 3] ne "-"} {
+      set upper $place([lindex $previous 0],[lindex $previous 1])
+      set lower $place($group,$bank)
+      set span [list [lindex $lower 3] [lindex $upper 1]]
+      if {[lindex $lower 2] < $die_right / 2} {
+        lappend mouths [list [expr {min([lindex $lower 2], [lindex $upper 2])}] [lindex $span 0] [expr {$band_left + $depth}] [lindex $span 1]]
+      } else {
+        lappend mouths [list [expr {$band_right - $depth}] [lindex $span 0] [expr {max([lindex $lower 0], [lindex $upper 0])}] [lindex $span 1]]
+      }
+    }
+    set previous [list $group $bank $orient $channel]
+  }
+}
+set centres {}
+dict for {group insts} $spare_groups {
+  set box {}
+  foreach inst $insts {
+    set cell [box_of [$inst getBBox]]
+    if {![llength $box]} { set box $cell }
+    set box [list [expr {min([lindex $box 0], [lindex $cell 0])}] [expr {min([lindex $box 1], [lindex $cell 1])}] \
+                  [expr {max([lindex $box 2], [lindex $cell 2])}] [expr {max([lindex $box 3], [lindex $cell 3])}]]
+  }
+  foreach mouth $mouths {
+    if {[overlaps $box $mouth]} { fault "spare group $group lies in a channel mouth" }
+  }
+  lappend centres [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
+}
+
+# Largest distance to the nearest group, over points 10 um apart on the placeable rows, and over the band alone.
+set step [expr {10 * $dbu}]
+set farthest 0.0
+set farthest_band 0.0
+if {[llength $centres]} {
+  foreach row [$block getRows] {
+    lassign [box_of [$row getBBox]] row_left row_bottom row_right row_top
+    set y [expr {($row_bottom + $row_top) / 2.0}]
+    for {set x $row_left} {$x <= $row_right} {incr x $step} {
+      set point [list $x $y $x $y]
+      set free 1
+      foreach cut $blocked { if {[overlaps $point $cut]} { set free 0; break } }
+      if {!$free} continue
+      set nearest Inf
+      foreach centre $centres {
+        set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+        if {$distance < $nearest} { set nearest $distance }
+      }
+      set farthest [expr {max($farthest, $nearest)}]
+      if {$x >= $band_left && $x <= $band_right} { set farthest_band [expr {max($farthest_band, $nearest)}] }
+    }
+  }
+}
+set mix_text [join [lmap {master_name count} [lsort -stride 2 -index 0 $mix_total] { string cat "$count $master_name" }] ", "]
+puts [format "spare cells: %d groups, %d cells, %.0f um2 (%.2f%% of the placed cells); %s" [dict size $spare_groups] $spare_count \
+  $spare_area [expr {$placed_area > 0 ? 100 * $spare_area / $placed_area : 0}] $mix_text]
+puts [format "spare cells: nearest group at most %.0f um from a point of the band, %.0f um from any placeable point" \
+  [expr {$farthest_band / $dbu}] [expr {$farthest / $dbu}]]
+puts [format "utilization with spares: %.1f%% (netlist %.0f um2 and spares %.0f um2 over %.0f um2)" \
+  [expr {100 * ($netlist_area + $spare_area) / $placeable}] $netlist_area $spare_area $placeable]
 
 if {$faults} {
   puts "check_floorplan: FAIL, $faults faults"
