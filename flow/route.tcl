@@ -73,18 +73,30 @@ flow::check_overflow $stage_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing
 flow::check_sram_clock $stage_dir/sram_clock.rpt
 
-# ANTENNAS
+# ANTENNAS ON GLOBAL ROUTES
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_antennas -report_file $stage_dir/antenna_global.rpt
 
-# FILL
-# Decap cells break M1.b next to some cells, so only plain fill cells are placed.
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/drc.rpt -or_seed $route_seed -verbose 1
+
+# ANTENNA MARGIN
+# The router cures antennas only up to the limit, so the routed nets are repaired again to keep antenna_route_margin
+# percent below it, and the changed nets are routed again, before any fill takes the free sites from the diodes.
+for {set round 1} {$round <= $antenna_route_rounds} {incr round} {
+  set added [repair_antennas $antenna_cell -ratio_margin $antenna_route_margin]
+  puts "antenna margin, round $round: $added diodes"
+  global_connect
+  detailed_route -output_drc $stage_dir/drc_antenna_$round.rpt -or_seed $route_seed -verbose 1
+}
+
+# DECAPS AND FILL
+# Free row space takes decap cells first, the largest first, and plain fill in the gaps too narrow for one. The router
+# then runs again, so that wires next to the decap cells' Metal1 keep the kit's spacing (M1.b).
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-
-# DETAILED ROUTE
-detailed_route -output_drc $stage_dir/drc.rpt -or_seed $route_seed -verbose 1
+detailed_route -output_drc $stage_dir/drc_fill.rpt -or_seed $route_seed -verbose 1
 set antennas [check_antennas -report_file $stage_dir/antenna.rpt]
 if {$antennas} { flow::fail "$antennas antenna violations after detailed routing, see $stage_dir/antenna.rpt" }
 # The check returns nothing, so its report is counted.

@@ -153,8 +153,11 @@ set antenna_cell sg13g2_antennanp
 set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set edge_strip_adjustment 0.1
 set grt_setup_margin 0.05
-set antenna_margin 30
-set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set antenna_margin 30                   ;# percent under the limits, on global routes
+set antenna_route_margin 10             ;# percent under the limits, on detailed routes: ratio 180 where the limit is 200
+set antenna_route_rounds 3
+set decap_cells {sg13g2_decap_8 sg13g2_decap_4}
+set fill_cells [concat $decap_cells sg13g2_fill_2 sg13g2_fill_1]  ;# widest first: a gap of four sites or more takes decaps
 set route_seed 0
 
 # REVISION

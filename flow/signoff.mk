@@ -6,10 +6,10 @@ SIGNOFF_OUT ?= $(BUILD)/signoff/ikebana_rpe
 SIGNOFF_CORES ?= 8
 # A release run adds --release. The sign-off command takes --record only in a run without --release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-strict
+SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-margin-route antenna-margin fill-report
 CLOCK_OUT := $(FLOW_DIR)/clocks
 
-.PHONY: signoff signoff-a signoff-b signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final
+.PHONY: signoff signoff-a signoff-b signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
 signoff:
 	@start=$$(date +%s); status=0; \
@@ -33,6 +33,11 @@ signoff-revision: gds
 	done; \
 	exit $$status
 
+# Decap, fill and spare cells of the final layout, with their leakage from the sign-off run's power report.
+fill-report: finish
+	$(FLOW_PYTHON) scripts/fill_report.py $(FINAL_DEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
+	  --power $(SIGNOFF_OUT)/power/instances.tsv | tee $(FLOW_DIR)/final/fill.rpt
+
 # The chains of the routed netlist are those of the stitching report.
 scan-sim-final: finish
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v SCAN_DIR=$(FLOW_DIR)/scan_sim_final
@@ -48,38 +53,42 @@ check-floorplan-final: finish
 
 # STRICT ANTENNA DECK
 # The kit's antenna deck counts a diode that only a higher metal joins, so a run-time copy judges every layer without it.
+# antenna-strict runs it at the kit's limits, antenna-margin at 90% of them (ratio 180 where the limit is 200, 18 for
+# vias), and both fail on any marker. antenna-half runs it at half the limits and lists the gates between half and the
+# whole limit with their ratios, for the record; it fails only if the report can't be read.
 ANTENNA_DECK_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_GDS ?= $(FINAL_GDS)
 ANTENNA_OUT ?= $(FLOW_DIR)/antenna_strict
 ANTENNA_THREADS ?= 4
+ANTENNA_STRICT_SED = -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(\#{var})/area(d) > 0.16 ? 0 : &/' \
+  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|"
 
-.PHONY: antenna-strict antenna-margin
+# $(1) folder, $(2) factor on the limits (empty for the kit's own), $(3) 1 to fail on a marker.
+define antenna_deck
+	@mkdir -p $(1)
+	test -f $(ANTENNA_GDS)
+	sed $(ANTENNA_STRICT_SED) $(if $(2),-e "s/^ant_b_ratio = .*/ant_b_ratio = drc_rules['Ant_b'].to_f * $(2)/; s/^ant_d_ratio = .*/ant_d_ratio = drc_rules['Ant_d'].to_f * $(2)/") \
+	  $(ANTENNA_DECK_DIR)/antenna.drc > $(1)/deck.drc
+	@test $$(grep -c "area(d) > 0.16 ? 0 :" $(1)/deck.drc) -eq 1 || { echo "antenna: the deck was not made strict"; exit 1; }
+	$(if $(2),@test $$(grep -c "to_f \* $(2)$$" $(1)/deck.drc) -eq 2 || { echo "antenna: the limits were not scaled by $(2)"; exit 1; })
+	rm -f $(1)/antenna.lyrdb
+	klayout -b -r $(1)/deck.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(FLOW_TOP) \
+	  -rd report=$(abspath $(1))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(1)/run.log 2>&1
+	@status=0; $(FLOW_PYTHON) scripts/antenna_report.py $(1)/antenna.lyrdb --most 0 > $(1)/summary.txt || status=$$?; \
+	grep -E "worst|markers|no marker|cannot|has no" $(1)/summary.txt; \
+	if [ $$status -gt 1 ] || [ $$status -eq 1 -a "$(3)" = 1 ]; then cat $(1)/summary.txt; exit 1; fi
+endef
+
+.PHONY: antenna-strict antenna-margin antenna-half
 
 antenna-strict:
-	@mkdir -p $(ANTENNA_OUT)
-	test -f $(ANTENNA_GDS)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" $(ANTENNA_DECK_DIR)/antenna.drc > $(ANTENNA_OUT)/strict.drc
-	rm -f $(ANTENNA_OUT)/antenna.lyrdb
-	klayout -b -r $(ANTENNA_OUT)/strict.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(FLOW_TOP) \
-	  -rd report=$(abspath $(ANTENNA_OUT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)/run.log 2>&1
-	$(FLOW_PYTHON) scripts/antenna_report.py $(ANTENNA_OUT)/antenna.lyrdb | tee $(ANTENNA_OUT)/summary.txt
+	$(call antenna_deck,$(ANTENNA_OUT),,1)
 
-# The same copy at half the limits lists the gates between half and the whole limit with their ratios, for the record.
 antenna-margin:
-	@mkdir -p $(ANTENNA_OUT)_margin
-	test -f $(ANTENNA_GDS)
-	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
-	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECK_DIR)'|" \
-	  -e "s/^ant_b_ratio = .*/ant_b_ratio = drc_rules['Ant_b'].to_f \/ 2/; s/^ant_d_ratio = .*/ant_d_ratio = drc_rules['Ant_d'].to_f \/ 2/" \
-	  $(ANTENNA_DECK_DIR)/antenna.drc > $(ANTENNA_OUT)_margin/margin.drc
-	@test $$(grep -c "to_f / 2" $(ANTENNA_OUT)_margin/margin.drc) -eq 2 || { echo "antenna-margin: the limits were not halved"; exit 1; }
-	rm -f $(ANTENNA_OUT)_margin/antenna.lyrdb
-	klayout -b -r $(ANTENNA_OUT)_margin/margin.drc -rd input=$(abspath $(ANTENNA_GDS)) -rd topcell=$(FLOW_TOP) \
-	  -rd report=$(abspath $(ANTENNA_OUT))_margin/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) > $(ANTENNA_OUT)_margin/run.log 2>&1
-	@status=0; $(FLOW_PYTHON) scripts/antenna_report.py $(ANTENNA_OUT)_margin/antenna.lyrdb --most 0 > $(ANTENNA_OUT)_margin/summary.txt || status=$$?; \
-	if [ $$status -gt 1 ]; then cat $(ANTENNA_OUT)_margin/summary.txt; exit 1; fi
-	@grep -E "worst|markers|no marker" $(ANTENNA_OUT)_margin/summary.txt
+	$(call antenna_deck,$(ANTENNA_OUT)_margin,0.9,1)
+
+antenna-half:
+	$(call antenna_deck,$(ANTENNA_OUT)_half,0.5,0)
 
 # LOOP SLACK AT PLACEMENT
 # The association loop and the region merge's running record, compared between the revisions.
@@ -87,3 +96,15 @@ antenna-margin:
 
 loop-slack: place
 	LOOP_DEF=$(FLOW_DIR)/detail_place/$(FLOW_TOP).def openroad -no_init -no_splash -exit scripts/loop_slack.tcl
+
+# ANTENNA MARGIN ON THE ROUTED WIRES
+# The router's own antenna check on the final DEF, with every ratio of the technology LEF scaled to 90%.
+ANTENNA_CHECK_DEF ?= $(FINAL_DEF)
+ANTENNA_CHECK_OUT ?= $(FLOW_DIR)/antenna_route_margin
+
+.PHONY: antenna-margin-route
+
+antenna-margin-route:
+	test -f $(ANTENNA_CHECK_DEF)
+	ANTENNA_CHECK_DEF=$(ANTENNA_CHECK_DEF) ANTENNA_FACTOR=0.9 ANTENNA_CHECK_OUT=$(ANTENNA_CHECK_OUT) \
+	  openroad -no_init -no_splash -exit scripts/check_antenna_margin.tcl
