@@ -35,6 +35,7 @@ help:
 	@echo "                       build/views/{a,b}/ikebana_rpe.phys.v        netlist with them and the supplies"
 	@echo "                       build/views/{a,b}/ikebana_rpe_{slow,typ,fast}.spef   parasitics"
 	@echo "                       build/views/{a,b}/ikebana_rpe.{func,shift}.sdc       constraints of each mode"
+	@echo "                       build/views/{a,b}/ikebana_rpe.spares.csv    spare cell map"
 	@echo "make pictures        layout pictures of both revisions into doc/images"
 
 views: views-a views-b views-compare views-check-fails
@@ -52,6 +53,7 @@ views-revision:
 	$(FLOW_PYTHON) scripts/scale_spef.py $(VIEWS_DIR)/$(FLOW_TOP)_typ.spef $(SPEF_SCALE_slow) $(VIEWS_DIR)/$(FLOW_TOP)_slow.spef
 	$(FLOW_PYTHON) scripts/scale_spef.py $(VIEWS_DIR)/$(FLOW_TOP)_typ.spef $(SPEF_SCALE_fast) $(VIEWS_DIR)/$(FLOW_TOP)_fast.spef
 	$(FLOW_PYTHON) scripts/abstract_lef.py $(VIEWS_DIR)/abstract_router.lef $(FINAL_DEF) $(TECH_LEF) $(VIEWS_DIR)/$(FLOW_TOP).lef
+	$(FLOW_PYTHON) scripts/spare_map.py $(FINAL_DEF) $(VIEWS_DIR)/$(FLOW_TOP).spares.csv
 	@for mode in $(VIEW_MODES); do \
 	  VIEW_CORNER=slow VIEW_MODE=$$mode VIEW_WRITE_SDC=1 $(call views_session,flow/views_timing.tcl) > $(VIEWS_DIR)/sdc_$$mode.log 2>&1 || { tail -20 $(VIEWS_DIR)/sdc_$$mode.log; exit 1; }; \
 	  for corner in $(VIEW_CORNERS); do \
@@ -82,10 +84,11 @@ views-check:
 
 views-compare:
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b/$(FLOW_TOP).lef
+	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/revb/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
 
 # Each check must refuse a damaged copy: a pin moved into the notch, a filler cell in the netlist without
 # physical-only cells, a model without the arcs of pix_valid (refused by the arc check and by the timing
-# agreement), and revision B's pins with one pin moved by one track.
+# agreement), revision B's pins with one pin moved by one track, and a spare map with one spare moved by one site.
 DAMAGED_VIEWS = $(VIEWS_DIR)/damaged
 
 views-check-fails:
@@ -99,7 +102,12 @@ views-check-fails:
 	  $(VIEWS_DIR)/$(FLOW_TOP)_slow_func.lib $(DAMAGED_VIEWS)/$(FLOW_TOP)_slow_func.lib
 	$(FLOW_PYTHON) -c 'import re,sys; t=open(sys.argv[1]).read(); m=re.search(r"(\n  PIN prop_tvalid\n.*?RECT\s+)(\S+) (\S+) (\S+) (\S+) ;",t,re.S); open(sys.argv[2],"w").write(t[:m.start(2)]+"%s %.2f %s %.2f ;"%(m[2],float(m[3])+0.42,m[4],float(m[5])+0.42)+t[m.end():])' \
 	  $(BUILD)/views/b/$(FLOW_TOP).lef $(DAMAGED_VIEWS)/revb_pin_moved.lef
+	$(FLOW_PYTHON) -c 'import sys; r=open(sys.argv[1]).read().split("\n"); f=r[1].split(","); f[3]="%.2f"%(float(f[3])+0.48); r[1]=",".join(f); open(sys.argv[2],"w").write("\n".join(r))' \
+	  $(VIEWS_DIR)/$(FLOW_TOP).spares.csv $(DAMAGED_VIEWS)/spares_moved.csv
 	@refused=0; \
+	if $(FLOW_PYTHON) scripts/spare_map.py $(FINAL_DEF) --compare $(DAMAGED_VIEWS)/spares_moved.csv > $(DAMAGED_VIEWS)/spares.log 2>&1; then \
+	  echo "views-check-fails: a spare map with one spare moved passed"; \
+	elif grep "spare_map: 700 and 700 spare cells, 2 differ" $(DAMAGED_VIEWS)/spares.log; then refused=$$((refused + 1)); fi; \
 	if $(FLOW_PYTHON) scripts/check_abstract.py $(DAMAGED_VIEWS)/$(FLOW_TOP).lef $(FINAL_DEF) --notch $(NOTCH_UM) > $(DAMAGED_VIEWS)/abstract.log 2>&1; then \
 	  echo "views-check-fails: the abstract with a pin in the notch passed"; \
 	elif grep "pin pix_valid on Metal. at .* lies in the notch" $(DAMAGED_VIEWS)/abstract.log; then refused=$$((refused + 1)); fi; \
@@ -118,5 +126,5 @@ views-check-fails:
 	if $(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(VIEWS_DIR)/$(FLOW_TOP).lef $(DAMAGED_VIEWS)/revb_pin_moved.lef > $(DAMAGED_VIEWS)/compare.log 2>&1; then \
 	  echo "views-check-fails: revision B's pins with one pin moved passed"; \
 	elif grep "only in .*revb_pin_moved.lef: pin prop_tvalid" $(DAMAGED_VIEWS)/compare.log; then refused=$$((refused + 1)); fi; \
-	echo "views-check-fails: $$refused of 5 refusals seen"; \
-	[ $$refused -eq 5 ]
+	echo "views-check-fails: $$refused of 6 refusals seen"; \
+	[ $$refused -eq 6 ]
