@@ -3,7 +3,7 @@
 # Revision B also compares its final layout with revision A's.
 SIGNOFF_CONFIG ?= $(CONFIG)
 SIGNOFF_OUT ?= $(BUILD)/signoff/ikebana_rpe
-SIGNOFF_CORES ?= 8
+SIGNOFF_CORES ?= 7
 # A release run adds --release. The sign-off command takes --record only in a run without --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-margin-route antenna-margin fill-report
@@ -11,10 +11,17 @@ CLOCK_OUT := $(FLOW_DIR)/clocks
 
 .PHONY: signoff signoff-a signoff-b signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
+# Both layouts are built first, then the two revisions are signed off side by side, each with its own log.
 signoff:
-	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory signoff-a || status=1; \
-	$(MAKE) --no-print-directory signoff-b || status=1; \
+	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \
+	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds || { echo "signoff: the layouts were not built"; exit 1; }; \
+	$(MAKE) --no-print-directory signoff-a > $(BUILD)/signoff/signoff_a.log 2>&1 & a=$$!; \
+	$(MAKE) --no-print-directory signoff-b > $(BUILD)/signoff/signoff_b.log 2>&1 & b=$$!; \
+	wait $$a || status=1; wait $$b || status=1; \
+	for revision in a b; do \
+	  echo "=== revision $$revision ($(BUILD)/signoff/signoff_$$revision.log)"; \
+	  grep -E "^(PASS|FAIL|N/A|SIGNOFF|signoff:)|: (PASS|FAIL)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|clock_report:" $(BUILD)/signoff/signoff_$$revision.log; \
+	done; \
 	echo "signoff: both revisions in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
@@ -25,9 +32,10 @@ signoff-b:
 	@$(revb_make) signoff-revision SIGNOFF_CONFIG=$(CONFIG_B) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb \
 	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) compare-layouts-final"
 
+# A --record run rewrites runs/signoff.csv, so the record runs of the two revisions take turns on it.
 signoff-revision: gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	$(if $(findstring --record,$(SIGNOFF_FLAGS)),flock runs/signoff.csv) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
