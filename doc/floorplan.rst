@@ -209,6 +209,73 @@ crossings at the south edge. The region around rpe_assoc is placed at a lower
 density, so that revision B's logic, which sits mostly beside the association
 loop, fits without moving a macro, pin or strap.
 
+Spare cells
+-----------
+
+The next change to the block is expected to be metal-only, so the layout
+carries groups of spare cells that such a change can wire up. A group holds
+what a small compare and gate need:
+
+=================  =====  ==================================================
+cell               count  use in a change
+=================  =====  ==================================================
+sg13g2_nand2_1     2      gating and inversion
+sg13g2_nor2_1      2      gating and inversion
+sg13g2_inv_1       2      polarity
+sg13g2_and2_1      1      gating without an inverter
+sg13g2_or2_1       1      gating without an inverter
+sg13g2_mux2_1      1      selecting or holding a value
+sg13g2_xor2_1      1      one bit of an equality or magnitude compare
+sg13g2_sdfrbpq_1   1      a new state bit, with reset and a scan input
+sg13g2_tielo       3      ties for the 24 inputs, at most 8 loads each
+=================  =====  ==================================================
+
+The fix expected for revision B's association (a narrow run under a wide
+background parent still forms a bin-3 pair, design review row 27) adds a
+condition on the run's width to the pair: a small compare and a gate, which
+one group, or two neighbouring groups for a wider compare, can build.
+
+The groups stand on a regular grid over the core band, the area between the
+halos of the west stack (x = 814.16 um) and the east stack (x = 1,587.44 um)
+over the full height of the rows (y = 11.34 to 1,644.30 um). The band is
+773.3 x 1,633.0 um, so 5 columns and 10 rows of groups give a pitch of
+154.7 x 163.3 um, close to square, and every point of the band lies within
+112 um of a group. The outermost columns stand half a pitch (77 um) inside
+the band, clear of the 40 um channel mouths, so no group sits under a macro
+halo, in a channel mouth or in the notch. Points deep in the west channels lie
+up to 885 um from a group. Each group takes two rows: the ten gates on the row
+of its grid point and the flop with the three tie cells on the row above.
+
+The 50 groups hold 700 cells and 8,800 um2, 0.99% of revision A's placed
+standard-cell area at placement and 0.93% of revision B's. Counted beside the
+scan-inserted netlist, utilization by the definition above is 48.6% for A
+(48.1% without spares) and 51.8% for B (51.3%).
+
+The spares are made by their own flow stage (``flow/spares.tcl``) on the
+power-grid checkpoint, before global placement, so the placer and every
+repair work round them. They are placed as fixed cells and marked
+dont_touch with their tie nets, so no repair, resizing or clock tree
+synthesis changes them. Every input is tied low, outputs stay open, the
+flop's clock and reset are tied low, and the scan stitching leaves spare
+flops out of the chains. Instance names give the group and the cell, for
+example ``spare_g17_nand2_0``.
+
+The floorplan check reports the groups (count, mix, area and the largest
+distance to the nearest group) and fails when a group is missing or
+incomplete, when a spare input floats or is not tied by its own group, when a
+spare output drives a net, or when a spare lies in a halo, a channel mouth or
+the notch.
+
+Decap and fill
+--------------
+
+After routing, the free row space takes decap cells first, the widest first
+(``sg13g2_decap_8``, then ``sg13g2_decap_4``), and plain fill
+(``sg13g2_fill_2``, ``sg13g2_fill_1``) only in gaps of fewer than four sites.
+The antenna diodes of the route stage are placed before the fill, and the
+router runs once more after it, so that wires next to the decap cells' Metal1
+keep the kit's spacing (M1.b).
+
 Pins
 ----
 
