@@ -158,3 +158,23 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 1,021,139 cells
      - ``r13_release.rst``
+   * - r14 spares, decaps, antenna margin, revision A
+     - aaf396b
+     - sign-off trial
+     - +1.615
+     - 0.000
+     - +0.050 fast, +0.197 slow
+     - 0
+     - 0 (deck and router)
+     - 974,017 cells
+     - ``r14_spares_decap_antenna.rst``
+   * - r14 spares, decaps, antenna margin, revision B
+     - aaf396b
+     - sign-off trial
+     - +0.905
+     - 0.000
+     - +0.085 fast, +0.284 slow
+     - 0
+     - 0 (deck and router)
+     - 1,033,941 cells
+     - ``r14_spares_decap_antenna.rst``
