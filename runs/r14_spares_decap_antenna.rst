@@ -245,5 +245,5 @@ Figures that moved
   power report's instance table) and 0.10 uW of spares, 0.1% of the total
   power. B's clock power rose by 0.46 mW with a mean clk_core arrival 61 ps
   later at the slow corner (1.877 ns).
-* Cell area grew by the spares (8,800 um2) and the antenna diodes of the
-  margin repair. Wire length stayed within 2%.
+* Cell area grew by the spares (8,800 um2) and by 1,486 um2 (A) and 4,002
+  um2 (B) of other cells. Wire length stayed within 2%.
