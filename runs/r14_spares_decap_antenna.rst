@@ -66,6 +66,19 @@ three rounds, before the fill. The router's check at 90% of the limits
 every ratio scaled) finds 15 nets over 90% in release 1.0 of B and none in
 the new layouts of A and B.
 
+The strict deck on the new layouts (working build, the GDS of the trial
+below):
+
+=================================  ======================  ======================
+run                                revision A              revision B
+=================================  ======================  ======================
+90% of the limits                  no marker               no marker
+half the limits, gates over half   431 (1,929 markers)     490 (2,216 markers)
+worst cumulative ratio             178.5 (Metal1, Metal2)  179.1 (Metal1 to 4)
+release 1.0, gates over half       507                     528
+release 1.0, worst ratio           198.7                   199.9
+=================================  ======================  ======================
+
 Decaps and fill
 ---------------
 
