@@ -84,6 +84,8 @@ pictures: finish revb-finish
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/flow/revb/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/spares.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/spare_image.tcl
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b xcheck xcheck-fails place eqcheck \
