@@ -251,6 +251,9 @@ standard-cell area at placement and 0.93% of revision B's. Counted beside the
 scan-inserted netlist, utilization by the definition above is 48.6% for A
 (48.1% without spares) and 51.8% for B (51.3%).
 
+.. image:: images/spares.png
+   :width: 480
+
 The spares are made by their own flow stage (``flow/spares.tcl``) on the
 power-grid checkpoint, before global placement, so the placer and every
 repair work round them. They are placed as fixed cells and marked
