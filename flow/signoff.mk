@@ -32,10 +32,11 @@ signoff-b:
 	@$(revb_make) signoff-revision SIGNOFF_CONFIG=$(CONFIG_B) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb \
 	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) compare-layouts-final"
 
-# A --record run rewrites runs/signoff.csv, so the record runs of the two revisions take turns on it.
+# The sign-off command locks runs/signoff.csv while a --record run writes it, so the two revisions can record side by
+# side. A lock of the file held around the command deadlocks it.
 signoff-revision: gds
 	@status=0; \
-	$(if $(findstring --record,$(SIGNOFF_FLAGS)),flock runs/signoff.csv) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
 	done; \
