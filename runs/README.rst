@@ -178,3 +178,23 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 1,033,941 cells
      - ``r14_spares_decap_antenna.rst``
+   * - r15 release 1.1 record, revision A
+     - aaf396b
+     - sign-off, record
+     - +1.615
+     - 0.000
+     - +0.050 fast, +0.197 slow
+     - 0
+     - 0 (deck and router)
+     - 974,017 cells
+     - ``r15_release_1_1.rst``
+   * - r15 release 1.1 record, revision B
+     - aaf396b
+     - sign-off, record
+     - +0.905
+     - 0.000
+     - +0.085 fast, +0.284 slow
+     - 0
+     - 0 (deck and router)
+     - 1,033,941 cells
+     - ``r15_release_1_1.rst``

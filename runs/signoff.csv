@@ -1,31 +1,31 @@
 name,figure,value
 ikebana_rpe,bench_cycles_per_row,1024
 ikebana_rpe,bench_proposal_latency_cycles,376
-ikebana_rpe,cell_area_um2,963731
+ikebana_rpe,cell_area_um2,974017
 ikebana_rpe,core_area_um2,3.75685e+06
 ikebana_rpe,die_area_um2,3.84241e+06
 ikebana_rpe,excepted_endpoints,4226
 ikebana_rpe,exceptions,16
-ikebana_rpe,hold_slack_ns,0.095729
+ikebana_rpe,hold_slack_ns,0.050331
 ikebana_rpe,max_delays_ns,8.695
 ikebana_rpe,period_ns,8.695
-ikebana_rpe,power_mw,35.4754
-ikebana_rpe,setup_slack_ns,1.11661
+ikebana_rpe,power_mw,35.3904
+ikebana_rpe,setup_slack_ns,1.61524
 ikebana_rpe,synth_cells,35163
 ikebana_rpe,timed_endpoints,42024
-ikebana_rpe,wire_length_um,2.94051e+06
+ikebana_rpe,wire_length_um,2.93008e+06
 ikebana_rpe_revb,bench_cycles_per_row,1024
 ikebana_rpe_revb,bench_proposal_latency_cycles,376
-ikebana_rpe_revb,cell_area_um2,1.02114e+06
+ikebana_rpe_revb,cell_area_um2,1.03394e+06
 ikebana_rpe_revb,core_area_um2,3.75685e+06
 ikebana_rpe_revb,die_area_um2,3.84241e+06
 ikebana_rpe_revb,excepted_endpoints,4280
 ikebana_rpe_revb,exceptions,16
-ikebana_rpe_revb,hold_slack_ns,0.077118
+ikebana_rpe_revb,hold_slack_ns,0.085491
 ikebana_rpe_revb,max_delays_ns,8.695
 ikebana_rpe_revb,period_ns,8.695
-ikebana_rpe_revb,power_mw,37.1778
-ikebana_rpe_revb,setup_slack_ns,1.31792
+ikebana_rpe_revb,power_mw,37.7016
+ikebana_rpe_revb,setup_slack_ns,0.905175
 ikebana_rpe_revb,synth_cells,37679
 ikebana_rpe_revb,timed_endpoints,44598
-ikebana_rpe_revb,wire_length_um,3.23033e+06
+ikebana_rpe_revb,wire_length_um,3.28363e+06
