@@ -187,7 +187,7 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0
      - 0 (deck and router)
      - 974,017 cells
-     - ``r15_release_1_1.rst``
+     - ``r15_record_1_1.rst``
    * - r15 release 1.1 record, revision B
      - aaf396b
      - sign-off, record
@@ -197,4 +197,4 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0
      - 0 (deck and router)
      - 1,033,941 cells
-     - ``r15_release_1_1.rst``
+     - ``r15_record_1_1.rst``
