@@ -6,16 +6,18 @@ macros inside. It takes pixels on clk_core (115 MHz), sends proposals on an
 AXI4-Stream port on the same clock, and is configured over a register port on
 clk_reg (50 MHz). Revisions A and B share one outline, one pin list, one macro
 placement and one power grid, so either can be placed in the same footprint.
-Both are signed off, revision A in runs r06 and r12 and revision B in run
-r11, and both are released as release 1.0 by the release runs r13, whose
-final layouts have the same checksums as those of r12 and r11. These notes
+Both are released as release 1.1, signed off by the record runs r15 and
+the release runs r16, whose final layouts have the same checksums. Release
+1.1 adds spare cells, decap fill and an antenna margin to the layouts of
+release 1.0 (runs r13) and keeps its outline, pins, macros and grid. These notes
 give what the SoC needs to place, feed, clock and time the
 block. The behaviour at the ports is defined in the interface and the
 specification.
 
 All coordinates are in um in the block's own frame, with the origin at the
 southwest corner of the die. Physical figures were read from the final DEFs
-of runs r12 (A) and r11 (B), whose pin and blockage sections are identical.
+of runs r15 (A and B), whose pin and blockage sections are identical and
+equal to those of release 1.0.
 
 Outline and notch
 -----------------
@@ -143,31 +145,30 @@ block's registers on the extracted layout. They are the same in func and
 shift mode.
 
 =========  ======  =======================  =======================
-clock      corner  A, r12 (ns)              B, r11 (ns)
+clock      corner  A, r15 (ns)              B, r15 (ns)
                    min / mean / max         min / mean / max
 =========  ======  =======================  =======================
-clk_core   slow    1.639 / 1.726 / 1.890    1.675 / 1.759 / 1.886
-clk_core   fast    0.741 / 0.787 / 0.852    0.742 / 0.789 / 0.863
-clk_reg    slow    0.829 / 0.842 / 0.851    0.851 / 0.862 / 0.870
-clk_reg    fast    0.375 / 0.380 / 0.384    0.376 / 0.381 / 0.384
+clk_core   slow    1.520 / 1.596 / 1.699    1.738 / 1.819 / 1.924
+clk_core   fast    0.706 / 0.742 / 0.784    0.799 / 0.839 / 0.908
+clk_reg    slow    0.830 / 0.839 / 0.850    0.825 / 0.833 / 0.844
+clk_reg    fast    0.372 / 0.375 / 0.379    0.364 / 0.368 / 0.375
 =========  ======  =======================  =======================
 
 clk_core has 8,803 register sinks in A and 9,376 in B, and clk_reg has 334
 in both. The sign-off timer uses its own extraction, in which the slow and
 fast corners take the kit's nominal capacitance times 1.12 and 0.88. It puts
-the mean arrival of clk_core at 1.786 ns (slow) and 0.758 ns (fast) in A
-(r06, r12), and at 1.816 ns and 0.762 ns in B (r11). The registers that face
-the ports lie within 0.085 ns (A, r06) and 0.080 ns (B, r11) of that mean at
-the slow corner.
+the mean arrival of clk_core at 1.642 ns (slow) and 0.719 ns (fast) in A,
+and at 1.877 ns and 0.810 ns in B (r15). The registers that face the ports
+lie within 0.069 ns (A) and 0.121 ns (B) of that mean at the slow corner.
 
 The SRAM clock pins are fed early on a branch of their own. A buffer beside
 the clk_core pin drives a separate tree to the 24 SRAM clock pins, which is
 balanced apart from the register tree (the clocking notes, section Early
 clock on the SRAM clock pins). The required lead over the mean register
 arrival is 0.73 to 1.8 ns at the slow corner and 0.29 to 1.8 ns at the fast
-corner. On the final layouts the leads are 0.884 to 0.899 ns (slow) and
-0.353 to 0.364 ns (fast) in A (r12), and 0.937 to 0.953 ns and 0.369 to
-0.382 ns in B (r11). The earliest sinks of clk_core are therefore the SRAM
+corner. On the final layouts the leads are 0.805 to 0.823 ns (slow) and
+0.333 to 0.344 ns (fast) in A, and 0.951 to 0.968 ns and 0.399 to 0.411 ns
+in B (r15). The earliest sinks of clk_core are therefore the SRAM
 clock pins, not the registers.
 
 Resets
@@ -201,11 +202,11 @@ Scan
 
 The block holds eight chains of mux-D scan flops. No chain crosses between
 the clocks, so no lockup latch is needed. The chain lengths were counted in
-the final netlists of r12 (A) and r11 (B), and agree with the floorplan and
-scan check of r11.
+the stitching reports of r15 (A and B), and agree with the floorplan and
+scan check of the routed layouts. The spare flops are on no chain.
 
 =======  ================  ===========  ===============  ===============
-chains   ports             clock        length, A (r12)  length, B (r11)
+chains   ports             clock        length, A (r15)  length, B (r15)
 =======  ================  ===========  ===============  ===============
 0 to 6   scan_in[6:0],     clk_core     1,257 to 1,258   1,339 to 1,340
          scan_out[6:0]
@@ -223,7 +224,7 @@ shift  1        1          every flop loads its scan input, every clock gate is
 
 In shift both clocks run at 40 ns (25 MHz) from their own pins. The routed
 netlists passed a shift simulation that flushed all eight chains (2,644
-cycles in A, r12, and 2,808 in B, r11). In functional operation scan_en and
+cycles in A and 2,808 in B, r15). In functional operation scan_en and
 scan_mode must be held at 0.
 
 Port budgets
@@ -277,18 +278,19 @@ VSS shapes. The SoC's own drop above those pins is not included. The share
 left to the SoC's grid is 3% less the block's figure on the same rail.
 
 ======  =================  =================  ===============================
-rail    A, r12             B, r11             left to the SoC (either
+rail    A, r15             B, r15             left to the SoC (either
                                               revision)
 ======  =================  =================  ===============================
-VDD     0.153% (1.84 mV)   0.150% (1.80 mV)   2.847% (34.16 mV)
-VSS     0.198% (2.38 mV)   0.181% (2.17 mV)   2.802% (33.62 mV)
+VDD     0.168% (2.02 mV)   0.222% (2.66 mV)   2.778% (33.34 mV)
+VSS     0.220% (2.64 mV)   0.197% (2.37 mV)   2.780% (33.36 mV)
 ======  =================  =================  ===============================
 
 The share applies at every strap, including the ten VDD and nine VSS straps
 below the notch. Only the static drop has been analysed.
 
-The power of the workload run at the typical corner is 35.5 mW for A (r12)
-and 37.2 mW for B (r11).
+The power of the workload run at the typical corner is 35.4 mW for A and
+37.7 mW for B (r15), of which 46.5 uW and 42.7 uW are leakage, two thirds of
+it in the decap cells.
 
 Spare cells and decaps
 ----------------------
@@ -344,10 +346,10 @@ Their angle and vote fields cannot be read over the register port and show
 only through the orientation field of the proposal word.
 
 The two revisions are drop-in replacements in one footprint. The final DEFs
-of r12 and r11 have the same die, pins and blockages, and the same
-placement of the 13 macros and the same supply grid. The layout comparison
-of r11 found the same 432 rows, 14 track grids, 13 macros, 203 pins, 21
-blockages, 9 vias and 42,366 grid shapes. Software tells them apart by the
+of r15 have the same die, pins and blockages, and the same placement of the
+13 macros, the same spare cells and the same supply grid. The layout
+comparison of r15 found the same 432 rows, 14 track grids, 13 macros, 203
+pins, 21 blockages, 9 vias and 42,366 grid shapes. Software tells them apart by the
 ID register.
 
 Views
@@ -415,24 +417,28 @@ run on a damaged copy of its input, which it must refuse
      - damaged copy
    * - abstract
      - the notch, the obstructions on Metal1 to TopMetal2 and every pin shape of the LEF against the routed DEF (``scripts/check_abstract.py``)
-     - pass for both (r13): 203 pins and 262 shapes as in the DEF, nothing in the notch or on TopMetal2, open area on Metal2, Metal3 and Metal5 only around pins
+     - pass for both (r16): 203 pins and 262 shapes as in the DEF, nothing in the notch or on TopMetal2, open area on Metal2, Metal3 and Metal5 only around pins
      - pin pix_valid moved into the notch: refused
    * - netlists
      - each netlist linked in OpenROAD against the kit's views, and the SDC of each mode read back onto the netlist with the slow SPEF (``scripts/check_netlists.tcl``)
-     - pass for both (r13): A 49,522 instances (128,113 with physical-only cells), B 52,581 (128,444), both SDCs read back
+     - pass for both (r16): A 50,013 instances (160,490 with physical-only cells), B 52,930 (162,031), both SDCs read back
      - a filler cell added to the netlist without physical-only cells: refused
    * - arcs
      - setup and hold arcs on every timed input, a clock-to-output arc on every timed output, a capacitance on every input, insertion delays on each clock (``scripts/check_model.py``)
-     - pass for all eight models (r13): in func 58 inputs with setup and hold and 100 outputs with clock-to-output arcs, in shift the 8 scan inputs and outputs
+     - pass for all eight models (r16): in func 58 inputs with setup and hold and 100 outputs with clock-to-output arcs, in shift the 8 scan inputs and outputs
      - arcs of pix_valid removed: refused
    * - load and timing
      - LEF, Liberty model and a top netlist linked in OpenROAD with equal pins, and the slack of sample port paths on the model against the block's extracted timing, within 0.005 ns, at both corners and in both modes (``scripts/check_views.tcl``)
-     - pass for all eight models (r13): 201 pins in all three views, 80 port paths a revision, at most 1 ps apart
+     - pass for all eight models (r16): 201 pins in all three views, 80 port paths a revision, at most 1 ps apart
      - arcs of pix_valid removed: no path on the model, refused
    * - pins of A and B
      - every pin shape, direction and use of the two abstracts (``scripts/check_abstract.py --compare-pins``)
-     - pass (r13): 203 pins and 262 shapes in common
+     - pass (r16): 203 pins and 262 shapes in common
      - one pin of B moved by one track: refused
+   * - spare maps of A and B
+     - group, instance, master, place and orientation of every spare cell of B's final DEF against A's map (``scripts/spare_map.py --compare``)
+     - pass (r16): 700 spare cells in 50 groups, none differs
+     - one spare of the map moved by one site: refused
 
 What was not checked
 --------------------
@@ -450,12 +456,12 @@ What was not checked
   standard cells is at -40 C. The fast corner therefore times the macros at
   -55 C and the cells at -40 C.
 * The worst antenna ratio inside the block under the strict deck is
-  ANT_HALF_A in A and ANT_HALF_B in B (r15), against a limit of 200, and the SoC's
+  178.5 in A and 179.1 in B (r14), against a limit of 200, and the SoC's
   wiring on an input pin adds to the ratio of the gates behind it.
 * The abstract's antenna figures are the router's and were not checked
   against the GDS.
 * The written SDCs read back onto the netlists, but the slacks of that flat
   timing were not held to the sign-off figures. On the views' own
-  extraction OpenROAD gives +1.075 ns (A) and +1.239 ns (B) of setup slack
-  at the slow corner, against +1.117 ns and +1.318 ns from the sign-off
-  command (r13).
+  extraction OpenROAD gives +1.515 ns (A) and +0.855 ns (B) of setup slack
+  at the slow corner, against +1.615 ns and +0.905 ns from the sign-off
+  command (r16).

@@ -198,3 +198,23 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 1,033,941 cells
      - ``r15_record_1_1.rst``
+   * - r16 release 1.1, revision A
+     - 9d5fc1e
+     - release sign-off
+     - +1.615
+     - 0.000
+     - +0.050 fast, +0.197 slow
+     - 0
+     - 0 (deck and router)
+     - 974,017 cells
+     - ``r16_release_1_1.rst``
+   * - r16 release 1.1, revision B
+     - 9d5fc1e
+     - release sign-off
+     - +0.905
+     - 0.000
+     - +0.085 fast, +0.284 slow
+     - 0
+     - 0 (deck and router)
+     - 1,033,941 cells
+     - ``r16_release_1_1.rst``
