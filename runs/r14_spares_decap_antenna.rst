@@ -83,7 +83,9 @@ Decaps and fill
 ---------------
 
 The fill step puts decap cells into the free row space first (decap_8, then
-decap_4) and plain fill into the gaps of one to three sites. A first try
+decap_4) and plain fill into the gaps of one to three sites. ``scripts/fill_report.py``, which counts them and reads their
+leakage from the power report's instance table, refused a table without its
+leakage column and a DEF without components (exit 2 for each). A first try
 with the decap cells alone in one fill call stopped on the first gap
 narrower than a decap cell, so decaps and the two small fill cells go into
 one call, widest first. The router runs again after the fill.
