@@ -122,3 +122,10 @@ the damaged-copy test saw all 6 refusals:
   block's timing, at both corners;
 * spare maps: 700 spare cells in 50 groups in each, none different between
   A and B.
+
+On the same build the spare map of each revision's spare stage checkpoint
+was compared with that of its final DEF (``scripts/spare_map.py
+--compare``): all 700 spare cells of A and of B keep their master, place
+and orientation from the spare stage to the final layout, and A's keep
+every tie connection, so no repair, resizing or clock tree step changed a
+spare.
