@@ -88,8 +88,8 @@ pictures: finish revb-finish
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/spare_image.tcl
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b xcheck xcheck-fails place eqcheck \
-  scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan eqcheck-fails compare-layouts compare-layouts-fails monitors monitors-fails
+CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b xcheck xcheck-fails place equivalence \
+  scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails
 
 ci:
 	@passed=0; failed=0; failures=""; \

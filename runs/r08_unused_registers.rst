@@ -140,7 +140,7 @@ Allowing unread registers to go unpaired is refused together with pairing, so th
 registers. Even with all five dead groups removed, 42 bits would stay
 unpaired.
 
-The equivalence check of the placed netlist (``make eqcheck``), the mutants
+The equivalence check of the placed netlist (``make equivalence``, the target's name since release 1.2), the mutants
 and the layout stages were not run. ``current_run[1][29]`` was
 not taken out. The four edits that change the netlist were not
 benched.
