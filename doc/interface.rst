@@ -135,6 +135,8 @@ address  name        access  reset value  fields
                                           stores 1
 0x08     CORNER      RW      16           7:0 corner threshold ``K``
 0x09     NOISE       RW      32           7:0 noise threshold ``Q``
+0x0A     VERSION     RO      .            3:0 metal fix, 1 in revision B1, 31:4 zero. Not
+                                          named in A and B, so it reads 0 there
 0x10     STATUS      RO      .            bit 0: core in reset, bit 1: commit pending
 0x11     EVENTS      W1C     0            bit 0: frame ended, bit 1: sof error,
                                           bit 2: eol error

@@ -387,6 +387,63 @@ order, ``prop_tlast`` and every other field are those of revision A, and a
 frame ended by an error or a misplaced sof sends its open regions with their
 orientation like any other. ID reads 0x52504542 in revision B.
 
+Pair rule of revision B1
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B1 is revision B with one change to the pair rule, made as a
+metal-only change of B's release 1.1 layout (the defines ``RPE_REV_B`` and
+``RPE_REV_B1``). Everything else in this document holds for B1 as for B.
+
+In B a narrow run can take as its parent a wide run that begins at the edge of
+another object further left, such as the background above the top row of a
+code when that background starts inside the row. The start of ``c`` is then a
+new edge and not the continuation of the parent's start, and ``d`` is the
+distance between two different edges. Where the other edge lies at least the
+width of ``c`` to the left, ``d >= w_c >= 4`` and the false pair lands in bin 3.
+
+A straight edge cannot give such a displacement. Where a bar or space is ``m``
+pixels wide across its edges and the edges stand at an angle ``t`` from
+vertical, a run is ``m / cos(t)`` wide and its start moves by ``tan(t)``
+pixels per row. Since ``sin(t) < 1 <= m``, the displacement of a continuing
+edge is always less than the run's width, and for bars and spaces of 4 pixels
+or more the margin is 3 pixels, more than the rounding of both values. B1
+therefore adds one condition to those of *Pairs*:
+
+* a pair with ``d <= 63`` counts only when ``d < w_c``.
+
+For ``d < 0`` the parent overlaps ``c``, so ``-d < w_c`` holds already, and a
+run 64 pixels wide or more meets the condition for every ``d <= 63``. The
+bound stops at 63 pixels, which keeps the change to a six-bit comparison that
+the spare cells of release 1.1 can build beside the existing displacement
+logic. Since ``w_c >= 4``, only pairs of bin 3 are removed.
+
+A test on the parent's own width (a width bin of 1 to 4, or a ratio to
+``w_c``) would be more direct, but the run buffer keeps only the start, label
+and polarity of a previous run. The parent's width is therefore in neither the
+sweep's state nor the finish queue, and such a test would need new registers.
+The finish queue's record already holds ``S_c``, ``S_p`` and ``w_c``, and the
+displacement is computed from them for the angle bin.
+
+The rule still lets these pairs through:
+
+* a wide parent whose edge lies less than ``w_c`` to the left of ``c``, such
+  as background that begins a pixel or two before a narrow space, whose pair
+  can land in any bin, or that starts inside ``c`` (``d < 0``),
+* a wide parent that starts where ``c`` starts (``d = 0``), whose start edge
+  does continue, so the pair is a true one of bin 0,
+* a parent that starts 64 or more pixels to the left of ``c``.
+
+It also removes pairs whose start moved by the run's width or more for other
+reasons. Most of them are the corner steps of a 2D code, where a cell starts
+one or more cells to the right of a longer run above it, and the start is a
+corner as well. A line narrower than 4 pixels at more than about 75 degrees
+can also give ``d >= w_c`` at a straight edge, and loses its pairs in B1.
+
+Software tells B1 from B by the VERSION register (0x0A), which reads 1 in B1.
+In revisions A and B of release 1.1 the address is not named and reads 0. ID
+stays 0x52504542 in B1, so that firmware which checks for revision B works
+unchanged.
+
 Size
 ----
 
