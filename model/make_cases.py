@@ -635,11 +635,13 @@ ORIENTATION_SETTINGS = dict(density=1, corner=255, noise=255)
 
 
 class BarFrame:
-    def __init__(self, width, height):
+    def __init__(self, width, height, bar_level=DARK):
         self.width = width
         self.height = height
+        self.bar_level = bar_level
         self.bars = [[] for _ in range(height)]
-        self.regions = []              # (orientation, set of (tile_row, tile))
+        self.regions = []              # (orientation, set of (tile_row, tile), orientation in B1)
+        self.steps = []                # (row, start, kind) of a code's first space at a border
 
     def bar(self, edges, width=8, first_row=0):
         for k, x in enumerate(edges):
@@ -650,11 +652,12 @@ class BarFrame:
         for y in rows:
             self.bars[y] += [(x, bar) for x in range(x0, x1 - bar + 1, 2 * bar)]
 
-    def region(self, orientation, tile_rows, tiles):
-        self.regions.append((orientation, {(r, t) for r in tile_rows for t in tiles}))
+    def region(self, orientation, tile_rows, tiles, b1=None):
+        tile_set = {(r, t) for r in tile_rows for t in tiles}
+        self.regions.append((orientation, tile_set, orientation if b1 is None else b1))
 
-    def region_of(self, orientation, tiles):
-        self.regions.append((orientation, set(tiles)))
+    def region_of(self, orientation, tiles, b1=None):
+        self.regions.append((orientation, set(tiles), orientation if b1 is None else b1))
 
     def runs(self, y):
         """Runs of row y as (start, polarity, last pixel), light first."""
@@ -674,15 +677,15 @@ class BarFrame:
         return found
 
     def image(self):
-        image = Image(self.width, self.height)
+        image = Image(self.width, self.height, LIGHT if self.bar_level == DARK else DARK)
         for y, bars in enumerate(self.bars):
             for start, width in bars:
-                image.rows[y][start:start + width] = bytes([DARK]) * width
+                image.rows[y][start:start + width] = bytes([self.bar_level]) * width
         return image
 
-    def angle_counts(self, rows=None, saturate=True):
-        """Tile angle counts from the pairs of the bars, by the pair rule of revision B. Only
-        the width bins are taken from the model's row path."""
+    def angle_counts(self, rows=None, saturate=True, revision="b"):
+        """Tile angle counts from the pairs of the bars, by the pair rule of revision B or B1.
+        Only the width bins are taken from the model's row path."""
         counts = {}
         row_path = model.RowPath(8)
         previous = None
@@ -700,8 +703,12 @@ class BarFrame:
                 if any(c[1] == polarity and c[0] <= parent[2] and parent[0] <= c[2]
                        for c in current[:k]):
                     continue
+                displacement = start - parent[0]
+                if revision == "b1" and 1 <= displacement <= 63 and last - start < 63 \
+                        and displacement > last - start:
+                    continue
                 tile = counts.setdefault((y // 32, start // 32), [0] * 4)
-                angle = model.angle_bin(start - parent[0])
+                angle = model.angle_bin(displacement)
                 tile[angle] = model.sat8(tile[angle] + 1) if saturate else tile[angle] + 1
             previous = current
         return counts
@@ -730,12 +737,13 @@ def check_orientation(case, frames, engine):
     by_start = {frame.first_beat: frame for frame in engine.frames}
     for first_beat, bar_frame in frames:
         frame = by_start[first_beat]
-        counts = bar_frame.angle_counts(len(frame.rows))
+        counts = bar_frame.angle_counts(len(frame.rows), revision=engine.revision)
         sent = [region for entry in frame.tile_rows for region in entry["sent"]]
         if len(sent) != len(bar_frame.regions):
             problems.append(f"frame {frame.number}: {len(sent)} regions, "
                             f"{len(bar_frame.regions)} intended")
-        for orientation, tiles in bar_frame.regions:
+        for orientation_b, tiles, orientation_b1 in bar_frame.regions:
+            orientation = orientation_b1 if engine.revision == "b1" else orientation_b
             box = (min(t for _, t in tiles), min(r for r, _ in tiles),
                    max(t for _, t in tiles), max(r for r, _ in tiles))
             match = [r for r in sent if (r.x0, r.y0, r.x1, r.y1) == box]
@@ -751,7 +759,8 @@ def check_orientation(case, frames, engine):
                                 f"has votes {match[0].votes}, its {len(tiles)} tiles {votes}")
             elif model.orientation(votes) != orientation:
                 problems.append(f"frame {frame.number}: region {box} has votes {votes}, "
-                                f"orientation {model.orientation(votes)}, intended {orientation}")
+                                f"orientation {model.orientation(votes)}, intended {orientation} "
+                                f"in {engine.revision.upper()}")
     return problems
 
 
@@ -885,9 +894,128 @@ def orientation_cases():
     return [first, second, third]
 
 
+# FALSE PAIRS
+# Codes whose first bar joins a border on their left. In the rows above the code the ground's
+# run starts at the border's edge, and the code's first space takes that run as its parent.
+def bordered_code(frame, start, top, displacement, code=(8, 8, 8), border=40, gap=0,
+                  kind="false"):
+    """A code from row top down whose first space starts at start, beside a border that ends
+    displacement pixels left of start in the rows above. With gap the first bar stands that
+    far from the border, so that the ground's run below the edge takes the parent first."""
+    edge = start - displacement
+    for y in range(top):
+        frame.bars[y].append((edge - border, border))
+    for y in range(top, frame.height):
+        if gap:
+            frame.bars[y] += [(edge - border, border), (edge + gap, start - edge - gap)]
+        else:
+            frame.bars[y].append((edge - border, start - edge + border))
+        x = start
+        for k, width in enumerate(code):
+            if k % 2:
+                frame.bars[y].append((x, width))
+            x += width
+    frame.steps.append((top, start, kind))
+
+
+def tile_vote(frame, tile_row, tile):
+    entry = next(entry for entry in frame.tile_rows if entry["tile_row"] == tile_row)
+    return model.dominant(entry["angles"][tile]) if entry["classes"][tile] else None
+
+
+def check_steps(case, frames, revision_b, revision_b1):
+    """A false pair is counted in bin 3 by B and dropped by B1, and changes the vote of its
+    tile. A split step is counted by neither, and a step of w_c - 1 by both."""
+    problems = []
+    engines = {"b": revision_b, "b1": revision_b1}
+    for first_beat, bar_frame in frames:
+        found = {revision: next(frame for frame in engine.frames if frame.first_beat == first_beat)
+                 for revision, engine in engines.items()}
+        for top, start, kind in bar_frame.steps:
+            where = f"frame {found['b'].number}: step at {start} in row {top}"
+            runs = {revision: next((run for run in frame.row_dump[top][1] if run.start == start),
+                                   None)
+                    for revision, frame in found.items()}
+            if None in runs.values() or runs["b"].parent_start is None:
+                problems.append(f"{where} has no run with a parent")
+                continue
+            run = runs["b"]
+            displacement = start - run.parent_start
+            angles = tuple(runs[revision].pair_angle(revision) for revision in engines)
+            votes = tuple(tile_vote(frame, top // 32, start // 32) for frame in found.values())
+            if kind == "kept":
+                shape = displacement == run.width - 1 and not run.split
+                wanted = angles == (3, 3) and votes == (3, 3)
+            else:
+                shape = run.width <= displacement <= 63 and run.split == (kind == "split")
+                if kind == "split":
+                    wanted = angles == (None, None) and votes[0] == votes[1]
+                else:
+                    wanted = angles == (3, None) and votes[0] == 3 and votes[1] != 3
+            if not shape:
+                problems.append(f"{where}: d {displacement}, w_c {run.width}, split {run.split} "
+                                f"do not make a {kind} step")
+            elif not wanted:
+                problems.append(f"{where}: angles {angles} and tile votes {votes} in B and B1 "
+                                f"are not those of a {kind} step")
+    return problems
+
+
+def false_pair_frames():
+    """Regions of a code's first space, a tile of flat edges and a tile of upright ones, in
+    which the space's tile decides between bins 3 and 0."""
+    frames = []
+
+    # The code's first row is the last of a tile row, and its body below votes 0. A space at a
+    # tile edge with d = w_c, a split, and d = w_c - 1.
+    dark = BarFrame(512, 64)
+    bordered_code(dark, 96, 31, 8)
+    tile_bar(dark, 4, FLAT, rows=32)
+    dark.region_of(3, [(0, 3), (0, 4), (1, 3)], b1=0)
+    bordered_code(dark, 288, 31, 8, gap=4, kind="split")
+    tile_bar(dark, 10, FLAT, rows=32)
+    dark.region_of(0, [(0, 8), (0, 9), (0, 10), (1, 8), (1, 9)])
+    bordered_code(dark, 448, 31, 7, kind="kept")
+    tile_bar(dark, 15, FLAT, rows=32)
+    dark.region_of(3, [(0, 14), (0, 15), (1, 14)])
+    frames.append(dark)
+
+    # light codes, a parent in the tile to the left, a space of 4 pixels and a split
+    light = BarFrame(512, 64, LIGHT)
+    bordered_code(light, 100, 31, 12)
+    tile_bar(light, 4, FLAT, rows=32)
+    light.region_of(3, [(0, 3), (0, 4), (1, 3)], b1=0)
+    bordered_code(light, 288, 31, 4, code=(4, 4, 8))
+    tile_bar(light, 10, FLAT, rows=32)
+    light.region_of(3, [(0, 9), (0, 10), (1, 9)], b1=0)
+    bordered_code(light, 452, 31, 12, gap=4, kind="split")
+    tile_bar(light, 15, FLAT, rows=32)
+    light.region_of(0, [(0, 13), (0, 14), (0, 15), (1, 13), (1, 14)])
+    frames.append(light)
+
+    # the code's first row in row 1 of a frame, and in row 32 below a parent in row 31
+    for height, level, top in ((2, DARK, 1), (33, LIGHT, 32)):
+        frame = BarFrame(256, height, level)
+        bordered_code(frame, 96, top, 8)
+        tile_bar(frame, 4, FLAT)
+        tile_bar(frame, 5, UPRIGHT)
+        tiles = [(top // 32, 3)] + [(r, t) for r in range(top // 32 + 1) for t in (4, 5)]
+        frame.region_of(3, tiles, b1=0)
+        frames.append(frame)
+    return frames
+
+
+def false_pair_cases():
+    case = Case("false_pair_1")
+    for bar_frame in false_pair_frames():
+        case.configure(width=bar_frame.width, height=bar_frame.height, **ORIENTATION_SETTINGS)
+        case.add_bar_frame(bar_frame)
+    return [case]
+
+
 BUILDERS = [workload_cases, dense_cases, backpressure_cases, malformed_cases, regions_cases,
             registers_cases, core_reset_cases, reg_reset_cases, reset_sweep_cases,
-            halves_cases, small_cases, random_cases, orientation_cases]
+            halves_cases, small_cases, random_cases, orientation_cases, false_pair_cases]
 
 
 # FILES
@@ -908,20 +1036,21 @@ def expectation_files(prefix, case, engine):
     }
 
 
-def revision_b_files(case, steps, engine, prefix):
-    """B's proposals, which differ from A's in the orientation field alone."""
-    revision_b = model.run_engine(case.beats, steps, "b")
+def revision_b_files(case, steps, engine, prefix, revision="b"):
+    """Proposals of B or B1, which differ from A's in the orientation field alone."""
+    revision_b = model.run_engine(case.beats, steps, revision)
+    name = revision.upper()
     if len(revision_b.proposals) != len(engine.proposals):
-        raise RuntimeError(f"{case.name}: revision B sends {len(revision_b.proposals)} proposals, "
-                           f"A {len(engine.proposals)}")
+        raise RuntimeError(f"{case.name}: revision {name} sends {len(revision_b.proposals)} "
+                           f"proposals, A {len(engine.proposals)}")
     for (word_b, last_b), (word_a, last_a) in zip(revision_b.proposals, engine.proposals):
         if last_b != last_a or word_b & ~ORIENTATION_MASK != word_a:
-            raise RuntimeError(f"{case.name}: revision B's {word_b:016x} differs from A's "
+            raise RuntimeError(f"{case.name}: revision {name}'s {word_b:016x} differs from A's "
                                f"{word_a:016x} outside the orientation")
     if revision_b.batches != engine.batches or revision_b.counts != engine.counts:
-        raise RuntimeError(f"{case.name}: revision B's batches or counts differ from A's")
+        raise RuntimeError(f"{case.name}: revision {name}'s batches or counts differ from A's")
     text = hex_lines((tlast << 64 | word for word, tlast in revision_b.proposals), 17)
-    return {prefix + "revb.expect.hex": text}, revision_b
+    return {prefix + "rev" + revision + ".expect.hex": text}, revision_b
 
 
 def case_files(case):
@@ -934,6 +1063,8 @@ def case_files(case):
     files.update(expectation_files(case.name + ".", case, engine))
     b_files, revision_b = revision_b_files(case, case.steps, engine, case.name + ".")
     files.update(b_files)
+    b1_files, revision_b1 = revision_b_files(case, case.steps, engine, case.name + ".", "b1")
+    files.update(b1_files)
     alternative = None
     if case.alt_steps is not None:
         alternative = model.run_engine(case.beats, case.alt_steps)
@@ -946,16 +1077,19 @@ def case_files(case):
                                                           for at, address, data in case.alt_steps), 16)
         alt_b_files, _ = revision_b_files(case, case.alt_steps, alternative, case.name + ".")
         files[case.name + ".revb.alt.expect.hex"] = alt_b_files[case.name + ".revb.expect.hex"]
+        alt_b1_files, _ = revision_b_files(case, case.alt_steps, alternative, case.name + ".",
+                                           "b1")
+        files[case.name + ".revb1.alt.expect.hex"] = alt_b1_files[case.name + ".revb1.expect.hex"]
         if alternative.proposals == engine.proposals:
             raise RuntimeError(f"{case.name}: both configuration sets give the same proposals")
         if max(at for at, _, _ in case.alt_steps) > 0xFFFF:
             raise RuntimeError(f"{case.name}: a step lies beyond beat 65535")
     if case.steps and max(at for at, _, _ in case.steps) > 0xFFFF:
         raise RuntimeError(f"{case.name}: a step lies beyond beat 65535")
-    return files, engine, alternative, revision_b
+    return files, engine, alternative, revision_b, revision_b1
 
 
-def summary(case, engine, problems, revision_b=None):
+def summary(case, engine, problems, revision_b=None, revision_b1=None):
     classes = {"1D": 0, "2D": 0}
     for word, _ in engine.proposals:
         classes[model.CLASS_NAMES[model.decode_proposal(word)["class"]]] += 1
@@ -969,6 +1103,9 @@ def summary(case, engine, problems, revision_b=None):
         for word, _ in revision_b.proposals:
             bins[model.decode_proposal(word)["orientation"]] += 1
         text += "  orientations " + "/".join(str(n) for n in bins)
+    if revision_b1 is not None and revision_b1.proposals != revision_b.proposals:
+        changed = sum(b != b1 for b, b1 in zip(revision_b.proposals, revision_b1.proposals))
+        text += f", {changed} changed in B1"
     if problems:
         text += "\n" + "\n".join("    " + problem for problem in problems)
     return text
@@ -986,10 +1123,12 @@ def main():
     failed = False
     for builder in BUILDERS:
         for case in builder():
-            files, engine, alternative, revision_b = case_files(case)
+            files, engine, alternative, revision_b, revision_b1 = case_files(case)
             problems = check_intent(case, engine)
             problems += check_orientation(case, case.bar_frames, revision_b)
-            print(summary(case, engine, problems, revision_b))
+            problems += check_orientation(case, case.bar_frames, revision_b1)
+            problems += check_steps(case, case.bar_frames, revision_b, revision_b1)
+            print(summary(case, engine, problems, revision_b, revision_b1))
             if alternative is not None:
                 print(summary(Case(case.name + ".alt"), alternative, []).replace(
                     "beats       0", f"beats {len(case.beats):7d}"))

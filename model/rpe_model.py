@@ -49,7 +49,8 @@ FIELDS = ("row_bin1", "row_bin2", "row_bin34", "corners",
           "col_bin1", "col_bin2", "col_bin34", "col_out")
 ROW_BIN1, ROW_BIN2, ROW_BIN34, CORNERS, COL_BIN1, COL_BIN2, COL_BIN34, COL_OUT = range(8)
 
-REVISIONS = ("a", "b")
+REVISIONS = ("a", "b", "b1")
+ORIENTED = ("b", "b1")
 ANGLE_FIELDS = ("angle0", "angle1", "angle2", "angle3")
 VOTE_FIELDS = ("V0", "V1", "V2", "V3")
 ORIENTATION_FLAT = 3
@@ -156,6 +157,21 @@ class Run:
         if self.split or self.bin == 0:
             return None
         return angle_bin(self.start - self.parent_start)
+
+    @property
+    def angle_b1(self):
+        """Angle bin by the pair rule of B1: a pair with a displacement of at most 63 counts only
+        when the displacement is less than the run's width."""
+        found = self.angle
+        if found is None:
+            return None
+        displacement = self.start - self.parent_start
+        if 1 <= displacement <= 63 and self.width <= 63 and displacement >= self.width:
+            return None
+        return found
+
+    def pair_angle(self, revision):
+        return self.angle_b1 if revision == "b1" else self.angle
 
 
 def find_runs(s, min_run):
@@ -365,9 +381,10 @@ def charge_row_run(record, run):
     add(record, CORNERS, run.corners)
 
 
-def charge_angle(angles, run):
-    if run.angle is not None:
-        angles[run.angle] = sat8(angles[run.angle] + 1)
+def charge_angle(angles, run, revision="b"):
+    found = run.pair_angle(revision)
+    if found is not None:
+        angles[found] = sat8(angles[found] + 1)
 
 
 def charge_column_event(record, found):
@@ -477,7 +494,7 @@ class RegionTable:
 
 
 def proposal_word(region, frame_number, revision="a"):
-    orientation_field = region.orientation if revision == "b" else 0
+    orientation_field = region.orientation if revision in ORIENTED else 0
     return (region.x0
             | region.y0 << 7
             | region.x1 << 14
@@ -641,8 +658,8 @@ class Engine:
             for run in associate(current, previous, y, labels):
                 run.bin = row_path.bin_run(run.width)
                 charge_row_run(records[run.start // TILE], run)
-                if self.revision == "b":
-                    charge_angle(angles[run.start // TILE], run)
+                if self.revision in ORIENTED:
+                    charge_angle(angles[run.start // TILE], run, self.revision)
 
             # column path
             events = self.columns.row(run_polarities(current), y, column_path)
@@ -704,7 +721,7 @@ def read_case(prefix):
 
 def write_dump(engine, directory):
     os.makedirs(directory, exist_ok=True)
-    revision_b = engine.revision == "b"
+    revision_b = engine.revision in ORIENTED
     with open(os.path.join(directory, "runs.txt"), "w") as out:
         if revision_b:
             out.write("# frame row Er Ec : runs as start/polarity/width/label/corners/bin/angle "
@@ -713,7 +730,7 @@ def write_dump(engine, directory):
             out.write("# frame row Er Ec : runs as start/polarity/width/label/corners/bin\n")
         for frame in engine.frames:
             for y, runs, events, row_estimate, column_estimate in frame.row_dump:
-                text = " ".join(run_text(r, revision_b) for r in runs)
+                text = " ".join(run_text(r, engine.revision) for r in runs)
                 out.write(f"{frame.number} {y} {row_estimate} {column_estimate} : {text}\n")
     with open(os.path.join(directory, "column_events.txt"), "w") as out:
         out.write("# frame row : column events as x/length/bin\n")
@@ -758,10 +775,11 @@ def write_dump(engine, directory):
             out.write(f"{tlast} {word:016x} : {fields}\n")
 
 
-def run_text(run, revision_b):
+def run_text(run, revision):
     text = f"{run.start}/{run.polarity}/{run.width}/{run.label}/{run.corners}/{run.bin}"
-    if revision_b:
-        text += "/-" if run.angle is None else f"/{run.angle}"
+    if revision in ORIENTED:
+        found = run.pair_angle(revision)
+        text += "/-" if found is None else f"/{found}"
     return text
 
 
@@ -771,7 +789,8 @@ def main():
     parser.add_argument("--dump", metavar="DIR", help="write intermediate results into DIR")
     parser.add_argument("--out", metavar="FILE", help="write proposals in the expect format")
     parser.add_argument("--revision", choices=REVISIONS, default="a",
-                        help="revision to model (b adds the orientation)")
+                        help="revision to model (b adds the orientation, b1 is b with "
+                             "the pair rule of the metal fix)")
     args = parser.parse_args()
 
     beats, steps = read_case(args.case)

@@ -283,6 +283,84 @@ def test_bar_frame():
                                                    word_b & ~(3 << 30) == word_a), (1, 0, True))
 
 
+
+# REVISION B1
+def step_pair(displacement, width, split=False, y=3):
+    """Angles in B and B1 of a light run at 128 below a light parent that starts displacement
+    pixels to its left. With split, a light run of 4 pixels at the parent's start takes the
+    parent first."""
+    parent_start = 128 - displacement
+    previous = runs_of([(0, 4, 1, 0), (4, parent_start - 4, 0, 1),
+                        (parent_start, 256 - parent_start, 1, 2)])
+    current = [model.Run(0, 4, 1)]
+    if split:
+        current += [model.Run(4, parent_start - 4, 0), model.Run(parent_start, 4, 1),
+                    model.Run(parent_start + 4, displacement - 4, 0)]
+    else:
+        current.append(model.Run(4, 124, 0))
+    run = model.Run(128, width, 1)
+    current += [run, model.Run(128 + width, 8, 0), model.Run(136 + width, 120 - width, 1)]
+    model.associate(current, previous if y else None, y, model.LabelCounter())
+    for found in current:
+        found.bin = 1
+    return run.pair_angle("b"), run.pair_angle("b1"), run.split
+
+
+def test_b1_width_bound():
+    steps = ((3, 4), (4, 4), (7, 8), (8, 8), (9, 8), (20, 21), (21, 21))
+    got = [step_pair(d, w)[:2] for d, w in steps]
+    expect("B1 drops d >= w_c, at d = w_c - 1 and d = w_c", got,
+           [(3, 3), (3, None), (3, 3), (3, None), (3, None), (3, 3), (3, None)])
+
+
+def test_b1_displacement_bound():
+    got = [step_pair(d, w)[:2] for d, w in ((63, 8), (64, 8), (100, 8), (63, 63), (62, 63))]
+    expect("B1 drops d = 63 and keeps d = 64 and more", got,
+           [(3, None), (3, 3), (3, 3), (3, None), (3, 3)])
+
+
+def test_b1_wide_runs():
+    # 72 and 100 keep 8 and 36 in their low six bits, which would drop both pairs
+    got = [step_pair(d, w)[:2] for d, w in ((63, 64), (64, 64), (5, 64), (10, 72), (36, 100))]
+    expect("B1 keeps every pair of w_c >= 64", got, [(3, 3), (3, 3), (3, 3), (3, 3), (3, 3)])
+
+
+def test_b1_overlapping_parents():
+    got = [step_pair(d, 8)[:2] for d in (-7, -3, -2, -1, 0, 1, 2)]
+    expect("B1 keeps d <= 0 and the pairs of bins 0 to 2", got,
+           [(3, 3), (3, 3), (2, 2), (2, 2), (0, 0), (1, 1), (1, 1)])
+
+
+def test_b1_split_and_row_zero():
+    expect("a split step gives no pair in B or B1", step_pair(8, 8, split=True), (None, None, 1))
+    expect("row 0 gives no pair in B or B1", step_pair(8, 8, y=0)[:2], (None, None))
+
+
+def test_b1_frame():
+    # The dark run at 4 grows by 16 pixels in row 1, so the light run of 16 pixels after it
+    # takes the light run at 24 of row 0 as its parent with d = 16. Without another vote the
+    # region is flat in both revisions.
+    steps = [(0, model.ADDRESS_WIDTH, 1), (0, model.ADDRESS_HEIGHT, 1),
+             (0, model.ADDRESS_DENSITY, 1), (0, model.ADDRESS_CORNER, 255),
+             (0, model.ADDRESS_NOISE, 255), (0, model.ADDRESS_COMMIT, 1)]
+    beats = []
+    for y, stop in enumerate((24, 40)):
+        pixels = [220] * 4 + [30] * (stop - 4) + [220] * (64 - stop)
+        if y == 1:
+            pixels[56:64] = [30] * 8
+        for c in range(16):
+            data = sum(pixels[4 * c + k] << (8 * k) for k in range(4))
+            beats.append((c == 15) << 33 | (y == 0 and c == 0) << 32 | data)
+    engines = {revision: model.run_engine(beats, steps, revision) for revision in model.REVISIONS}
+    expect("tile angles of a step in B and B1",
+           [engines[r].frames[0].tile_rows[0]["angles"] for r in ("b", "b1")],
+           [[[0, 0, 0, 0], [0, 0, 0, 1]], [[0, 0, 0, 0], [0, 0, 0, 0]]])
+    words = [engines[r].proposals[0][0] for r in model.REVISIONS]
+    expect("B1's proposal of the step is A's with the orientation flat",
+           (words[2] >> 30 & 3, words[2] & ~(3 << 30) == words[0], words[2] == words[1]),
+           (3, True, True))
+
+
 for test in [value for key, value in sorted(globals().items()) if key.startswith("test_")]:
     test()
 print(f"{results['passed']} passed, {results['failed']} failed")
