@@ -340,6 +340,15 @@ set spare_groups {}
 set spare_count 0
 set spare_area 0.0
 set mix_total {}
+# A metal-only change lists the spares that it uses; their inputs are then driven by the change and their outputs used.
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)]} {
+  set channel [open $::env(CHECK_USED_SPARES)]
+  set used_spares [lsort -unique [split [string trim [read $channel]]]]
+  close $channel
+  if {![llength $used_spares]} { fault "the list of used spares $::env(CHECK_USED_SPARES) is empty" }
+}
+set used_seen 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match $spare_pattern $name]} continue
@@ -354,6 +363,15 @@ foreach inst [$block getInsts] {
   if {[overlaps $box $notch]} { fault "spare $name lies in the notch" }
   foreach cut $blocked {
     if {[overlaps $box $cut]} { fault "spare $name lies in a placement blockage or macro halo"; break }
+  }
+  if {$name in $used_spares} {
+    incr used_seen
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      if {[$mterm getSigType] in {POWER GROUND}} continue
+      if {[$iterm getNet] eq "NULL"} { fault "used spare pin $name/[$mterm getName] is not connected" }
+    }
+    continue
   }
   foreach iterm [$inst getITerms] {
     set mterm [$iterm getMTerm]
@@ -371,6 +389,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+if {$used_seen != [llength $used_spares]} { fault "[llength $used_spares] spares listed as used, $used_seen of them found" }
+if {[llength $used_spares]} { puts "spare cells used by the change: $used_seen" }
 set expected_groups [expr {$spare_columns * $spare_rows}]
 for {set index 0} {$index < $expected_groups} {incr index} {
   set group [format g%02d $index]

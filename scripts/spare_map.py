@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the spare cell map of a final DEF as CSV: group, cell, master, x and y of the lower left corner in um,
-orientation, and the tie net of each input. With --compare, checks that two maps list the same cells in the same places."""
+orientation, the net of each pin, and whether a cell is free (every pin on its group's tie nets), used by a change, or
+a tie cell. With --compare, checks that two maps list the same cells in the same places."""
 import argparse
 import csv
 import re
@@ -29,6 +30,14 @@ def read_spares(def_file, pattern):
     return spares
 
 
+def state(group, master, pins):
+    if "tielo" in master or "tiehi" in master:
+        return "tie"
+    if all(connection.split("=", 1)[1].startswith(f"spare_{group}_tie_net_") for connection in pins):
+        return "free"
+    return "used"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -40,7 +49,7 @@ def main():
     if not spares:
         print(f"spare_map: no spare cell in {args.def_file}")
         return 1
-    rows = [[group, name, master, f"{x:.2f}", f"{y:.2f}", orient, " ".join(sorted(pins))]
+    rows = [[group, name, master, f"{x:.2f}", f"{y:.2f}", orient, state(group, master, pins), " ".join(sorted(pins))]
             for group, name, master, x, y, orient, pins in sorted(spares.values())]
     if args.compare:
         with open(args.compare) as table:
@@ -52,10 +61,12 @@ def main():
         return 1 if differ else 0
     with open(args.out, "w", newline="") as table:
         writer = csv.writer(table)
-        writer.writerow(["group", "cell", "master", "x_um", "y_um", "orientation", "connections"])
+        writer.writerow(["group", "cell", "master", "x_um", "y_um", "orientation", "state", "connections"])
         writer.writerows(rows)
     groups = len({row[0] for row in rows})
-    print(f"spare_map: {len(rows)} spare cells in {groups} groups written to {args.out}")
+    used = [row for row in rows if row[6] == "used"]
+    print(f"spare_map: {len(rows)} spare cells in {groups} groups written to {args.out}, {len(used)} used "
+          f"in {len({row[0] for row in used})} groups")
     return 0
 
 
