@@ -5,8 +5,9 @@ PYTHON ?= python3
 BUILD := build
 CONFIG := signoff/ikebana_rpe.toml
 CONFIG_B := signoff/ikebana_rpe_revb.toml
+CONFIG_B1 := signoff/ikebana_rpe_revb_eco1.toml
 
-.PHONY: all cases cases-check model-test bench mutants bench-b mutants-b early early-b ci clean
+.PHONY: all cases cases-check model-test bench mutants bench-b mutants-b bench-b1 bench-b1-fails early early-b ci clean
 
 all: ci
 
@@ -34,12 +35,30 @@ bench-b:
 mutants-b:
 	signoff run $(CONFIG_B) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants_revb
 
+# Revision B1's bench runs on the patched copy of the tree (flow/eco1.mk).
+bench-b1: eco1-tree
+	signoff run $(CONFIG_B1) --only lock,design,bench --out $(BUILD)/signoff/bench_revb1
+
+# B1's expectations must fail on the RTL of B: the copy gets the bench patch alone, and the bench must report the new
+# case and the VERSION register. The copy is removed afterwards, so that eco1-tree makes the patched one again.
+bench-b1-fails:
+	rm -rf $(ECO1_TREE) $(BUILD)/eco1/tree.sha256 && mkdir -p $(ECO1_TREE) && cp -r rtl tb $(ECO1_TREE)/
+	patch -d $(ECO1_TREE) -p1 --forward --no-backup-if-mismatch < eco/b1_bench.patch
+	@status=0; signoff run $(CONFIG_B1) --only lock,design,bench --out $(BUILD)/signoff/bench_revb1_fails > $(BUILD)/eco1/bench_fails.log 2>&1 || status=$$?; \
+	rm -rf $(ECO1_TREE); \
+	grep -E "^(FAIL|BENCH FAIL|SIGNOFF)" $(BUILD)/eco1/bench_fails.log; \
+	if [ $$status -eq 0 ]; then echo "bench-b1-fails: B1's bench passed on B's RTL"; exit 1; fi; \
+	grep -q "BENCH FAIL false_pair: " $(BUILD)/eco1/bench_fails.log && grep -q "BENCH FAIL registers: address 0a reads 00000000" $(BUILD)/eco1/bench_fails.log \
+	  || { echo "bench-b1-fails: the bench did not fail on the new case and on VERSION"; exit 1; }
+	@echo "bench-b1-fails: B1's expectations were refused by B's RTL"
+
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include tools/monitors.mk
 include flow/flow.mk
 include flow/revb.mk
+include flow/eco1.mk
 include flow/signoff.mk
 include flow/views.mk
 
@@ -79,16 +98,19 @@ early-b: revb-place
 # LAYOUT PICTURES
 .PHONY: pictures
 
-pictures: finish revb-finish
+pictures: finish revb-finish eco1-finish
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/flow/revb/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/spares.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/spare_image.tcl
+	IMAGE_DEF=$(BUILD)/flow/eco1/final/$(FLOW_TOP).def IMAGE_USED=$(BUILD)/flow/eco1/route/used_spares.txt IMAGE_NETS='eco1_*' \
+	  IMAGE_RESOLUTION=0.5 IMAGE_AREA="840 360 1240 800" IMAGE_PNG=$(CURDIR)/doc/images/eco_b1.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_image.tcl
 
 # CONTINUOUS INTEGRATION
-CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b xcheck xcheck-fails place equivalence \
+CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b bench-b1 xcheck xcheck-fails place equivalence \
   scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails
 
 ci:
@@ -103,4 +125,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1
