@@ -635,10 +635,11 @@ ORIENTATION_SETTINGS = dict(density=1, corner=255, noise=255)
 
 
 class BarFrame:
-    def __init__(self, width, height, bar_level=DARK):
+    def __init__(self, width, height, bar_level=DARK, module=8):
         self.width = width
         self.height = height
         self.bar_level = bar_level
+        self.module = module
         self.bars = [[] for _ in range(height)]
         self.regions = []              # (orientation, set of (tile_row, tile), orientation in B1)
         self.steps = []                # (row, start, kind) of a code's first space at a border
@@ -687,7 +688,7 @@ class BarFrame:
         """Tile angle counts from the pairs of the bars, by the pair rule of revision B or B1.
         Only the width bins are taken from the model's row path."""
         counts = {}
-        row_path = model.RowPath(8)
+        row_path = model.RowPath(self.module)
         previous = None
         for y in range(self.height if rows is None else rows):
             current = self.runs(y)
@@ -923,9 +924,48 @@ def tile_vote(frame, tile_row, tile):
     return model.dominant(entry["angles"][tile]) if entry["classes"][tile] else None
 
 
+# Shapes of a step by kind, from d, w_c and the split flag, and the angles of B and B1. Wide and
+# far steps sit where a bit slice of the RTL's bound decides, and bound steps at d = 64.
+STEP_SHAPES = {
+    "false": (lambda d, w, split: w <= d <= 63 and not split, (3, None)),
+    "split": (lambda d, w, split: w <= d <= 63 and split, (None, None)),
+    "kept": (lambda d, w, split: d == w - 1 and not split, (3, 3)),
+    "wide": (lambda d, w, split: w >= 64 and w % 64 <= d <= 63 and not split, (3, 3)),
+    "far": (lambda d, w, split: 64 <= d <= 127 and w < 64 and d % 64 >= w and not split,
+            (3, 3)),
+    "bound": (lambda d, w, split: d == 64 and w <= 63 and not split, (3, 3)),
+}
+
+
+def toggled_orientation(bar_frame, frame, tile, angle, counted):
+    """B1 orientation of the region of tile, as sent and with the step's pair toggled."""
+    entry = next(entry for entry in frame.tile_rows if entry["tile_row"] == tile[0])
+    if not entry["classes"][tile[1]]:
+        return None
+    counts = list(entry["angles"][tile[1]])
+    counts[angle] += -1 if counted else 1
+    tiles = next((tiles for _, tiles, _ in bar_frame.regions if tile in tiles), None)
+    if tiles is None:
+        return None
+    box = (min(t for _, t in tiles), min(r for r, _ in tiles),
+           max(t for _, t in tiles), max(r for r, _ in tiles))
+    sent = [region for entry in frame.tile_rows for region in entry["sent"]
+            if (region.x0, region.y0, region.x1, region.y1) == box]
+    if len(sent) != 1:
+        return None
+    votes = list(sent[0].votes)
+    for vote, change in ((model.dominant(entry["angles"][tile[1]]), -1),
+                         (model.dominant(counts), 1)):
+        if vote is not None:
+            votes[vote] += change
+    return sent[0].orientation, model.orientation(votes)
+
+
 def check_steps(case, frames, revision_b, revision_b1):
-    """A false pair is counted in bin 3 by B and dropped by B1, and changes the vote of its
-    tile. A split step is counted by neither, and a step of w_c - 1 by both."""
+    """Every step has the shape of its kind and the angles that B and B1 give it. A false pair
+    changes the vote of its tile between B and B1. Except for a split, B1's region of the step
+    takes another orientation when the step's pair is toggled, so a bound that moves past the
+    step changes a proposal word."""
     problems = []
     engines = {"b": revision_b, "b1": revision_b1}
     for first_beat, bar_frame in frames:
@@ -943,21 +983,28 @@ def check_steps(case, frames, revision_b, revision_b1):
             displacement = start - run.parent_start
             angles = tuple(runs[revision].pair_angle(revision) for revision in engines)
             votes = tuple(tile_vote(frame, top // 32, start // 32) for frame in found.values())
-            if kind == "kept":
-                shape = displacement == run.width - 1 and not run.split
-                wanted = angles == (3, 3) and votes == (3, 3)
+            shape, wanted_angles = STEP_SHAPES[kind]
+            if kind == "split":
+                wanted = votes[0] == votes[1]
+            elif kind == "false":
+                wanted = votes[0] == 3 and votes[1] != 3
             else:
-                shape = run.width <= displacement <= 63 and run.split == (kind == "split")
-                if kind == "split":
-                    wanted = angles == (None, None) and votes[0] == votes[1]
-                else:
-                    wanted = angles == (3, None) and votes[0] == 3 and votes[1] != 3
-            if not shape:
+                wanted = votes == (3, 3)
+            if not shape(displacement, run.width, run.split):
                 problems.append(f"{where}: d {displacement}, w_c {run.width}, split {run.split} "
                                 f"do not make a {kind} step")
-            elif not wanted:
+                continue
+            if angles != wanted_angles or not wanted:
                 problems.append(f"{where}: angles {angles} and tile votes {votes} in B and B1 "
                                 f"are not those of a {kind} step")
+                continue
+            if kind == "split":
+                continue
+            tile = (top // 32, start // 32)
+            toggled = toggled_orientation(bar_frame, found["b1"], tile, 3, angles[1] is not None)
+            if toggled is None or toggled[0] == toggled[1]:
+                problems.append(f"{where}: B1's region orientations {toggled} with and without "
+                                f"the pair do not differ")
     return problems
 
 
@@ -1005,12 +1052,62 @@ def false_pair_frames():
     return frames
 
 
+# WIDE AND FAR PAIRS
+def wide_code(frame, start, displacement, space, border_start, kind, bar=24):
+    """A space in the frame's last row whose parent is the ground beside a border that ends
+    displacement pixels left of start in the rows above. A flat bar above the space in the
+    next tile votes 3, and the ground's start in the tile to the left votes 0."""
+    top = frame.height - 1
+    edge = start - displacement
+    for y in range(top):
+        frame.bars[y].append((border_start, edge - border_start))
+    frame.bars[top] += [(border_start, start - border_start), (start + space, bar)]
+    frame.bar(bar_edges(32 * (start // 32 + 1) + 4, FLAT, top - 1), width=bar)
+    frame.steps.append((top, start, kind))
+
+
+def wide_pair_frames():
+    """Pairs on either side of the bound of 63 pixels, each of which decides its tile's vote and
+    its region's orientation."""
+    frames = []
+
+    # A module of 24 pixels bins runs of 12 to 107 pixels. Every run here is exactly 24 pixels,
+    # 36 to 107 or wider than 107, which steps the row estimate by 0, so the bins hold all frame. Spaces of 70 and 64 pixels with
+    # d = 10 and 63, and a space of 63 with d = 63.
+    wide = BarFrame(1024, 32, module=24)
+    wide_code(wide, 165, 10, 70, 0, "wide")
+    wide.region_of(3, [(0, t) for t in range(4, 9)])
+    wide_code(wide, 543, 63, 64, 360, "wide")
+    wide.region_of(3, [(0, t) for t in range(15, 20)])
+    wide_code(wide, 895, 63, 63, 712, "false")
+    wide.region_of(3, [(0, t) for t in range(26, 31)], b1=0)
+    frames.append(wide)
+
+    # spaces of 8 pixels with d = 74 and 64 under the default module
+    far = BarFrame(512, 40)
+    bordered_code(far, 164, 31, 74, kind="far")
+    tile_bar(far, 6, FLAT, rows=32)
+    far.region_of(3, [(0, 5), (0, 6), (1, 5)])
+    bordered_code(far, 388, 31, 64, kind="bound")
+    tile_bar(far, 13, FLAT, rows=32)
+    far.region_of(3, [(0, 12), (0, 13), (1, 12)])
+    frames.append(far)
+    return frames
+
+
 def false_pair_cases():
-    case = Case("false_pair_1")
+    first = Case("false_pair_1")
     for bar_frame in false_pair_frames():
-        case.configure(width=bar_frame.width, height=bar_frame.height, **ORIENTATION_SETTINGS)
-        case.add_bar_frame(bar_frame)
-    return [case]
+        first.configure(width=bar_frame.width, height=bar_frame.height, **ORIENTATION_SETTINGS)
+        first.add_bar_frame(bar_frame)
+
+    # The module register holds over frames, so every frame of this case sets it.
+    second = Case("false_pair_2")
+    for bar_frame in wide_pair_frames():
+        second.configure(width=bar_frame.width, height=bar_frame.height, module=bar_frame.module,
+                         **ORIENTATION_SETTINGS)
+        second.add_bar_frame(bar_frame)
+    return [first, second]
 
 
 BUILDERS = [workload_cases, dense_cases, backpressure_cases, malformed_cases, regions_cases,
