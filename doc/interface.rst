@@ -121,7 +121,7 @@ Register map
 =======  ==========  ======  ===========  =================================================
 address  name        access  reset value  fields
 =======  ==========  ======  ===========  =================================================
-0x00     ID          RO      0x52504541   0x52504542 in revision B
+0x00     ID          RO      0x52504541   0x52504542 in revisions B and B1
 0x01     COMMIT      RW      0            bit 0: write 1 to commit, reads 1 until the core
                                           holds the set
 0x02     WIDTH       RW      127          6:0 row width in tiles minus one (``W = 32 (v+1)``)
@@ -135,8 +135,8 @@ address  name        access  reset value  fields
                                           stores 1
 0x08     CORNER      RW      16           7:0 corner threshold ``K``
 0x09     NOISE       RW      32           7:0 noise threshold ``Q``
-0x0A     VERSION     RO      .            3:0 metal fix, 1 in revision B1, 31:4 zero. Not
-                                          named in A and B, so it reads 0 there
+0x0A     VERSION     RO      1 in B1      3:0 metal fix, 31:4 zero. Not named in A and B,
+                                          so it reads 0 there
 0x10     STATUS      RO      .            bit 0: core in reset, bit 1: commit pending
 0x11     EVENTS      W1C     0            bit 0: frame ended, bit 1: sof error,
                                           bit 2: eol error

@@ -411,18 +411,17 @@ therefore adds one condition to those of *Pairs*:
 
 * a pair with ``d <= 63`` counts only when ``d < w_c``.
 
-For ``d < 0`` the parent overlaps ``c``, so ``-d < w_c`` holds already, and a
-run 64 pixels wide or more meets the condition for every ``d <= 63``. The
-bound stops at 63 pixels, which keeps the change to a six-bit comparison that
+Every pair with ``d < 0`` meets the condition, and so does every pair of a run
+64 pixels wide or more. The bound stops at 63 pixels, which keeps the change to a six-bit comparison that
 the spare cells of release 1.1 can build beside the existing displacement
 logic. Since ``w_c >= 4``, only pairs of bin 3 are removed.
 
 A test on the parent's own width (a width bin of 1 to 4, or a ratio to
-``w_c``) would be more direct, but the run buffer keeps only the start, label
-and polarity of a previous run. The parent's width is therefore in neither the
-sweep's state nor the finish queue, and such a test would need new registers.
-The finish queue's record already holds ``S_c``, ``S_p`` and ``w_c``, and the
-displacement is computed from them for the angle bin.
+``w_c``) would be more direct. The sweep knows the parent's end when it takes
+the parent, but only its start travels with the run into the finish queue, so
+such a test would need new registers in each entry of the queue. The queue's
+record already holds ``S_c``, ``S_p`` and ``w_c``, and the displacement is
+computed from them for the angle bin.
 
 The rule still lets these pairs through:
 
@@ -431,13 +430,19 @@ The rule still lets these pairs through:
   can land in any bin, or that starts inside ``c`` (``d < 0``),
 * a wide parent that starts where ``c`` starts (``d = 0``), whose start edge
   does continue, so the pair is a true one of bin 0,
-* a parent that starts 64 or more pixels to the left of ``c``.
+* a parent that starts 64 or more pixels to the left of ``c``,
+* the corner steps of a 2D code where the cell below starts less than its own
+  width to the right of the longer run above (``0 < d < w_c``) or to its left
+  (``d < 0``).
 
 It also removes pairs whose start moved by the run's width or more for other
-reasons. Most of them are the corner steps of a 2D code, where a cell starts
-one or more cells to the right of a longer run above it, and the start is a
-corner as well. A line narrower than 4 pixels at more than about 75 degrees
-can also give ``d >= w_c`` at a straight edge, and loses its pairs in B1.
+reasons. Most of them are the corner steps of a 2D code where a cell starts
+its own width or more to the right of a longer run above it, and the start is
+a corner as well. A straight edge can lose its pairs in two cases. A bar or
+space narrower than 2 pixels across its edges gives ``d >= w_c`` in some rows
+from about 72 degrees, where the displacement reaches 3. The last run of a row,
+cut short by the row's end, can be narrower than the displacement at any bar
+width.
 
 Software tells B1 from B by the VERSION register (0x0A), which reads 1 in B1.
 In revisions A and B of release 1.1 the address is not named and reads 0. ID
