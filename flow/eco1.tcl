@@ -15,12 +15,13 @@ set block [ord::get_db_block]
 # CHANGE LIST
 # Revision B1 is built from spare gates of release 1.1 only, on the nets of B's routed netlist, which keep their names
 # from one build to the next. Each gate is {name spare {pin signal ...}}; a signal is a net of B or the output of an
-# earlier gate, whose net is eco1_NAME. The pair comparison sits in the five groups around the displacement and width
-# logic of the scorer's input (g16 at its centre, g21 north, g11 south, g15 west beside the pair net, g17 east beside
-# the width multiplexer), the VERSION decode in g00 beside the address buffers and g01 beside the read data flop.
+# earlier gate, whose net is eco1_NAME. The pair bound lies in the five groups around the displacement and width logic
+# at the scorer's input (g16 at its centre, g21 north, g11 south, g17 east beside the width multiplexer, g15 west beside
+# the pair net's loads). The latest displacement bits, d[9] to d[12], enter the last four gates in g15. The VERSION
+# decode lies in g00 beside the address buffers and g01 beside the read data register.
 set pair_gates {
   e0    spare_g16_xor2_0  {A _22893_ B _22896_}
-  lt1   spare_g16_nor2_1  {A e0 B _20432_}
+  lt1   spare_g16_nor2_0  {A e0 B _20432_}
   e1    spare_g21_xor2_0  {A _22899_ B _22897_}
   s1a0  spare_g21_nor2_0  {A e1 B _20429_}
   s1a1  spare_g21_nand2_0 {A e1 B _20429_}
@@ -31,32 +32,34 @@ set pair_gates {
   s2m   spare_g21_nand2_1 {A s2nz B s2u}
   s2v   spare_g21_inv_0   {A s2m}
   lt3   spare_g21_nor2_1  {A s2t B s2v}
-  s3a0  spare_g16_and2_0  {A _22951_ B _20419_}
-  s3a1  spare_g16_or2_0   {A _22951_ B _20419_}
-  lt4   spare_g16_mux2_0  {S lt3 A0 s3a0 A1 s3a1}
+  s3a0  spare_g11_and2_0  {A _22951_ B _20419_}
+  s3a1  spare_g11_or2_0   {A _22951_ B _20419_}
+  lt4   spare_g11_mux2_0  {S lt3 A0 s3a0 A1 s3a1}
   s4t   spare_g11_nor2_0  {A _22950_ B _20510_}
   s4u   spare_g11_nand2_0 {A _22950_ B _20510_}
-  s4nz  spare_g16_inv_1   {A lt4}
+  s4nz  spare_g11_inv_1   {A lt4}
   s4m   spare_g11_nand2_1 {A s4nz B s4u}
   s4v   spare_g11_inv_0   {A s4m}
   lt5   spare_g11_nor2_1  {A s4t B s4v}
-  s5a0  spare_g11_and2_0  {A _22957_ B _20414_}
-  s5a1  spare_g11_or2_0   {A _22957_ B _20414_}
-  lt6   spare_g11_mux2_0  {S lt5 A0 s5a0 A1 s5a1}
-  o67   spare_g17_nand2_0 {A _22949_ B _22948_}
-  o89   spare_g16_nand2_1 {A _22959_ B _22947_}
-  o1011 spare_g16_nand2_0 {A _22946_ B _22945_}
-  a4    spare_g15_or2_0   {A o67 B o89}
-  zd6   spare_g15_nor2_1  {A o1011 B a4}
-  b1    spare_g17_or2_0   {A _20403_ B _20519_}
-  c1    spare_g17_nor2_1  {A _20456_ B _20489_}
-  c2    spare_g17_nor2_0  {A _20467_ B _20481_}
-  k2    spare_g17_nand2_1 {A c1 B c2}
-  k3    spare_g15_nand2_0 {A zd6 B _22963_}
-  f1    spare_g16_nor2_0  {A b1 B lt6}
-  k4    spare_g15_nor2_0  {A k2 B k3}
-  nf    spare_g15_nand2_1 {A f1 B k4}
-  pair  spare_g15_and2_0  {A _22984_ B nf}
+  s5a0  spare_g17_and2_0  {A _22957_ B _20414_}
+  s5a1  spare_g17_or2_0   {A _22957_ B _20414_}
+  lt6   spare_g16_mux2_0  {S lt5 A0 s5a0 A1 s5a1}
+  a     spare_g16_and2_0  {A _22949_ B _22948_}
+  d678  spare_g16_nand2_0 {A a B _22959_}
+  zd    spare_g16_inv_0   {A d678}
+  b1    spare_g16_or2_0   {A _20403_ B _20519_}
+  c1    spare_g17_nor2_0  {A _20456_ B _20489_}
+  c2    spare_g17_nor2_1  {A _20467_ B _20481_}
+  k2    spare_g17_nand2_0 {A c1 B c2}
+  zw    spare_g16_nor2_1  {A b1 B k2}
+  r0    spare_g16_nand2_1 {A zd B zw}
+  r     spare_g15_or2_0   {A lt6 B r0}
+  q1    spare_g15_nand2_0 {A _22945_ B _22963_}
+  q2    spare_g15_nand2_1 {A _22947_ B _22946_}
+  xn    spare_g15_nor2_0  {A q2 B r}
+  x     spare_g15_inv_0   {A xn}
+  u     spare_g15_mux2_0  {S q1 A0 x A1 q1}
+  pair  spare_g15_and2_0  {A _22984_ B u}
 }
 set version_gates {
   v1    spare_g00_nor2_0  {A net13564 B net13562}
