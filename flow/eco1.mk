@@ -64,7 +64,7 @@ eco1-stage-gds:
 # compares its pins and macros with A's final layout, and its GDS with B's layer by layer: only the signal metal and
 # via layers in ECO1_MASKS may differ.
 ECO1_MASKS ?= Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
-ECO1_OWN_CHECKS := $(SIGNOFF_OWN_CHECKS) eco1-compare-layouts-final eco1-mask-compare
+ECO1_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS) eco1-compare-layouts-final eco1-mask-compare
 ECO1_CHECK_SETTINGS := CHECK_NETLIST_DEF=$(REVB_FLOW_DIR)/scan_replace/$(FLOW_TOP).def \
   CHECK_USED_SPARES=$(ECO1_FLOW_DIR)/route/used_spares.txt SCAN_REPORT=$(REVB_FLOW_DIR)/scan_stitch/chains.txt
 

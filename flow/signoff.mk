@@ -1,9 +1,9 @@
 # SIGN-OFF OF THE ROUTED LAYOUTS
 # Each revision runs every check on its GDS and final DEF, then the project's own checks on the same layout.
-# Revision B also compares its final layout with revision A's.
+# Revision B also compares its final layout with revision A's, and B1 its layout with A's and its GDS with B's.
 SIGNOFF_CONFIG ?= $(CONFIG)
 SIGNOFF_OUT ?= $(BUILD)/signoff/ikebana_rpe
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 5
 # A release run adds --release. The sign-off command takes --record only in a run without --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-margin-route antenna-margin fill-report
@@ -11,18 +11,21 @@ CLOCK_OUT := $(FLOW_DIR)/clocks
 
 .PHONY: signoff signoff-a signoff-b signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
-# Both layouts are built first, then the two revisions are signed off side by side, each with its own log.
+# The three layouts are built first, then the revisions are signed off side by side, each with its own log. The
+# summary gives each revision's sign-off lines and one line for each own check.
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \
-	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds || { echo "signoff: the layouts were not built"; exit 1; }; \
+	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds && \
+	  $(MAKE) --no-print-directory eco1-gds eco1-synth || { echo "signoff: the layouts were not built"; exit 1; }; \
 	$(MAKE) --no-print-directory signoff-a > $(BUILD)/signoff/signoff_a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory signoff-b > $(BUILD)/signoff/signoff_b.log 2>&1 & b=$$!; \
-	wait $$a || status=1; wait $$b || status=1; \
-	for revision in a b; do \
+	$(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/signoff_eco1.log 2>&1 & e=$$!; \
+	wait $$a || status=1; wait $$b || status=1; wait $$e || status=1; \
+	for revision in a b eco1; do \
 	  echo "=== revision $$revision ($(BUILD)/signoff/signoff_$$revision.log)"; \
-	  grep -E "^(PASS|FAIL|N/A|SIGNOFF|signoff:)|: (PASS|FAIL)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|clock_report:" $(BUILD)/signoff/signoff_$$revision.log; \
+	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|clock_report:" $(BUILD)/signoff/signoff_$$revision.log; \
 	done; \
-	echo "signoff: both revisions in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: three revisions in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 signoff-a:
@@ -38,7 +41,7 @@ signoff-revision: gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check FAILED"; status=1; }; \
+	  if $(MAKE) --no-print-directory $$check; then echo "signoff: $$check PASS"; else echo "signoff: $$check FAILED"; status=1; fi; \
 	done; \
 	exit $$status
 

@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# Each revision's views are written from its own final layout into build/views/a or build/views/b.
+# Each revision's views are written from its own final layout into build/views/a, build/views/b or build/views/b1.
 VIEWS_REVISION ?= a
 VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)
 VIEW_CORNERS := slow fast
@@ -21,30 +21,34 @@ VIEW_SAMPLES_shift := scan_in[0] clk_core scan_in[6] clk_core scan_in[7] clk_reg
 
 views_session = VIEW_SAMPLES_func="$(VIEW_SAMPLES_func)" VIEW_SAMPLES_shift="$(VIEW_SAMPLES_shift)" FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA) $(call pnr_command,$(1))
 
-.PHONY: help views views-a views-b views-revision views-compare views-check views-check-fails
+.PHONY: help views views-a views-b views-b1 views-revision views-compare views-check views-check-fails
 
 help:
 	@echo "make ci              checks of every landing (model, bench, mutants, placement, equivalence, scan, floorplan)"
 	@echo "make gds             revision A to GDS in build/flow (revb-gds: revision B in build/flow/revb)"
-	@echo "make signoff         both revisions to GDS, the sign-off command and the project's own checks"
-	@echo "make views           hand-off views of both revisions, each checked:"
-	@echo "                       build/views/{a,b}/ikebana_rpe.gds           merged GDS"
-	@echo "                       build/views/{a,b}/ikebana_rpe.lef           LEF abstract"
-	@echo "                       build/views/{a,b}/ikebana_rpe_{slow,fast}_{func,shift}.lib   Liberty models"
-	@echo "                       build/views/{a,b}/ikebana_rpe.v             netlist without physical-only cells"
-	@echo "                       build/views/{a,b}/ikebana_rpe.phys.v        netlist with them and the supplies"
-	@echo "                       build/views/{a,b}/ikebana_rpe_{slow,typ,fast}.spef   parasitics"
-	@echo "                       build/views/{a,b}/ikebana_rpe.{func,shift}.sdc       constraints of each mode"
-	@echo "                       build/views/{a,b}/ikebana_rpe.spares.csv    spare cell map"
+	@echo "make eco1-gds        revision B1, the metal-only change of B, in build/flow/eco1"
+	@echo "make signoff         the three revisions to GDS, the sign-off command and the project's own checks"
+	@echo "make views           hand-off views of the three revisions (a, b, b1), each checked:"
+	@echo "                       build/views/{a,b,b1}/ikebana_rpe.gds           merged GDS"
+	@echo "                       build/views/{a,b,b1}/ikebana_rpe.lef           LEF abstract"
+	@echo "                       build/views/{a,b,b1}/ikebana_rpe_{slow,fast}_{func,shift}.lib   Liberty models"
+	@echo "                       build/views/{a,b,b1}/ikebana_rpe.v             netlist without physical-only cells"
+	@echo "                       build/views/{a,b,b1}/ikebana_rpe.phys.v        netlist with them and the supplies"
+	@echo "                       build/views/{a,b,b1}/ikebana_rpe_{slow,typ,fast}.spef   parasitics"
+	@echo "                       build/views/{a,b,b1}/ikebana_rpe.{func,shift}.sdc       constraints of each mode"
+	@echo "                       build/views/{a,b,b1}/ikebana_rpe.spares.csv    spare cell map"
 	@echo "make pictures        layout pictures of both revisions into doc/images"
 
-views: views-a views-b views-compare views-check-fails
+views: views-a views-b views-b1 views-compare views-check-fails
 
 views-a: gds
 	@$(MAKE) --no-print-directory views-revision VIEWS_REVISION=a
 
 views-b: revb-gds
 	@$(revb_make) views-revision VIEWS_REVISION=b
+
+views-b1: eco1-gds
+	@$(eco1_make) -o finish -o flow-finish views-revision VIEWS_REVISION=b1
 
 views-revision:
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
@@ -84,7 +88,9 @@ views-check:
 
 views-compare:
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b/$(FLOW_TOP).lef
+	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b1/$(FLOW_TOP).lef
 	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/revb/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
+	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/eco1/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
 
 # Each check must refuse a damaged copy: a pin moved into the notch, a filler cell in the netlist without
 # physical-only cells, a model without the arcs of pix_valid (refused by the arc check and by the timing
