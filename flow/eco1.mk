@@ -61,14 +61,14 @@ eco1-stage-gds:
 # SIGN-OFF OF B1
 # B1 runs the sign-off command on its own configuration and the own checks of the other revisions on its final
 # layout. Its chains and netlist DEF are B's, since no flop or scan net changes. Instead of B's layout comparison it
-# compares its pins and macros with A's final layout, and its GDS with B's layer by layer: only the signal metal and
-# via layers in ECO1_MASKS may differ.
+# compares its pins and macros with A's final layout, and its GDS with B's layer by layer: exactly the layers in
+# ECO1_MASKS, the masks that the SoC orders again, must differ.
 ECO1_MASKS ?= Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
 ECO1_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS) eco1-compare-layouts-final eco1-mask-compare
 ECO1_CHECK_SETTINGS := CHECK_NETLIST_DEF=$(REVB_FLOW_DIR)/scan_replace/$(FLOW_TOP).def \
   CHECK_USED_SPARES=$(ECO1_FLOW_DIR)/route/used_spares.txt SCAN_REPORT=$(REVB_FLOW_DIR)/scan_stitch/chains.txt
 
-.PHONY: signoff-eco1 eco1-compare-layouts-final eco1-mask-compare
+.PHONY: signoff-eco1 eco1-compare-layouts-final eco1-mask-compare eco1-mask-compare-fails
 
 # The stages of B1 are made by eco1-gds; -o keeps the own checks from making the flow's stages in B1's folder.
 signoff-eco1: eco1-gds eco1-synth
@@ -80,4 +80,17 @@ eco1-compare-layouts-final:
 
 eco1-mask-compare:
 	$(PYTHON_EXE) scripts/compare_gds_layers.py $(REVB_FLOW_DIR)/final/$(FLOW_TOP).gds $(ECO1_FLOW_DIR)/final/$(FLOW_TOP).gds \
-	  $(FLOW_TOP) --report $(ECO1_FLOW_DIR)/final/masks.rpt --allowed $(ECO1_MASKS)
+	  $(FLOW_TOP) --report $(ECO1_FLOW_DIR)/final/masks.rpt --expect-changed $(ECO1_MASKS)
+
+# The comparison must refuse a copy of B's GDS with one Metal2 box moved and one Via2 square added when only Metal2 is
+# expected to change, and name Via2.
+eco1-mask-compare-fails:
+	@mkdir -p $(ECO1_FLOW_DIR)/masks_damaged
+	$(PYTHON_EXE) scripts/damage_gds.py $(REVB_FLOW_DIR)/final/$(FLOW_TOP).gds $(ECO1_FLOW_DIR)/masks_damaged/damaged.gds $(FLOW_TOP)
+	@status=0; $(PYTHON_EXE) scripts/compare_gds_layers.py $(REVB_FLOW_DIR)/final/$(FLOW_TOP).gds $(ECO1_FLOW_DIR)/masks_damaged/damaged.gds \
+	  $(FLOW_TOP) --report $(ECO1_FLOW_DIR)/masks_damaged/masks.rpt --expect-changed Metal2 > $(ECO1_FLOW_DIR)/masks_damaged/run.log 2>&1 || status=$$?; \
+	tail -3 $(ECO1_FLOW_DIR)/masks_damaged/run.log; \
+	if [ $$status -ne 1 ]; then echo "eco1-mask-compare-fails: exit $$status, where the damaged copy must fail (1)"; exit 1; fi; \
+	grep -q "changed without being expected: Via2.drawing" $(ECO1_FLOW_DIR)/masks_damaged/run.log \
+	  || { echo "eco1-mask-compare-fails: Via2 was not named"; exit 1; }
+	@echo "eco1-mask-compare-fails: the damaged copy was refused"
