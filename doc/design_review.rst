@@ -4,9 +4,12 @@ Ikebana-RPE design review
 The plan was reviewed by working concrete cases through it, and each fault
 below was shown with its failing case. Rows 1 to 13 come from the review of
 the architecture plan, rows 14 to 19 from the second review of the
-specification, and rows 20 to 29 from the review of revision B, which worked
+specification, rows 20 to 29 from the review of revision B, which worked
 cases through the requirements and the revision B part of the specification
-with the sections of revision A that it builds on. The design carries every fix listed. Runs are testbench runs
+with the sections of revision A that it builds on, and rows 30 to 39 from the
+review of revision B1, which took the requirements, the pair rule of B1 and
+its ECO plan (``doc/eco_b1.rst``) and checked the change list against the RTL
+by simulation. The design carries every fix listed. Runs are testbench runs
 (``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
 against the limits), the floorplan check (``scripts/check_floorplan``), the
 size check and the goals check.
@@ -236,11 +239,14 @@ size check and the goals check.
      - A split run (d of 8 or more) and a narrow run under a wide
        background parent add false bin-3 pairs.
      - low
-     - A split forms no pair. A narrow run below a background parent that
-       starts inside the row still forms one at the top row of a code; the
-       few such pairs rarely decide a tile's vote, and this is left as it
-       is.
-     - model self-checks (split excluded)
+     - A split forms no pair. In revision B a narrow run below a background
+       parent that starts inside the row still forms one at the top row of a
+       code. Revision B1 (release 1.2) drops a pair with ``d <= 63`` unless
+       ``d < w_c`` (:doc:`spec`, section Pair rule of revision B1), as a
+       metal-only change of B's layout (:doc:`eco_b1`). B keeps its rule.
+     - false_pair_1 and false_pair_2 with B's and B1's expectations, make
+       bench-b1-fails (B1's expectations refused by B's RTL), runs r17 and
+       r18
    * - 28
      - A 2D code rotated by 30 degrees has one edge family in bin 1 and the
        other in bin 2, so 1 and 2 carry no meaning of their own for 2D.
@@ -257,3 +263,74 @@ size check and the goals check.
      - The specification says so, and the loop's slack in B is compared with
        A's at placement.
      - run r09
+   * - 30
+     - B1's pair path becomes the block's worst setup path, and the first ECO
+       plan gave no figure for it: 0.657 ns at sign-off with the first change
+       list, against B's worst 0.905 ns.
+     - medium
+     - The latest displacement bits enter the last four gates beside the pair
+       net, and the plan states the sign-off figures.
+     - runs r17 and r18 (slack)
+   * - 31
+     - No case had a counting pair with ``w_c >= 64`` or ``d`` near 63 or 64,
+       so RTL mutants that cut the width term or narrow the displacement term
+       passed the bench.
+     - medium
+     - Case false_pair_2, in which each of these terms decides a region's
+       orientation.
+     - false_pair_2, whose generator checks that each of these pairs decides
+       its region's orientation
+   * - 32
+     - Corner steps of a 2D code with ``0 < d < w_c`` or ``d < 0`` are kept by
+       the rule, and the specification did not say so (211 corner-step pairs in
+       a 40 x 40 code of 8-pixel cells, 145 kept).
+     - low
+     - The specification lists them with what the rule lets through.
+     - .
+   * - 33
+     - Straight edges lose pairs from about 72 degrees where bars are under 2
+       pixels wide, and at the end of a row at any width (a 6-pixel bar at 78
+       degrees loses 4 of 3,730 pairs); the text said 75 degrees and gave no
+       row-end case.
+     - low
+     - The specification gives both cases.
+     - .
+   * - 34
+     - The specification said the parent's width is not in the sweep's state,
+       but the sweep knows the parent's end.
+     - low
+     - Reworded: the width does not travel into the finish queue, so a test on
+       it needs new registers there.
+     - .
+   * - 35
+     - The reason given for pairs with ``d < 0`` spoke of ``-d < w_c``, which
+       is a different quantity from the rule's.
+     - low
+     - Reworded: every pair with ``d < 0`` meets the condition.
+     - .
+   * - 36
+     - The ECO plan said the ripple crosses each group once, left two gates out
+       of its table and counted 550 spare gates.
+     - low
+     - The plan gives the ripple's path, every gate and 500 gates plus 50
+       flops.
+     - .
+   * - 37
+     - The ECO plan gave no mask list, no count of the spares left near the
+       scorer's input and no test plan.
+     - low
+     - The plan lists the nine changed layers (make eco1-mask-compare), the
+       free spares of each group and the tests.
+     - make eco1-mask-compare, make eco1-mask-compare-fails
+   * - 38
+     - The plan's hold argument ignored that tapped nets are routed again
+       whole, and some grew to 2.4 times their length.
+     - low
+     - The plan cites the measured hold of B1 at every corner.
+     - runs r17 and r18 (hold)
+   * - 39
+     - The register map gave VERSION no reset value and the ID row named
+       revision B only.
+     - low
+     - Both rows give B1's values.
+     - registers run of B1's bench
