@@ -305,22 +305,27 @@ are tied low, and no spare flop is on a scan chain. The spares are part of
 the netlist without physical-only cells, so an LVS of the SoC sees them,
 and they draw 0.10 uW of leakage in each revision (r15).
 
-``build/views/{a,b}/ikebana_rpe.spares.csv`` is the spare map: one row for
+``build/views/{a,b,b1}/ikebana_rpe.spares.csv`` is the spare map: one row for
 each spare cell with its group, instance, master, lower left corner and
-orientation in the block's frame, and the tie net of each input. A
+orientation in the block's frame, whether it is free, used or a tie cell,
+and the net of each pin. A
 metal-only change picks the nearest group from it, cuts the inputs that it
 needs from their tie net and wires them, and leaves the rest tied. Instance
-names carry the group (``spare_g17_mux2_0``). The map of B is checked equal
-to A's by ``make views``.
+names carry the group (``spare_g17_mux2_0``). The maps of B and B1 are
+checked equal to A's in cells and places by ``make views``.
 
 Free row space is filled with decap cells (``sg13g2_decap_8`` and
 ``sg13g2_decap_4``) wherever four sites or more are free, and with plain
 fill elsewhere: 44,384 decap cells in A and 38,779 in B, about 72% and 67% of
 the free row space, adding 32.2 uW and 27.6 uW of leakage at the typical
-corner (r15). Because the decaps take the free sites, a metal-only change
-can add no antenna diode, and a long new net must keep its antenna ratio
-with metal. The routed nets of both revisions keep 10% under the kit's
-antenna limits under the strict deck.
+corner (r15). The spare groups hold no antenna diode, and because the decaps
+take every gap of four sites or more, a metal-only change can add none. A
+long new net must keep its antenna ratio with metal. The routed nets of both
+revisions keep 10% under the kit's antenna limits under the strict deck. The
+change of revision B1 routed 46 new nets, the longest of them 335 um
+(``eco1_lt3``, 325 um on Metal4, from group g21 to g11), whose worst
+cumulative ratio in the router's check is 86.6 against the limit of 200, at
+the select pin of ``spare_g11_mux2_0``.
 
 Revisions A and B
 -----------------
@@ -351,6 +356,45 @@ of r15 have the same die, pins and blockages, and the same placement of the
 comparison of r15 found the same 432 rows, 14 track grids, 13 macros, 203
 pins, 21 blockages, 9 vias and 42,366 grid shapes. Software tells them apart by the
 ID register.
+
+Revision B1
+-----------
+
+B1 is revision B with the metal fix of release 1.2 (``doc/eco_b1.rst``). It
+drops the false orientation pairs of design review row 27 and adds the VERSION
+register. Its base layers are B's, so B1 is made from B's wafers or masks up
+to Via1 and needs new masks for the nine layers below. Everything else that
+the SoC sees is B's.
+
+=====================================  ==========================  ===========================
+item                                   revision B (release 1.1)    revision B1 (release 1.2)
+=====================================  ==========================  ===========================
+pair rule                              the conditions of *Pairs*   also ``d < w_c`` when
+                                                                   ``d <= 63``
+ID register (0x00)                     0x52504542                  0x52504542
+VERSION register (0x0A)                not named, reads 0          reads 1
+proposal word, bits 31:30              orientation                 orientation by B1's rule
+other registers, fields, ports         as B1                       as B
+cells, fill, pins, macros, grid        B's                         B's, unchanged
+changed masks                          .                           Metal1 to Metal5, Via1 to
+                                                                   Via4
+=====================================  ==========================  ===========================
+
+Software reads VERSION to tell B1 from B, since ID is the same. On A and B the
+read returns 0, so the same firmware runs on all three.
+
+B1's orientation field differs from B's only where a region's votes change.
+Over the 28 test cases B forms 310,135 counting pairs and B1 drops 1,862 of
+them, all of bin 3 (``model/pair_figures.py``), and 6 of the 13 proposals of
+the cases false_pair_1 and false_pair_2 change their orientation.
+
+The timing model of B1 differs from B's only inside the block. Its port
+paths and clock insertion are those of B within the figures of run r18, since
+no port path, clock cell or register changed. B1's hand-off views are in
+``build/views/b1/``, written by ``make views`` from B1's own layout, and its
+spare map marks the 46 spare gates that the change uses. The scan chains are
+B's, but capture patterns that cover the changed logic must be generated
+again for B1.
 
 Views
 -----
