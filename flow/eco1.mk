@@ -70,9 +70,10 @@ ECO1_CHECK_SETTINGS := CHECK_NETLIST_DEF=$(REVB_FLOW_DIR)/scan_replace/$(FLOW_TO
 
 .PHONY: signoff-eco1 eco1-compare-layouts-final eco1-mask-compare eco1-mask-compare-fails
 
-# The stages of B1 are made by eco1-gds; -o keeps the own checks from making the flow's stages in B1's folder.
+# The stages of B1 are made by eco1-gds. The empty prerequisites keep the sign-off run and the own checks, and every
+# make below them, from making the flow's own stages in B1's folder.
 signoff-eco1: eco1-gds eco1-synth
-	@$(eco1_make) -o finish -o flow-finish signoff-revision SIGNOFF_CONFIG=signoff/ikebana_rpe_revb_eco1.toml \
+	@$(eco1_make) SIGNOFF_PREREQ= OWN_CHECK_PREREQ= signoff-revision SIGNOFF_CONFIG=signoff/ikebana_rpe_revb_eco1.toml \
 	  SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb_eco1 SIGNOFF_OWN_CHECKS="$(ECO1_OWN_CHECKS)" $(ECO1_CHECK_SETTINGS)
 
 eco1-compare-layouts-final:

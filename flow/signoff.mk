@@ -8,6 +8,10 @@ SIGNOFF_CORES ?= 5
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-margin-route antenna-margin fill-report
 CLOCK_OUT := $(FLOW_DIR)/clocks
+# What the sign-off run and the own checks make first. B1 clears both, since its stages are made by flow/eco1.mk and the
+# flow's own stages must not run in its folder.
+SIGNOFF_PREREQ ?= gds
+OWN_CHECK_PREREQ ?= finish
 
 .PHONY: signoff signoff-a signoff-b signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
@@ -37,7 +41,7 @@ signoff-b:
 
 # The sign-off command locks runs/signoff.csv while a --record run writes it, so the two revisions can record side by
 # side. A lock of the file held around the command deadlocks it.
-signoff-revision: gds
+signoff-revision: $(SIGNOFF_PREREQ)
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
 	for check in $(SIGNOFF_OWN_CHECKS); do \
@@ -46,21 +50,21 @@ signoff-revision: gds
 	exit $$status
 
 # Decap, fill and spare cells of the final layout, with their leakage from the sign-off run's power report.
-fill-report: finish
+fill-report: $(OWN_CHECK_PREREQ)
 	$(FLOW_PYTHON) scripts/fill_report.py $(FINAL_DEF) $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef \
 	  --power $(SIGNOFF_OUT)/power/instances.tsv | tee $(FLOW_DIR)/final/fill.rpt
 
 # The chains of the routed netlist are those of the stitching report.
-scan-sim-final: finish
+scan-sim-final: $(OWN_CHECK_PREREQ)
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FLOW_DIR)/final/$(FLOW_TOP).v SCAN_DIR=$(FLOW_DIR)/scan_sim_final
 
 signoff-slack: gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical,clocks,routing,antenna --out $(SIGNOFF_OUT)_slack
 
-clock-report: finish
+clock-report: $(OWN_CHECK_PREREQ)
 	CLOCK_DEF=$(FINAL_DEF) CLOCK_OUT=$(CLOCK_OUT) openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
-check-floorplan-final: finish
+check-floorplan-final: $(OWN_CHECK_PREREQ)
 	CHECK_DEF=$(FINAL_DEF) CHECK_NETLIST_DEF=$(CHECK_NETLIST_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 
 # STRICT ANTENNA DECK

@@ -48,7 +48,7 @@ views-b: revb-gds
 	@$(revb_make) views-revision VIEWS_REVISION=b
 
 views-b1: eco1-gds
-	@$(eco1_make) -o finish -o flow-finish views-revision VIEWS_REVISION=b1
+	@$(eco1_make) views-revision VIEWS_REVISION=b1
 
 views-revision:
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
