@@ -29,3 +29,18 @@ ikebana_rpe_revb,setup_slack_ns,0.905175
 ikebana_rpe_revb,synth_cells,37679
 ikebana_rpe_revb,timed_endpoints,44598
 ikebana_rpe_revb,wire_length_um,3.28363e+06
+ikebana_rpe_revb_eco1,bench_cycles_per_row,1024
+ikebana_rpe_revb_eco1,bench_proposal_latency_cycles,376
+ikebana_rpe_revb_eco1,cell_area_um2,1.03394e+06
+ikebana_rpe_revb_eco1,core_area_um2,3.75685e+06
+ikebana_rpe_revb_eco1,die_area_um2,3.84241e+06
+ikebana_rpe_revb_eco1,excepted_endpoints,4280
+ikebana_rpe_revb_eco1,exceptions,16
+ikebana_rpe_revb_eco1,hold_slack_ns,0.085367
+ikebana_rpe_revb_eco1,max_delays_ns,8.695
+ikebana_rpe_revb_eco1,period_ns,8.695
+ikebana_rpe_revb_eco1,power_mw,37.7063
+ikebana_rpe_revb_eco1,setup_slack_ns,0.801787
+ikebana_rpe_revb_eco1,synth_cells,37605
+ikebana_rpe_revb_eco1,timed_endpoints,44598
+ikebana_rpe_revb_eco1,wire_length_um,3.28997e+06
