@@ -267,7 +267,10 @@ The floorplan check reports the groups (count, mix, area and the largest
 distance to the nearest group) and fails when a group is missing or
 incomplete, when a spare input floats or is not tied by its own group, when a
 spare output drives a net, or when a spare lies in a halo, a channel mouth or
-the notch.
+the notch. For a metal-only change it takes the list of spares that the change
+uses, and needs those to have every pin connected instead. The first such
+change, revision B1, uses 46 gates of the groups g00, g01, g11, g15, g16, g17
+and g21 (``doc/eco_b1.rst``).
 
 Decap and fill
 --------------
