@@ -9,7 +9,10 @@ placement and one power grid, so either can be placed in the same footprint.
 Both are released as release 1.1, signed off by the record runs r15 and
 the release runs r16, whose final layouts have the same checksums. Release
 1.1 adds spare cells, decap fill and an antenna margin to the layouts of
-release 1.0 (runs r13) and keeps its outline, pins, macros and grid. These notes
+release 1.0 (runs r13) and keeps its outline, pins, macros and grid. Release
+1.2 adds revision B1, a metal-only change of B (section Revision B1), signed
+off by the record runs r18 and the release runs r19, and keeps A and B of
+release 1.1. These notes
 give what the SoC needs to place, feed, clock and time the
 block. The behaviour at the ports is defined in the interface and the
 specification.

@@ -218,3 +218,33 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 1,033,941 cells
      - ``r16_release_1_1.rst``
+   * - r17 B1 metal-only change, trials
+     - d66c23c
+     - ECO on B's routed layout, partial sign-off
+     - +0.657 (first list)
+     - 0.000
+     - +0.0855 fast
+     - 0
+     - router 0
+     - 1,033,941 cells (B's)
+     - ``r17_b1_metal_fix.rst``
+   * - r18 release 1.2 record, A, B and B1
+     - 216ab2f
+     - sign-off, record
+     - +1.615 / +0.905 / +0.802
+     - 0.000
+     - +0.050 / +0.085 / +0.085 fast
+     - 0
+     - 0 (deck and router)
+     - 974,017 / 1,033,941 / 1,033,941 cells
+     - ``r18_record_1_2.rst``
+   * - r19 release 1.2, A, B and B1
+     - 80204cd
+     - release sign-off
+     - +1.615 / +0.905 / +0.802
+     - 0.000
+     - +0.050 / +0.085 / +0.085 fast
+     - 0
+     - 0 (deck and router)
+     - 974,017 / 1,033,941 / 1,033,941 cells
+     - ``r19_release_1_2.rst``
