@@ -1,7 +1,15 @@
 source /opt/signoff/sdc.tcl
 
+# CORE PERIOD
+# clk_core runs at 8.695 ns (115 MHz) in revisions A, B and B1. The 135 MHz speed grade of B1 sets the environment
+# variable RPE_CORE_PERIOD_NS to 7.407, and the bounds below that follow the core period take it from here.
+set core_period 8.695
+if {[info exists ::env(RPE_CORE_PERIOD_NS)] && $::env(RPE_CORE_PERIOD_NS) ne ""} {
+  set core_period $::env(RPE_CORE_PERIOD_NS)
+}
+
 # CLOCKS
-create_clock -name clk_core -period 8.695 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_reg -period 20.0 [get_ports clk_reg]
 set_clock_uncertainty -setup 0.26 [get_clocks clk_core]
 set_clock_uncertainty -setup 0.6 [get_clocks clk_reg]
@@ -66,16 +74,16 @@ set_input_delay {*}$reg_outside -min 0.0 -add_delay [get_ports {scan_en scan_mod
 
 # RESETS
 # Reset inputs are asynchronous to both clocks and are synchronized inside, so only their delay to the synchronizers is bounded.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # No hold relation exists between an asynchronous reset input and either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # CLOCK CROSSINGS
 # Configuration and reset reach clk_core through synchronizers and flops held stable by the handshake, so the path is bounded by one core period.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Status, events and reset reach clk_reg through the same kind of synchronizer and handshake, bounded alike.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # The clocks are asynchronous, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

@@ -1,5 +1,13 @@
 source /opt/signoff/sdc.tcl
 
+# CORE PERIOD
+# clk_core runs at 8.695 ns (115 MHz) in revisions A, B and B1. The 135 MHz speed grade of B1 sets the environment
+# variable RPE_CORE_PERIOD_NS to 7.407, and the bounds below that follow the core period take it from here.
+set core_period 8.695
+if {[info exists ::env(RPE_CORE_PERIOD_NS)] && $::env(RPE_CORE_PERIOD_NS) ne ""} {
+  set core_period $::env(RPE_CORE_PERIOD_NS)
+}
+
 # CLOCKS
 create_clock -name clk_core -period 40.0 [get_ports clk_core]
 create_clock -name clk_reg -period 40.0 [get_ports clk_reg]
@@ -62,16 +70,16 @@ set_output_delay {*}$reg_outside -min 0.0 [get_ports {reg_ack reg_rdata[*] reg_i
 
 # RESETS
 # Reset inputs are asynchronous to both clocks. In shift they reach every flop directly, and that delay is bounded.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_core_n rst_reg_n}]
 # No hold relation exists between an asynchronous reset input and either clock.
 set_false_path -hold -from [get_ports {rst_core_n rst_reg_n}]
 
 # CLOCK CROSSINGS
 # The chains never cross domains, and functional crossings keep the bound of the functional mode.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # The two clocks stay asynchronous in shift, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
 # Functional crossings from clk_core keep the bound of the functional mode.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
 # The two clocks stay asynchronous in shift, so the crossing has no hold relation.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]
