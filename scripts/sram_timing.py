@@ -263,7 +263,12 @@ def main():
     parser = argparse.ArgumentParser(description="SRAM clock skew figures from the kit's Liberty")
     parser.add_argument("--sram-lib", default=os.path.join(pdk, "ihp-sg13g2/libs.ref/sg13g2_sram/lib"))
     parser.add_argument("--cell-lib", default=os.path.join(pdk, "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib"))
+    parser.add_argument("--period", type=float, default=PERIOD, help="clk_core period in ns (8.695, or 7.407 for the speed grade)")
+    parser.add_argument("--lead", type=float, action="append", default=[],
+                        help="also print the budgets at this early clock (slow corner, ns); may be repeated")
     options = parser.parse_args()
+    if options.period <= 0:
+        fail(f"the period {options.period} ns is not positive")
 
     try:
         cells = {corner: parse_liberty(os.path.join(options.cell_lib, name)) for corner, name in CELL_CORNERS.items()}
@@ -335,7 +340,8 @@ def main():
     print(f"  clock buffer delay fast/slow: {ratio:.3f}")
     print()
 
-    required = PERIOD - SETUP_UNCERTAINTY
+    required = options.period - SETUP_UNCERTAINTY
+    print(f"Core period {options.period:.3f} ns")
     rows = []
     for macro, figures in results:
         read_slack = required - LATE * figures["slow", "access", "max"] - figures["slow", "register", "setup"]
@@ -358,16 +364,20 @@ def main():
         print(f"  {macro:<32} {read_slack:10.3f} {hold_slow:10.3f} {hold_fast:10.3f} {input_budget:13.3f}"
               f" {out_slow:14.3f} {out_fast:14.3f}")
     print()
-    print(f"Early clock {skew:.2f} ns at the slow corner, {skew_fast:.2f} ns at the fast corner (ns)")
-    print(f"  {'macro':<32} {'read slack':>10} {'hold left':>10} {'hold left':>10} {'input budget':>13}"
-          f" {'out hold slow':>14} {'out hold fast':>14}")
     bad = False
-    for macro, read_slack, hold_slow, hold_fast, input_budget, out_slow, out_fast in rows:
-        shifted = (read_slack + skew, hold_slow - skew, hold_fast - skew_fast, input_budget - skew,
-                   out_slow - skew, out_fast - skew_fast)
-        print(f"  {macro:<32} {shifted[0]:10.3f} {shifted[1]:10.3f} {shifted[2]:10.3f} {shifted[3]:13.3f}"
-              f" {shifted[4]:14.3f} {shifted[5]:14.3f}")
-        bad = bad or shifted[0] < 0 or shifted[4] < 0 or shifted[5] < 0
+    for lead in [skew] + options.lead:
+        lead_fast = lead * ratio
+        print(f"Early clock {lead:.2f} ns at the slow corner, {lead_fast:.2f} ns at the fast corner (ns)")
+        print(f"  {'macro':<32} {'read slack':>10} {'hold left':>10} {'hold left':>10} {'input budget':>13}"
+              f" {'out hold slow':>14} {'out hold fast':>14}")
+        for macro, read_slack, hold_slow, hold_fast, input_budget, out_slow, out_fast in rows:
+            shifted = (read_slack + lead, hold_slow - lead, hold_fast - lead_fast, input_budget - lead,
+                       out_slow - lead, out_fast - lead_fast)
+            print(f"  {macro:<32} {shifted[0]:10.3f} {shifted[1]:10.3f} {shifted[2]:10.3f} {shifted[3]:13.3f}"
+                  f" {shifted[4]:14.3f} {shifted[5]:14.3f}")
+            if lead == skew:
+                bad = bad or shifted[0] < 0 or shifted[4] < 0 or shifted[5] < 0
+        print()
     print(f"EARLY_CLOCK_SLOW_NS {skew:.2f}")
     print(f"EARLY_CLOCK_FAST_NS {skew_fast:.2f}")
     if bad:
