@@ -59,6 +59,7 @@ include tools/monitors.mk
 include flow/flow.mk
 include flow/revb.mk
 include flow/eco1.mk
+include flow/revb1_135.mk
 include flow/signoff.mk
 include flow/views.mk
 

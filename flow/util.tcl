@@ -189,6 +189,7 @@ proc flow::report_stage {stage_dir} {
   report_clock_latency -digits 3 > $stage_dir/latency.rpt
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
   report_design_area > $stage_dir/area.rpt
+  flow::report_classes $stage_dir
   foreach file {summary area} {
     set channel [open $stage_dir/$file.rpt]
     puts [read $channel]
@@ -227,4 +228,70 @@ proc flow::spare_band {} {
     set top [expr {max($top, [$box yMax])}]
   }
   list [expr {$left / $dbu + $::macro_halo}] [expr {$bottom / $dbu}] [expr {$right / $dbu - $::macro_halo}] [expr {$top / $dbu}]
+}
+
+# SLACK BY CLASS
+# Each endpoint below ::slack_class_limit goes to the first class of ::slack_classes whose start and end patterns match
+# its pins, else to 'other' by its clock. The worst path of each class is written out in full.
+proc flow::report_classes {stage_dir} {
+  if {![info exists ::slack_classes]} return
+  set limit $::slack_class_limit
+  set paths [find_timing_paths -path_delay max -group_path_count 200000 -endpoint_path_count 1 -slack_max $limit -sort_by_slack]
+  set names {}
+  foreach {name from to} $::slack_classes {
+    lappend names $name
+    set count($name) 0
+    set failing($name) 0
+  }
+  foreach path $paths {
+    set start [get_full_name [get_property $path startpoint]]
+    set end [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    set found ""
+    foreach {name from to} $::slack_classes {
+      set hit_from 0
+      foreach pattern $from { if {[string match $pattern $start]} { set hit_from 1; break } }
+      if {!$hit_from} continue
+      foreach pattern $to { if {[string match $pattern $end]} { set found $name; break } }
+      if {$found ne ""} break
+    }
+    if {$found eq ""} {
+      if {[catch {get_name [get_property $path endpoint_clock]} clock]} { set clock unclocked }
+      set found "other/$clock"
+      if {$found ni $names} { lappend names $found; set count($found) 0; set failing($found) 0 }
+    }
+    incr count($found)
+    if {$slack < 0} { incr failing($found) }
+    if {![info exists worst($found)]} { set worst($found) [list $slack $start $end] }
+  }
+  set channel [open $stage_dir/classes.rpt w]
+  puts $channel [format "setup slack by class, endpoints below %.2f ns" $limit]
+  puts $channel [format "%-26s %8s %8s %9s  %s" class failing near worst "worst path"]
+  foreach name $names {
+    if {[info exists worst($name)]} {
+      lassign $worst($name) slack start end
+      puts $channel [format "%-26s %8d %8d %9.3f  %s -> %s" $name $failing($name) $count($name) $slack $start $end]
+    } else {
+      puts $channel [format "%-26s %8d %8d %9s  none below the limit" $name 0 0 .]
+    }
+  }
+  close $channel
+  set channel [open $stage_dir/classes.rpt]
+  puts [read $channel]
+  close $channel
+  set channel [open $stage_dir/classes_paths.rpt w]
+  close $channel
+  foreach name $names {
+    if {![info exists worst($name)]} continue
+    lassign $worst($name) slack start end
+    set channel [open $stage_dir/classes_paths.rpt a]
+    puts $channel "=== $name"
+    close $channel
+    set from [get_pins -quiet $start]
+    if {![llength $from]} { set from [get_ports $start] }
+    set to [get_pins -quiet $end]
+    if {![llength $to]} { set to [get_ports $end] }
+    report_checks -path_delay max -from $from -to $to -format full_clock_expanded \
+      -fields {capacitance slew fanout} -digits 3 >> $stage_dir/classes_paths.rpt
+  }
 }

@@ -1,0 +1,27 @@
+# SPEED GRADE OF REVISION B1 AT 135 MHZ
+# The grade runs B1's function with clk_core at 7.407 ns in revision A's floorplan. Its make include passes the core
+# period from the design file to every stage, and the constraints read it there; the period is repeated here so that
+# a change of it reruns every stage.
+set core_period_ns 7.407
+if {![info exists ::env(RPE_CORE_PERIOD_NS)] || $::env(RPE_CORE_PERIOD_NS) != $core_period_ns} {
+  puts "FLOW-FAIL: the speed grade's stages need RPE_CORE_PERIOD_NS = $core_period_ns"
+  exit 1
+}
+
+# ROUTING
+# Revision B's reserves: three more horizontal tracks at the mouth of channel G01 and one more Metal3 track in
+# channel RB (flow/settings_revb.tcl).
+set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.05}
+
+# SLACK BY CLASS
+# The classes of the speed grade's plan (doc/speed_grade.rst), reported at every stage (flow::report_classes).
+set slack_class_limit 0.5
+set slack_classes {
+  pair_path          {u_assoc.queue_score*}  {u_scorer.bin_pair*}
+  queue_to_estimate  {u_assoc.queue_score*}  {u_scorer.estimate*}
+  association_loop   {*}                     {u_assoc.window_* u_assoc.current_run* u_assoc.previous_* u_assoc.current_here*}
+  running_record     {*}                     {u_region_merge.running_record*}
+  sram_read          {*u_sram/*}             {*}
+  sram_input         {*}                     {*u_sram/*}
+  prop_tready        {prop_tready}           {*}
+}
