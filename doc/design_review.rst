@@ -286,7 +286,8 @@ size check and the goals check.
        a 40 x 40 code of 8-pixel cells, 145 kept).
      - low
      - The specification lists them with what the rule lets through.
-     - .
+     - No test or run. The fault was in the text alone, and the fix is in
+       the specification alone (section Pair rule of revision B1).
    * - 33
      - Straight edges lose pairs from about 72 degrees where bars are under 2
        pixels wide, and at the end of a row at any width (a 6-pixel bar at 78
@@ -294,27 +295,31 @@ size check and the goals check.
        row-end case.
      - low
      - The specification gives both cases.
-     - .
+     - No test or run. The fault was in the text alone, and the fix is in
+       the specification alone (section Pair rule of revision B1).
    * - 34
      - The specification said the parent's width is not in the sweep's state,
        but the sweep knows the parent's end.
      - low
      - Reworded: the width does not travel into the finish queue, so a test on
        it needs new registers there.
-     - .
+     - No test or run. The fault was in the text alone, and the fix is in
+       the specification alone (section Pair rule of revision B1).
    * - 35
      - The reason given for pairs with ``d < 0`` spoke of ``-d < w_c``, which
        is a different quantity from the rule's.
      - low
      - Reworded: every pair with ``d < 0`` meets the condition.
-     - .
+     - No test or run. The fault was in the text alone, and the fix is in
+       the specification alone (section Pair rule of revision B1).
    * - 36
      - The ECO plan said the ripple crosses each group once, left two gates out
        of its table and counted 550 spare gates.
      - low
      - The plan gives the ripple's path, every gate and 500 gates plus 50
        flops.
-     - .
+     - No test or run. The fault was in the text alone, and the fix is in
+       the ECO plan of B1 alone.
    * - 37
      - The ECO plan gave no mask list, no count of the spares left near the
        scorer's input and no test plan.
