@@ -1,9 +1,10 @@
 # SIGN-OFF OF THE ROUTED LAYOUTS
 # Each revision runs every check on its GDS and final DEF, then the project's own checks on the same layout.
-# Revision B also compares its final layout with revision A's, and B1 its layout with A's and its GDS with B's.
+# Revision B and the speed grade also compare their final layouts with revision A's, and B1 its layout with A's and
+# its GDS with B's.
 SIGNOFF_CONFIG ?= $(CONFIG)
 SIGNOFF_OUT ?= $(BUILD)/signoff/ikebana_rpe
-SIGNOFF_CORES ?= 5
+SIGNOFF_CORES ?= 4
 # A release run adds --release. The sign-off command takes --record only in a run without --release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-margin-route antenna-margin fill-report
@@ -13,23 +14,24 @@ CLOCK_OUT := $(FLOW_DIR)/clocks
 SIGNOFF_PREREQ ?= gds
 OWN_CHECK_PREREQ ?= finish
 
-.PHONY: signoff signoff-a signoff-b signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
+.PHONY: signoff signoff-a signoff-b signoff-revb1-135 signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
-# The three layouts are built first, then the revisions are signed off side by side, each with its own log. The
+# The four layouts are built first, then the configurations are signed off side by side, each with its own log. The
 # summary gives each revision's sign-off lines and one line for each own check.
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds && \
-	  $(MAKE) --no-print-directory eco1-gds eco1-synth || { echo "signoff: the layouts were not built"; exit 1; }; \
+	  $(MAKE) --no-print-directory eco1-gds eco1-synth && $(MAKE) --no-print-directory revb1-135-gds || { echo "signoff: the layouts were not built"; exit 1; }; \
 	$(MAKE) --no-print-directory signoff-a > $(BUILD)/signoff/signoff_a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory signoff-b > $(BUILD)/signoff/signoff_b.log 2>&1 & b=$$!; \
 	$(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/signoff_eco1.log 2>&1 & e=$$!; \
-	wait $$a || status=1; wait $$b || status=1; wait $$e || status=1; \
-	for revision in a b eco1; do \
-	  echo "=== revision $$revision ($(BUILD)/signoff/signoff_$$revision.log)"; \
+	$(MAKE) --no-print-directory signoff-revb1-135 > $(BUILD)/signoff/signoff_revb1_135.log 2>&1 & g=$$!; \
+	wait $$a || status=1; wait $$b || status=1; wait $$e || status=1; wait $$g || status=1; \
+	for revision in a b eco1 revb1_135; do \
+	  echo "=== $$revision ($(BUILD)/signoff/signoff_$$revision.log)"; \
 	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|clock_report:" $(BUILD)/signoff/signoff_$$revision.log; \
 	done; \
-	echo "signoff: three revisions in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: four configurations in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 signoff-a:
@@ -38,6 +40,10 @@ signoff-a:
 signoff-b:
 	@$(revb_make) signoff-revision SIGNOFF_CONFIG=$(CONFIG_B) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb \
 	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) compare-layouts-final"
+
+signoff-revb1-135:
+	@$(sg135_make) signoff-revision SIGNOFF_CONFIG=$(SG135_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb1_135 \
+	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) revb1-135-compare-layouts-final"
 
 # The sign-off command locks runs/signoff.csv while a --record run writes it, so the two revisions can record side by
 # side. A lock of the file held around the command deadlocks it.

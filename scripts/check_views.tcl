@@ -64,7 +64,10 @@ puts "pins: [llength $lef_pins] in the abstract, [llength $liberty_pins] in the 
 
 # PORT PATHS ON THE MODEL
 # The block's own timing gave each sample port's slack with a delay of 1 ns from the clock at the port.
-set periods(func) {clk_core 8.695 clk_reg 20.0}
+# The speed grade runs clk_core at the period that its constraints take from RPE_CORE_PERIOD_NS.
+set core_period 8.695
+if {[info exists ::env(RPE_CORE_PERIOD_NS)] && $::env(RPE_CORE_PERIOD_NS) ne ""} { set core_period $::env(RPE_CORE_PERIOD_NS) }
+set periods(func) [list clk_core $core_period clk_reg 20.0]
 set periods(shift) {clk_core 40.0 clk_reg 40.0}
 foreach {clock period} $periods($mode) { create_clock -name $clock -period $period [get_ports $clock] }
 # The model's arcs hold the block's clock tree, so the clocks are propagated from the ports as in the SoC.
