@@ -18,6 +18,11 @@ clk_core   8.695 ns    40 ns       0.26 ns            0.05 ns
 clk_reg    20 ns       40 ns       0.6 ns             0.05 ns
 =========  ==========  ==========  =================  ================
 
+The 135 MHz speed grade of B1 runs clk_core at 7.407 ns in func and keeps
+every other figure of the table. The constraints take the core period from
+the environment variable ``RPE_CORE_PERIOD_NS``, which only the speed grade
+sets, and its budgets are derived in :doc:`speed_grade`.
+
 =====  =======  =========  ============================================================
 mode   scan_en  scan_mode  what changes
 =====  =======  =========  ============================================================
@@ -65,7 +70,8 @@ its clock, and each reset is also carried into the other domain through an
 rpe_sync, which asserts and releases there in step with that clock (see
 :doc:`interface`, section Resets). In scan_mode the reset ports drive the flop
 resets directly. The constraints bound the path from each reset port to its
-synchronizers by one core period (8.695 ns) and give it no hold check,
+synchronizers by one core period (8.695 ns, or 7.407 ns in the speed grade)
+and give it no hold check,
 and the synchronized resets are timed for recovery and removal like data.
 
 The minimum pulse of 100 ns in :doc:`interface` is set by the slower clock,
@@ -85,7 +91,9 @@ total                                                        5
 
 Five cycles of clk_reg are 100 ns. The same steps on clk_core take five core
 cycles (43.5 ns), so a pulse of 100 ns (about 12 core periods) covers both
-directions. The release needs no length of its own, because each domain
+directions. In the 135 MHz speed grade the five core cycles take 37 ns, and
+100 ns are 13.5 periods of 7.407 ns, so the SoC must hold each reset for 14
+cycles of clk_core. The release needs no length of its own, because each domain
 leaves reset on its own second edge and events that cross take two stages
 more than the reset copy.
 

@@ -195,7 +195,8 @@ rst_reg_n      reg_ack and reg_irq low, reg_rdata 0,      The register side load
 =============  =========================================  ==================================
 
 Each reset must be held low for at least 100 ns with both clocks running
-(5 cycles of clk_reg, about 12 of clk_core). A shorter pulse leaves the
+(5 cycles of clk_reg, about 12 of clk_core, and 14 of clk_core in the 135 MHz
+speed grade). A shorter pulse leaves the
 outcome undefined. rst_core_n is the ARESETn of the proposal stream, and the
 SoC's proposal sink must be reset with it. In scan_mode the reset pins drive
 the flop resets directly, with no synchronizer.
@@ -267,8 +268,8 @@ The SoC must meet these figures at the pins:
   that edge.
 * The SoC's clock on each interface must be balanced to the mean register
   arrival of the block, or the difference must be taken from these budgets.
-* The reset pins are bounded by 8.695 ns to the block's synchronizers, with
-  no hold relation to either clock. The SoC only has to meet the minimum
+* The reset pins are bounded by 8.695 ns (7.407 ns in the speed grade) to the
+  block's synchronizers, with no hold relation to either clock. The SoC only has to meet the minimum
   pulse of 100 ns.
 
 IR drop and power

@@ -197,7 +197,8 @@ both           the whole engine starts from its reset values.
 =============  ==============================================================
 
 Each reset must be held low for at least 100 ns (5 cycles of clk_reg and 12
-of clk_core) with both clocks running. That covers the two-flop
+of clk_core, or 14 of clk_core in the 135 MHz speed grade) with both clocks
+running. That covers the two-flop
 synchronizers of both clocks, the handshake between them and the release of
 the other domain's copy. A shorter pulse leaves the outcome undefined. The
 first transfer after a release may start in the first cycle after it. On the

@@ -24,6 +24,14 @@ coarse orientation and keeps every port, memory, field position and result of
 revision A: only the reserved tile field, the third and fourth region-table
 banks, the orientation field of the proposal word and the ID register differ.
 
+The 135 MHz speed grade of revision B1 (``ikebana_rpe_revb1_135``) computes
+exactly what B1 computes, with clk_core at 7.407 ns. Four pixels a cycle are
+then 540 Mpixel/s, a 4,096-pixel row still takes 1,024 cycles (7.58 us), and
+the proposals of a tile row leave within 512 cycles (3.79 us). Every port,
+register and cycle count is B1's, and ID and VERSION read as in B1. Each reset
+must still be held low for at least 100 ns, which at 7.407 ns is 14 cycles of
+clk_core, not 12. Its timing is derived in :doc:`speed_grade`.
+
 Notation
 --------
 

@@ -19,7 +19,7 @@ set slack_class_limit 0.5
 set slack_classes {
   pair_path          {u_assoc.queue_score*}  {u_scorer.bin_pair*}
   queue_to_estimate  {u_assoc.queue_score*}  {u_scorer.estimate*}
-  association_loop   {*}                     {u_assoc.window_* u_assoc.current_run* u_assoc.previous_* u_assoc.current_here*}
+  association_loop   {*}                     {u_assoc.window_* u_assoc.current_run* u_assoc.previous_* u_assoc.current_here* u_assoc.g_queue*}
   running_record     {*}                     {u_region_merge.running_record*}
   sram_read          {*u_sram/*}             {*}
   sram_input         {*}                     {*u_sram/*}
