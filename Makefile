@@ -54,6 +54,7 @@ bench-b1-fails:
 
 include tools/tools.mk
 include tools/xcheck.mk
+include tools/config_reset.mk
 include tools/scan.mk
 include tools/monitors.mk
 include flow/flow.mk
@@ -99,10 +100,12 @@ early-b: revb-place
 # LAYOUT PICTURES
 .PHONY: pictures
 
-pictures: finish revb-finish eco1-finish
+pictures: finish revb-finish eco1-finish revb1-135-finish
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/flow/revb/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
+	IMAGE_DEF=$(SG135_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb1_135.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/spares.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/spare_image.tcl

@@ -31,6 +31,7 @@ report_worst_slack -max -digits 3 > $stage_dir/wns.rpt
 report_tns -digits 3 > $stage_dir/tns.rpt
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 3 > $stage_dir/setup.rpt
 report_design_area > $stage_dir/area.rpt
+flow::report_classes $stage_dir
 report_worst_slack -max -digits 3
 report_tns -digits 3
 flow::save detail_place
