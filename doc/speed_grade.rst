@@ -65,14 +65,18 @@ computed the budgets with ``scripts/sram_timing.py --period 7.407``:
 
 ======  =============  =============  =============  ==============  ===============
 macro   read slack,    read slack,    read slack,    input budget,   read data hold,
-        zero lead      0.75 ns lead   0.96 ns lead   0.96 ns lead    fast, 0.96 lead
+        zero lead      0.75 ns lead   0.96 ns lead   0.96 ns lead    fast, 0.45 ns
+                                                                     lead
 ======  =============  =============  =============  ==============  ===============
 256x32  1.244          1.994          2.204          5.305           1.393
 512x32  -0.115         0.635          0.845          5.305           1.849
 512x64  0.031          0.781          0.991          5.305           1.814
 ======  =============  =============  =============  ==============  ===============
 
-At the fast corner the reads are not in question: the 512x32 read has
+The leads are those at the slow corner. The early clock is buffer delay, so
+at the fast corner it shrinks by the buffers' ratio (0.464) to 0.45 ns for a
+0.96 ns lead, which the last column uses. At the fast corner the reads are
+not in question: the 512x32 read has
 ``7.147 - 1.05 x 2.416 - 0.123 = 4.49`` ns at zero lead.
 
 The column-state read (512x32) misses by 0.115 ns at zero lead. At 8.695 ns

@@ -38,7 +38,7 @@ help:
 	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe_{slow,typ,fast}.spef           parasitics"
 	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe.{func,shift}.sdc               constraints of each mode"
 	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe.spares.csv                     spare cell map"
-	@echo "make pictures        layout pictures of both revisions into doc/images"
+	@echo "make pictures        layout pictures of A, B, B1's change and the speed grade into doc/images"
 
 views: views-a views-b views-b1 views-b1-135 views-compare views-check-fails
 
