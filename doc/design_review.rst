@@ -6,10 +6,14 @@ below was shown with its failing case. Rows 1 to 13 come from the review of
 the architecture plan, rows 14 to 19 from the second review of the
 specification, rows 20 to 29 from the review of revision B, which worked
 cases through the requirements and the revision B part of the specification
-with the sections of revision A that it builds on, and rows 30 to 39 from the
+with the sections of revision A that it builds on, rows 30 to 39 from the
 review of revision B1, which took the requirements, the pair rule of B1 and
 its ECO plan (``doc/eco_b1.rst``) and checked the change list against the RTL
-by simulation. The design carries every fix listed. Runs are testbench runs
+by simulation, and rows 40 to 43 from the review of the 135 MHz speed grade,
+which took the requirements, the plan and the speed grade notes
+(``doc/speed_grade.rst``), recomputed the budgets and swept the crossings in
+simulation. The design carries every fix listed, except row 40, whose fix is
+proposed and not yet in any layout. Runs are testbench runs
 (``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
 against the limits), the floorplan check (``scripts/check_floorplan``), the
 size check and the goals check.
@@ -339,3 +343,48 @@ size check and the goals check.
      - low
      - Both rows give B1's values.
      - registers run of B1's bench
+   * - 40
+     - A register reset during a configuration transfer lets the core take
+       the reset set, or a mix of two sets, where the interface says that the
+       core keeps its set. rpe_config_cdc reloads ``held_set`` with
+       CONFIG_RESET at the first clk_reg edge of the reset, while the core
+       side still sees the request for up to two core edges. With the reset
+       falling 0 to 29 ns after a second commit's request rises, the core took
+       the reset set at 6 of 30 phases at 7.407 ns and at 13 of 30 at
+       8.695 ns, so every revision has the fault. The locked bench's
+       reset_sweep asserts the reset 3 ns after a clk_reg edge and misses it.
+     - medium
+     - Proposed: load the reset set only once the reset has released, which
+       passes the sweep on a copy. It changes the RTL of every revision, so
+       it waits for an RTL revision. Until then the SoC must commit again
+       after a register reset alone (:doc:`integration`, section Resets).
+       Open in ``signoff/pending``.
+     - make config-reset-sweep (fails, listed), make config-reset-sweep-fixed
+       (passes)
+   * - 41
+     - The integration notes gave no clock figures for the speed grade, whose
+       mean register arrival is about 0.1 ns earlier than B's at the slow
+       corner, so an SoC balanced to B's figures loses that much of the core
+       port budgets.
+     - medium
+     - The integration notes give the speed grade's insertion delays, mean
+       arrivals and SRAM leads, and state that only the LEF abstract is
+       unchanged, not the timing models.
+     - make views (the speed grade's models), sign-off clocks check of the
+       speed grade
+   * - 42
+     - The speed grade notes cited run records that did not exist, used one
+       run name for two runs, and gave placement figures that no placement
+       report held.
+     - low
+     - Runs r20 (B1's layout timed at 7.407 ns) and r21 (the first layout)
+       have records, and the placement stage writes the class report.
+     - runs r20 and r21
+   * - 43
+     - A column of the SRAM budget table was headed with the slow-corner lead
+       while its figures used the fast-corner lead.
+     - low
+     - The heading gives the fast-corner lead (0.45 ns) and the text says
+       how it follows from the slow one.
+     - No test or run. The fault was in the text alone, and the fix is in
+       the speed grade notes alone.

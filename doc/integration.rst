@@ -196,10 +196,17 @@ rst_reg_n      reg_ack and reg_irq low, reg_rdata 0,      The register side load
 
 Each reset must be held low for at least 100 ns with both clocks running
 (5 cycles of clk_reg, about 12 of clk_core, and 14 of clk_core in the 135 MHz
-speed grade). A shorter pulse leaves the
-outcome undefined. rst_core_n is the ARESETn of the proposal stream, and the
-SoC's proposal sink must be reset with it. In scan_mode the reset pins drive
-the flop resets directly, with no synchronizer.
+speed grade). A shorter pulse leaves the outcome undefined. rst_core_n is
+the ARESETn of the proposal stream, and the SoC's proposal sink must be reset
+with it. In scan_mode the reset pins drive the flop resets directly, with no
+synchronizer.
+
+A register reset that falls while a commit is being carried to the core can
+leave the core with the reset set, or with a mix of the old and the new set,
+in every revision and in the speed grade (design review row 40). After
+asserting rst_reg_n without rst_core_n, software must therefore write its set
+and commit it again before it relies on the core's configuration. A reset of
+both domains together is not affected.
 
 Scan
 ----
