@@ -15,7 +15,7 @@ set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.05
 
 # SLACK BY CLASS
 # The classes of the speed grade's plan (doc/speed_grade.rst), reported at every stage (flow::report_classes).
-set slack_class_limit 0.5
+set slack_class_limit 2.0
 set slack_classes {
   pair_path          {u_assoc.queue_score*}  {u_scorer.bin_pair*}
   queue_to_estimate  {u_assoc.queue_score*}  {u_scorer.estimate*}
