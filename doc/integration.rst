@@ -12,7 +12,8 @@ the release runs r16, whose final layouts have the same checksums. Release
 release 1.0 (runs r13) and keeps its outline, pins, macros and grid. Release
 1.2 adds revision B1, a metal-only change of B (section Revision B1), signed
 off by the record runs r18 and the release runs r19, and keeps A and B of
-release 1.1. These notes
+release 1.1. Release 1.3 adds the 135 MHz speed grade of B1 (section Speed
+grade at 135 MHz) and keeps A, B and B1 of release 1.2. These notes
 give what the SoC needs to place, feed, clock and time the
 block. The behaviour at the ports is defined in the interface and the
 specification.
@@ -406,6 +407,60 @@ no port path, clock cell or register changed. B1's hand-off views are in
 spare map marks the 46 spare gates that the change uses. The scan chains are
 B's, but capture patterns that cover the changed logic must be generated
 again for B1.
+
+Speed grade at 135 MHz
+----------------------
+
+The speed grade ``ikebana_rpe_revb1_135`` is B1's function laid out again
+for clk_core at 7.407 ns (:doc:`speed_grade`). Its outline, pins, macro
+placement, blockages and power grid are A's, and ``make views`` finds its LEF
+pins and its spare map equal to A's, so the SoC places it in the same
+footprint with the same abstract. Every other view is its own, because its
+cells, clock trees and wires are new, and it needs a full mask set.
+
+=======================================  ====================  ====================
+item                                     B1 (release 1.2)      speed grade (1.3)
+=======================================  ====================  ====================
+clk_core in func                         8.695 ns (115 MHz)    7.407 ns (135 MHz)
+clk_reg, shift clocks, uncertainties     as A                  as A
+port budgets in ns                       as A                  as A
+reset pins bounded to the synchronizers  8.695 ns              7.407 ns
+minimum reset pulse                      100 ns, 12 cycles of  100 ns, 14 cycles of
+                                         clk_core              clk_core
+ID and VERSION                           0x52504542, 1         0x52504542, 1
+power of the workload run (typical)      37.7 mW (r19)         43.7 mW (r21)
+static drop, VDD and VSS                 0.222%, 0.197%        0.211%, 0.206% (r21)
+LEF abstract, pins, spare map            A's                   A's
+timing models, netlist, parasitics       B's                   its own
+=======================================  ====================  ====================
+
+Software cannot tell the grade from B1 by its registers, since both read the
+same ID and VERSION. The drop leaves 2.789% on VDD and 2.794% on VSS to the
+SoC's grid.
+
+The SoC's clocks must be balanced to the grade's own arrivals, which differ
+from B's. The insertion delays of the final layout (the flow's extraction,
+``make clock-report``) and the sign-off timer's mean arrivals are:
+
+=========  ======  =======================  ====================
+clock      corner  min / mean / max (ns)    sign-off mean (ns)
+=========  ======  =======================  ====================
+clk_core   slow    1.647 / 1.718 / 1.815    1.777
+clk_core   fast    0.765 / 0.796 / 0.837    0.769
+clk_reg    slow    0.670 / 0.684 / 0.697    0.699
+clk_reg    fast    0.297 / 0.312 / 0.322    0.305
+=========  ======  =======================  ====================
+
+The mean arrival of clk_core at the slow corner is 0.100 ns earlier than B's
+(1.877 ns), so an SoC balanced to B's figures would lose that much of the
+core port budgets. The registers that face the ports lie within 0.064 ns of
+the mean. The SRAM clock pins lead the mean register arrival by 0.909 to
+0.928 ns at the slow corner and 0.373 to 0.384 ns at the fast corner, inside
+the window of the clocking notes.
+
+The grade's Liberty models (``build/views/b1_135/ikebana_rpe_{slow,fast}_{func,shift}.lib``)
+are written with clk_core at 7.407 ns and are checked against the block's own
+timing like those of the other revisions.
 
 Views
 -----

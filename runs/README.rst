@@ -248,3 +248,23 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 974,017 / 1,033,941 / 1,033,941 cells
      - ``r19_release_1_2.rst``
+   * - r20 B1's layout at 7.407 ns
+     - 7ce6238
+     - sign-off slack only
+     - -0.486
+     - -3.975
+     - +0.085 fast
+     - 0 (B1's)
+     - not run
+     - 1,033,941 cells (B1's)
+     - ``r20_b1_at_135.rst``
+   * - r21 speed grade, first layout
+     - 55e3836
+     - sign-off
+     - +0.305
+     - 0.000
+     - +0.096 fast, +0.275 slow
+     - 0
+     - 0 (deck and router)
+     - 1,037,889 cells
+     - ``r21_speed_grade_first_layout.rst``
