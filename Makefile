@@ -115,18 +115,10 @@ pictures: finish revb-finish eco1-finish revb1-135-finish
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b bench-b1 xcheck xcheck-fails place equivalence \
-  scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails
+  scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails \
+  bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts
 
-ci:
-	@passed=0; failed=0; failures=""; \
-	for step in $(CI_STEPS); do \
-	  echo "=== ci: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); failures="$$failures $$step"; fi; \
-	done; \
-	[ -z "$$failures" ] || echo "ci: failed:$$failures"; \
-	echo "ci: $$passed passed, $$failed failed"; \
-	[ $$failed -eq 0 ]
+include ci.mk
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/ci $(BUILD)/config_reset
