@@ -14,10 +14,11 @@ FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 
 # STAGE RUNNER
 # A stage runs again only when the sum of its inputs differs from the one kept beside its checkpoint.
+# The thread counts join the sum, because the tools repeat a result exactly only at the same count.
 # $(1) stage, $(2) input files, $(3) command, $(4) file that the stage must leave.
 define run_stage
 	@mkdir -p $(FLOW_DIR)/$(1)
-	@sum=$$( { sha256sum $(2); echo "$(TOOL_VERSIONS)"; } | sha256sum | cut -d' ' -f1 ); \
+	@sum=$$( { sha256sum $(2); echo "$(TOOL_VERSIONS) threads $(SYNTH_THREADS) $(PNR_THREADS)"; } | sha256sum | cut -d' ' -f1 ); \
 	if [ -f $(4) ] && [ "$$sum" = "$$(cat $(FLOW_DIR)/$(1)/inputs.sha256 2>/dev/null)" ]; then \
 	  echo "$(1): inputs unchanged"; \
 	else \
