@@ -29,6 +29,21 @@ ikebana_rpe_revb,setup_slack_ns,0.905175
 ikebana_rpe_revb,synth_cells,37679
 ikebana_rpe_revb,timed_endpoints,44598
 ikebana_rpe_revb,wire_length_um,3.28363e+06
+ikebana_rpe_revb1_135,bench_cycles_per_row,1024
+ikebana_rpe_revb1_135,bench_proposal_latency_cycles,376
+ikebana_rpe_revb1_135,cell_area_um2,1.03789e+06
+ikebana_rpe_revb1_135,core_area_um2,3.75685e+06
+ikebana_rpe_revb1_135,die_area_um2,3.84241e+06
+ikebana_rpe_revb1_135,excepted_endpoints,4280
+ikebana_rpe_revb1_135,exceptions,16
+ikebana_rpe_revb1_135,hold_slack_ns,0.095893
+ikebana_rpe_revb1_135,max_delays_ns,7.407
+ikebana_rpe_revb1_135,period_ns,7.407
+ikebana_rpe_revb1_135,power_mw,43.7479
+ikebana_rpe_revb1_135,setup_slack_ns,0.304648
+ikebana_rpe_revb1_135,synth_cells,37714
+ikebana_rpe_revb1_135,timed_endpoints,44598
+ikebana_rpe_revb1_135,wire_length_um,3.00712e+06
 ikebana_rpe_revb_eco1,bench_cycles_per_row,1024
 ikebana_rpe_revb_eco1,bench_proposal_latency_cycles,376
 ikebana_rpe_revb_eco1,cell_area_um2,1.03394e+06
