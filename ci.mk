@@ -3,6 +3,9 @@
 # given to every thread count of the makefiles (each variable ending in _THREADS), and the sign-off command, which the
 # function checks call without -j, takes one core for each CPU that it may use.
 CI_DIR := $(BUILD)/ci
+# The flow's stages are shared between lanes and keyed on their thread counts, so every lane runs them at one count.
+CI_FLOW_THREADS := 2
+CI_FLOW_THREAD_VARIABLES := SYNTH_THREADS PNR_THREADS
 CI_LANES := function_a function_b benches flow_a flow_b
 
 CI_WIDTH_function_a := 5
@@ -77,7 +80,8 @@ ci:
 	    fi; \
 	  done; \
 	  begin=$$(date +%s); status=0; \
-	  taskset -c $$cpus $(MAKE) --no-print-directory $$item $(foreach variable,$(ci_thread_variables),$(variable)=$$threads) \
+	  taskset -c $$cpus $(MAKE) --no-print-directory $$item $(foreach variable,$(filter-out $(CI_FLOW_THREAD_VARIABLES),$(ci_thread_variables)),$(variable)=$$threads) \
+	    $(foreach variable,$(CI_FLOW_THREAD_VARIABLES),$(variable)=$(CI_FLOW_THREADS)) \
 	    > $(CI_DIR)/$$item.log 2>&1 || status=$$?; \
 	  echo $$status > $(CI_DIR)/$$item.status; \
 	  if [ $$status -eq 0 ]; then result=passed; else result="FAILED (exit $$status)"; fi; \
