@@ -268,3 +268,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 1,037,889 cells
      - ``r21_speed_grade_first_layout.rst``
+   * - r22 release 1.3 record, speed grade
+     - 7ce6238
+     - sign-off, record
+     - +0.305
+     - 0.000
+     - +0.096 fast, +0.275 slow
+     - 0
+     - 0 (deck and router)
+     - 1,037,889 cells
+     - ``r22_record_1_3.rst``
