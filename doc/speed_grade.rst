@@ -154,7 +154,7 @@ First layout
 ------------
 
 We synthesized B1's RTL at 7.407 ns and ran the flow as it stands, with B's
-settings, on A's floorplan (run r20). The flow reports each class at every
+settings, on A's floorplan (run r21). The flow reports each class at every
 stage (``classes.rpt`` in each stage folder). At placement, with ideal
 clocks, only the column-state reads fail (-0.084 ns at 64 endpoints), as the
 budget above predicts for zero lead. Synthesis for the shorter period
@@ -165,7 +165,8 @@ running record +0.84 ns and prop_tready +0.91 ns.
 The sign-off command's timing of the routed layout (func, slow corner):
 
 ===================  =====================  =====================  ==================================
-class                B1 layout at 7.407     speed grade, r20       worst path in the speed grade
+class                B1 layout at 7.407,    speed grade, r21       worst path in the speed grade
+                     r20
 ===================  =====================  =====================  ==================================
 pair path            -0.486 (4 failing)     +1.000                 queue_score[0] to bin_pair[1]
 queue to estimate    +0.232                 +0.682                 queue_score[0] to estimate3[13]
@@ -179,8 +180,8 @@ other                -0.296 (1 failing)     +0.419                 tile store re
 
 Each class has its cause and what was done about it:
 
-* Pair path. In B1 the comparison's last three gates are spare cells beside
-  the pair net, placed for B's layout. Synthesized from the RTL, the bound is
+* Pair path. In B1 the comparison ends in seven spare gates of two groups,
+  placed for B's layout, two of which drive long nets. Synthesized from the RTL, the bound is
   ordinary logic beside the queue, and the path is no longer critical.
 * Association loop. In B the queue's slot registers west of the band were
   driven by an X1 NOR2 across channel RB. Synthesis for the shorter period
@@ -191,11 +192,11 @@ Each class has its cause and what was done about it:
 * SRAM inputs. The region table's read enable (``s3_valid`` through the
   merge's stage-3 control to A_MEN of banks 0 and 1) is the grade's worst
   path. Its cause is the lead, which the macro input pays, and its logic
-  depth (about 25 cells). It meets by 0.305 ns, and we did not change it.
+  depth (29 cells, 15 of them the repair's buffers). It meets by 0.305 ns, and we did not change it.
 * prop_tready. The chain of buffers from the pin to the slice remains. It
   meets by 0.544 ns.
 * Running record, queue to estimate and the rest meet by more than 0.4 ns.
 
 Setup therefore met at the first layout, with no RTL change and no change
 to the flow for timing. The results of every other check are in the run
-records (``runs/``) and in the README.
+records r21 and r22 (``runs/``) and in the README.
