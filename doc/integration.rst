@@ -13,7 +13,8 @@ release 1.0 (runs r13) and keeps its outline, pins, macros and grid. Release
 1.2 adds revision B1, a metal-only change of B (section Revision B1), signed
 off by the record runs r18 and the release runs r19, and keeps A and B of
 release 1.1. Release 1.3 adds the 135 MHz speed grade of B1 (section Speed
-grade at 135 MHz) and keeps A, B and B1 of release 1.2. These notes
+grade at 135 MHz), signed off by the record run r22 and the release runs
+r23, and keeps A, B and B1 of release 1.2. These notes
 give what the SoC needs to place, feed, clock and time the
 block. The behaviour at the ports is defined in the interface and the
 specification.

@@ -278,3 +278,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 1,037,889 cells
      - ``r22_record_1_3.rst``
+   * - r23 release 1.3, A, B, B1 and the speed grade
+     - 5c151b1
+     - release sign-off
+     - +1.615 / +0.905 / +0.802 / +0.305
+     - 0.000
+     - +0.050 / +0.085 / +0.085 / +0.096 fast
+     - 0
+     - 0 (deck and router)
+     - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 cells
+     - ``r23_release_1_3.rst``
