@@ -1,7 +1,7 @@
 r20 B1's release layout timed at 7.407 ns
 =========================================
 
-Before laying the speed grade out, we timed revision B1's release 1.2 layout
+Before the speed grade was laid out, this run timed revision B1's release 1.2 layout
 (final DEF checksum 26cad5eb, runs r19) with clk_core at 7.407 ns, to see
 which classes of path the faster clock breaks in a layout made for 8.695 ns.
 The run was ``signoff run --only slack`` on a configuration that takes B1's

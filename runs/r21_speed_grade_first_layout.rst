@@ -1,8 +1,8 @@
 r21 Speed grade: the first layout
 =================================
 
-We synthesized B1's patched RTL with clk_core at 7.407 ns and ran the flow
-as it stands on A's floorplan, with B's routing reserves and no setting of
+B1's patched RTL was synthesized with clk_core at 7.407 ns and laid out by
+the flow as it stands on A's floorplan, with B's routing reserves and no setting of
 its own for timing (``flow/settings_revb1_135.tcl``, commit 55e3836). The
 whole flow took under six minutes on the working build: synthesis 10 s,
 placement 20 s, clock tree 33 s, routing 32 s, final stage 5 s and GDS 14 s.
