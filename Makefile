@@ -61,6 +61,7 @@ include flow/flow.mk
 include flow/revb.mk
 include flow/eco1.mk
 include flow/revb1_135.mk
+include flow/b2.mk
 include flow/signoff.mk
 include flow/views.mk
 
