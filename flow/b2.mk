@@ -86,3 +86,31 @@ b2-stage-finish:
 
 b2-stage-gds:
 	$(call run_stage,gds,scripts/merge_gds.py $(FINAL_DEF),klayout -b -zz -r scripts/merge_gds.py -rd def_file=$(FINAL_DEF) -rd out_file=$(FINAL_GDS) -rd top_name=$(FLOW_TOP),$(FINAL_GDS))
+
+# MUTANTS
+# The draw over B2's RTL, caught by B2's patched bench.
+.PHONY: mutants-b2
+
+mutants-b2: b2-tree
+	signoff run $(B2_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants_b2
+
+# ORDER AT THE HELD SET'S CLOCK GATE
+# At reset assertion the AND's reset input must fall before held_load can rise, at the slow and fast corners, or the
+# gate could pass a late enable and reload the reset set. The check must refuse the layout with 3 ns of wire delay
+# added to the reset input.
+B2_ORDER_OUT := $(B2_FLOW_DIR)/reset_order
+
+.PHONY: b2-reset-order b2-reset-order-fails
+
+b2-reset-order:
+	ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT) RPE_CORE_PERIOD_NS=$(SG135_PERIOD) \
+	  openroad -no_init -no_splash -exit scripts/reset_order.tcl
+
+b2-reset-order-fails:
+	@status=0; ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT)_damaged ORDER_EXTRA_NS=3.0 \
+	  RPE_CORE_PERIOD_NS=$(SG135_PERIOD) openroad -no_init -no_splash -exit scripts/reset_order.tcl > $(B2_ORDER_OUT)_damaged.log 2>&1 || status=$$?; \
+	grep -E "ORDER-FAIL|bad input" $(B2_ORDER_OUT)_damaged.log; \
+	if [ $$status -eq 0 ]; then echo "b2-reset-order-fails: the delayed reset input passed"; exit 1; fi; \
+	grep -q "ORDER-FAIL: at the slow corner held_load can rise before" $(B2_ORDER_OUT)_damaged.log \
+	  || { echo "b2-reset-order-fails: the inverted order was not reported"; exit 1; }
+	@echo "b2-reset-order-fails: the delayed reset input was refused"
