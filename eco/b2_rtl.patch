@@ -5,10 +5,10 @@
  
    assign held_from_commit = (state == IDLE) && reg_link_up && commit_pending;
 +`ifdef RPE_REV_B2
-+  // The reset reload waits for the register reset to release: while reg_rst_n is low the held set keeps the set
-+  // that a transfer in flight may still carry to the core. held_from_commit is zero while reg_rst_n is low, since the
-+  // state is LOAD, so this equals held_load && reg_rst_n, one AND gate at the clock gate's enable.
-+  assign held_load        = ((state == LOAD) && reg_rst_n) || held_from_commit;
++  // The reset reload waits for the register reset to release, so the held set keeps what a transfer in flight may
++  // still carry to the core. held_from_commit is zero while reg_rst_n is low, since the state is then LOAD, so the
++  // AND only gates the reload.
++  assign held_load        = ((state == LOAD) || held_from_commit) && reg_rst_n;
 +`else
    assign held_load        = (state == LOAD) || held_from_commit;
 +`endif
