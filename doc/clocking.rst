@@ -104,7 +104,7 @@ An SRAM read starts at the macro's clock edge and its data are caught by the
 wrapper's read register one cycle later, with no logic between. The macro's
 clock-to-output is most of the period, and its address and data inputs need
 about 1 ns of hold at the slow corner. Feeding the macro clock early adds that
-lead to the read path and takes it off the input hold. It is sized from the
+lead to the read path and takes it off the input hold. We size it from the
 kit's Liberty with ``scripts/sram_timing.py``, which reads the slow
 (1.08 V, 125 C) and fast (1.32 V, -55 C for the macros, -40 C for the cells)
 views and prints every figure below. It exits with 1 when a file, cell, pin,
@@ -190,8 +190,8 @@ The early clock
 ~~~~~~~~~~~~~~~
 
 The early clock is made of buffer delay, so it shrinks at the fast corner with
-the buffers (sg13g2_buf_4 is 0.464 times as fast there). The
-early clock ``s`` is therefore taken at the slow corner as the larger of the slow hold need and
+the buffers (sg13g2_buf_4 is 0.464 times as fast there). We therefore take the
+early clock ``s`` at the slow corner as the larger of the slow hold need and
 the fast hold need divided by 0.464, rounded up to 0.05 ns:
 ``max(0.734, 0.293 / 0.464 = 0.631)``, so ``s = 0.75`` ns at the slow corner
 and 0.35 ns at the fast corner. That is about three buffer stages.

@@ -66,7 +66,7 @@ end, next to the proposal pins.
 
 The width follows from the nets that run along the channel to the band. Over
 a macro Metal1 to Metal4 are blocked, and a net cannot climb to Metal5 there,
-so every such net runs in the channel itself on Metal3 or Metal5. The count takes the
+so every such net runs in the channel itself on Metal3 or Metal5. We count the
 pins of each macro from its LEF (every signal pin lies on Metal2 along the
 pin edge, at 0.51 um or more apart) and take the ports as the units use them:
 
@@ -122,7 +122,7 @@ room in which the pins leave on Metal2 and turn onto Metal3 before the first
 row of cells, whose own pin access needs Metal2. The densest 10 um of a pin
 edge holds 13 to 15 signal pins (LEF). Each needs a Metal3 track of its own
 for the turn, and the two tie straps need two more, which is 17 tracks or
-7.1 um. This is rounded up to 10 um, which also leaves room for the clock
+7.1 um. We round this up to 10 um, which also leaves room for the clock
 buffer of the pair. The other edges take the same halo, and two back edges
 share one.
 

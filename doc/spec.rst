@@ -461,7 +461,7 @@ Size
 ----
 
 The first plan estimated about 30,500 standard cells for revision A and
-33,000 for revision B. The estimate is corrected to the measured size, since
+33,000 for revision B. We correct the estimate to the measured size, since
 ASSOC_LANES is already at the smallest value that sustains the row rate.
 Run r03 synthesized the engine with each setting: 31,759 cells with one lane,
 35,176 with two and 36,364 with three. One lane needs about 2,046 cycles for

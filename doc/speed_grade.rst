@@ -60,8 +60,8 @@ SRAM reads and the early SRAM clock
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A read is caught one cycle after the macro's clock edge with no logic in
-between (:doc:`clocking`, section Early clock on the SRAM clock pins). The
-budgets come from ``scripts/sram_timing.py --period 7.407``:
+between (:doc:`clocking`, section Early clock on the SRAM clock pins). We
+computed the budgets with ``scripts/sram_timing.py --period 7.407``:
 
 ======  =============  =============  =============  ==============  ===============
 macro   read slack,    read slack,    read slack,    input budget,   read data hold,
@@ -83,7 +83,7 @@ The column-state read (512x32) misses by 0.115 ns at zero lead. At 8.695 ns
 the early clock was sized for the macro input hold alone. At 7.407 ns the
 same lead also carries the column-state read, so the lower edge of the window
 is now set by both needs, and the hold need (0.73 ns at the slow corner) is
-still the larger. The grade keeps the window of :doc:`clocking` (at least 0.73 ns
+still the larger. We keep the window of :doc:`clocking` (at least 0.73 ns
 ahead of the mean register arrival at the slow corner and 0.29 ns at the
 fast corner, at most 1.8 ns at the fast corner) and the flow's aim of
 0.75 ns plus 0.1 ns for routing. The tree stage reached 0.96 ns at the slow
@@ -153,8 +153,8 @@ the flop resets directly.
 First layout
 ------------
 
-B1's RTL was synthesized at 7.407 ns and laid out by the flow as it stands, with B's
-settings, on A's floorplan (run r21). The flow reports each class at every
+We lay out B1's RTL, synthesized at 7.407 ns, with the flow as it stands,
+with B's settings, on A's floorplan (run r21). The flow reports each class at every
 stage (``classes.rpt`` in each stage folder). At placement, with ideal
 clocks, only the column-state reads fail (-0.084 ns at 64 endpoints), as the
 budget above predicts for zero lead. Synthesis for the shorter period
@@ -192,9 +192,15 @@ Each class has its cause and what was done about it:
 * SRAM inputs. The region table's read enable (``s3_valid`` through the
   merge's stage-3 control to A_MEN of banks 0 and 1) is the grade's worst
   path. Its cause is the lead, which the macro input pays, and its logic
-  depth (29 cells, 15 of them the repair's buffers). It meets by 0.305 ns and was left as it is.
+  depth (29 cells, 15 of them the repair's buffers). It meets by 0.305 ns, and we leave it as it is.
 * prop_tready. The chain of buffers from the pin to the slice remains. It
   meets by 0.544 ns.
+* Correlation. After ``_29863_`` the read enable path runs through ten of the
+  repair's buffers and inverters in series (``rebuffer21837`` to
+  ``rebuffer21971`` and ``fanout20417``). The flow's own extraction of the
+  final layout reads this path at +0.477 ns (``classes.rpt`` of the final
+  stage), 0.172 ns more than sign-off's +0.305 ns. We therefore judge every
+  change of the grade's layout, B2 among them, by sign-off timing alone.
 * Running record, queue to estimate and the rest meet by more than 0.4 ns.
 
 Setup therefore met at the first layout, with no RTL change and no change
