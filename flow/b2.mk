@@ -96,8 +96,8 @@ mutants-b2: b2-tree
 
 # ORDER AT THE HELD SET'S CLOCK GATE
 # At reset assertion the AND's reset input must fall before held_load can rise, at the slow and fast corners, or the
-# gate could pass a late enable and reload the reset set. The check must refuse the layout with 3 ns of wire delay
-# added to the reset input.
+# gate could pass a late enable and reload the reset set. The check must refuse the layout with a 1 Mohm wire
+# into the reset input.
 B2_ORDER_OUT := $(B2_FLOW_DIR)/reset_order
 
 .PHONY: b2-reset-order b2-reset-order-fails
@@ -107,7 +107,7 @@ b2-reset-order:
 	  openroad -no_init -no_splash -exit scripts/reset_order.tcl
 
 b2-reset-order-fails:
-	@status=0; ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT)_damaged ORDER_EXTRA_NS=3.0 \
+	@status=0; ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT)_damaged ORDER_DAMAGE=1 \
 	  RPE_CORE_PERIOD_NS=$(SG135_PERIOD) openroad -no_init -no_splash -exit scripts/reset_order.tcl > $(B2_ORDER_OUT)_damaged.log 2>&1 || status=$$?; \
 	grep -E "ORDER-FAIL|bad input" $(B2_ORDER_OUT)_damaged.log; \
 	if [ $$status -eq 0 ]; then echo "b2-reset-order-fails: the delayed reset input passed"; exit 1; fi; \

@@ -37,16 +37,9 @@ proc reset_arrival {pin edge} {
   return $times
 }
 
-# ONE CORNER
-if {[info exists ::env(ORDER_CORNER)]} {
-  set corner $::env(ORDER_CORNER)
-  read_design $corner
-  set ::clock_tree_built 1
-  read_sdc $func_sdc
-  read_spef $out/layout.spef
+# The AND at the clock gate's enable, and its input on the net that clears the sender's state flops
+proc find_objects {} {
   set block [ord::get_db_block]
-
-  # The AND at the clock gate's enable, and its input on the net that clears the sender's state flops
   set gate [$block findInst u_config_cdc.u_held_gate.u_gate]
   if {$gate eq "NULL"} { fail "no held set clock gate" }
   set enable [[$gate findITerm GATE] getNet]
@@ -57,14 +50,26 @@ if {[info exists ::env(ORDER_CORNER)]} {
   if {$and eq "" || ![string match sg13g2_and2* [[$and getMaster] getName]]} { fail "the held set clock gate's enable is not driven by an AND" }
   set state [$block findInst {u_config_cdc.state\[0\]$_DFFE_PP0P_}]
   if {$state eq "NULL"} { fail "no state flop u_config_cdc.state\[0\]" }
-  set reset_net [[$state findITerm RESET_B] getNet]
-  set reset_pin ""
-  set load_pin ""
+  set ::reset_net [[$state findITerm RESET_B] getNet]
+  set ::reset_pin ""
+  set ::load_pin ""
   foreach pin {A B} {
-    if {[[$and findITerm $pin] getNet] eq $reset_net} { set reset_pin $pin } else { set load_pin $pin }
+    if {[[$and findITerm $pin] getNet] eq $::reset_net} { set ::reset_pin $pin } else { set ::load_pin $pin }
   }
-  if {$reset_pin eq "" || $load_pin eq ""} { fail "no input of [$and getName] is on the register reset net [$reset_net getName]" }
-  set and_name [$and getName]
+  if {$::reset_pin eq "" || $::load_pin eq ""} { fail "no input of [$and getName] is on the register reset net [$::reset_net getName]" }
+  set ::and_name [$and getName]
+}
+
+# ONE CORNER
+if {[info exists ::env(ORDER_CORNER)]} {
+  set corner $::env(ORDER_CORNER)
+  read_design $corner
+  set ::clock_tree_built 1
+  read_sdc $func_sdc
+  read_spef $out/layout.spef
+  set block [ord::get_db_block]
+
+  find_objects
 
   # Load of the new pin on the register reset net, timed with the constraints as written
   set driver_pin ""
@@ -84,12 +89,6 @@ if {[info exists ::env(ORDER_CORNER)]} {
   set sta_preset_clear_arcs_enabled 1
   create_clock -name reset_event -period 1000
   set_input_delay 0 -clock reset_event [get_ports rst_reg_n]
-
-  # A bad-input run delays the reset input's wire, as a long detour to the AND would.
-  if {[info exists ::env(ORDER_EXTRA_NS)]} {
-    set_annotated_delay -net -from [get_pins $driver_pin] -to [get_pins $and_name/$reset_pin] $::env(ORDER_EXTRA_NS)
-    puts "bad input: $::env(ORDER_EXTRA_NS) ns of wire delay from $driver_pin to $and_name/$reset_pin"
-  }
 
   lassign [reset_arrival [get_pins $and_name/$reset_pin] fall] reset_early reset_late
   lassign [reset_arrival [get_pins $and_name/$load_pin] rise] load_early load_late
@@ -113,11 +112,18 @@ read_design slow
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
 write_spef $out/layout.spef
+
+# A bad-input run gives the wire into the AND's reset input a resistance of 1 Mohm, as a long detour would.
+if {[info exists ::env(ORDER_DAMAGE)]} {
+  find_objects
+  if {[catch {exec python3 scripts/damage_spef.py $out/layout.spef [$reset_net getName] $and_name $reset_pin 1e6 >@ stdout} message]} {
+    fail "the layout's parasitics were not damaged: $message"
+  }
+}
 set status 0
 foreach corner $corners {
   file delete $out/$corner.rpt
-  set extra [expr {[info exists ::env(ORDER_EXTRA_NS)] ? "ORDER_EXTRA_NS=$::env(ORDER_EXTRA_NS)" : "ORDER_PLAIN=1"}]
-  if {[catch {exec env ORDER_CORNER=$corner $extra openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr} message]} {
+  if {[catch {exec env ORDER_CORNER=$corner openroad -no_init -no_splash -exit [info script] >@ stdout 2>@ stderr} message]} {
     fail "corner $corner: $message"
   }
   if {![file exists $out/$corner.rpt]} { fail "corner $corner wrote no report" }
