@@ -114,3 +114,26 @@ b2-reset-order-fails:
 	grep -q "ORDER-FAIL: at the slow corner held_load can rise before" $(B2_ORDER_OUT)_damaged.log \
 	  || { echo "b2-reset-order-fails: the inverted order was not reported"; exit 1; }
 	@echo "b2-reset-order-fails: the delayed reset input was refused"
+
+# SIGN-OFF OF B2
+# B2 runs the sign-off command on its own configuration and the own checks of the other configurations on its final
+# layout, with the grade's chains and netlist DEF, since no flop or scan net changes. It compares its final layout
+# with the grade's (outline, pins, macros, blockages, grid) and its GDS with the grade's layer by layer: exactly the
+# layers in B2_MASKS must differ. Revision A's freeze check runs on the tree, outside B2's folder.
+B2_MASKS ?= Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
+B2_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS) b2-compare-layouts-final b2-mask-compare b2-reset-order
+B2_CHECK_SETTINGS := CHECK_NETLIST_DEF=$(SG135_FLOW_DIR)/scan_replace/$(FLOW_TOP).def \
+  CHECK_USED_SPARES=$(B2_FLOW_DIR)/route/used_spares.txt SCAN_REPORT=$(SG135_FLOW_DIR)/scan_stitch/chains.txt
+
+.PHONY: signoff-b2 b2-compare-layouts-final b2-mask-compare
+
+signoff-b2: b2-gds b2-synth
+	@$(b2_make) SIGNOFF_PREREQ= OWN_CHECK_PREREQ= signoff-revision SIGNOFF_CONFIG=$(B2_CONFIG) \
+	  SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb1_135_eco1 SIGNOFF_OWN_CHECKS="$(B2_OWN_CHECKS)" $(B2_CHECK_SETTINGS)
+
+b2-compare-layouts-final:
+	$(FLOW_PYTHON) scripts/compare_layouts.py $(SG135_FLOW_DIR)/final/$(FLOW_TOP).def $(B2_FLOW_DIR)/final/$(FLOW_TOP).def
+
+b2-mask-compare:
+	$(PYTHON_EXE) scripts/compare_gds_layers.py $(SG135_FLOW_DIR)/final/$(FLOW_TOP).gds $(B2_FLOW_DIR)/final/$(FLOW_TOP).gds \
+	  $(FLOW_TOP) --report $(B2_FLOW_DIR)/final/masks.rpt --expect-changed $(B2_MASKS)

@@ -1,7 +1,7 @@
 # SIGN-OFF OF THE ROUTED LAYOUTS
 # Each revision runs every check on its GDS and final DEF, then the project's own checks on the same layout.
-# Revision B and the speed grade also compare their final layouts with revision A's, and B1 its layout with A's and
-# its GDS with B's.
+# Revision B and the speed grade also compare their final layouts with revision A's, B1 its layout with A's and its
+# GDS with B's, and B2 its layout and GDS with the speed grade's.
 SIGNOFF_CONFIG ?= $(CONFIG)
 SIGNOFF_OUT ?= $(BUILD)/signoff/ikebana_rpe
 SIGNOFF_CORES ?= 4
@@ -9,29 +9,31 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-margin-route antenna-margin fill-report
 CLOCK_OUT := $(FLOW_DIR)/clocks
-# What the sign-off run and the own checks make first. B1 clears both, since its stages are made by flow/eco1.mk and the
-# flow's own stages must not run in its folder.
+# What the sign-off run and the own checks make first. B1 and B2 clear both, since their stages are made by their own
+# make includes and the flow's own stages must not run in their folders.
 SIGNOFF_PREREQ ?= gds
 OWN_CHECK_PREREQ ?= finish
 
 .PHONY: signoff signoff-a signoff-b signoff-revb1-135 signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
-# The four layouts are built first, then the configurations are signed off side by side, each with its own log. The
-# summary gives each revision's sign-off lines and one line for each own check.
+# The five layouts are built first, then the configurations are signed off side by side, each with its own log. The
+# summary gives each configuration's sign-off lines and one line for each own check.
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds && \
-	  $(MAKE) --no-print-directory eco1-gds eco1-synth && $(MAKE) --no-print-directory revb1-135-gds || { echo "signoff: the layouts were not built"; exit 1; }; \
+	  $(MAKE) --no-print-directory eco1-gds eco1-synth && $(MAKE) --no-print-directory revb1-135-gds && \
+	  $(MAKE) --no-print-directory b2-gds b2-synth || { echo "signoff: the layouts were not built"; exit 1; }; \
 	$(MAKE) --no-print-directory signoff-a > $(BUILD)/signoff/signoff_a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory signoff-b > $(BUILD)/signoff/signoff_b.log 2>&1 & b=$$!; \
 	$(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/signoff_eco1.log 2>&1 & e=$$!; \
 	$(MAKE) --no-print-directory signoff-revb1-135 > $(BUILD)/signoff/signoff_revb1_135.log 2>&1 & g=$$!; \
-	wait $$a || status=1; wait $$b || status=1; wait $$e || status=1; wait $$g || status=1; \
-	for revision in a b eco1 revb1_135; do \
+	$(MAKE) --no-print-directory signoff-b2 > $(BUILD)/signoff/signoff_b2_135.log 2>&1 & f=$$!; \
+	wait $$a || status=1; wait $$b || status=1; wait $$e || status=1; wait $$g || status=1; wait $$f || status=1; \
+	for revision in a b eco1 revb1_135 b2_135; do \
 	  echo "=== $$revision ($(BUILD)/signoff/signoff_$$revision.log)"; \
-	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|clock_report:" $(BUILD)/signoff/signoff_$$revision.log; \
+	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|compare_gds_layers:|clock_report:|reset_order:" $(BUILD)/signoff/signoff_$$revision.log; \
 	done; \
-	echo "signoff: four configurations in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: five configurations in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 signoff-a:

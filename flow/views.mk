@@ -1,5 +1,5 @@
 # HAND-OFF VIEWS
-# Each configuration's views are written from its own final layout into build/views/a, b, b1 or b1_135.
+# Each configuration's views are written from its own final layout into build/views/a, b, b1, b1_135 or b2_135.
 VIEWS_REVISION ?= a
 VIEWS_DIR ?= $(BUILD)/views/$(VIEWS_REVISION)
 VIEW_CORNERS := slow fast
@@ -21,26 +21,27 @@ VIEW_SAMPLES_shift := scan_in[0] clk_core scan_in[6] clk_core scan_in[7] clk_reg
 
 views_session = VIEW_SAMPLES_func="$(VIEW_SAMPLES_func)" VIEW_SAMPLES_shift="$(VIEW_SAMPLES_shift)" FLOW_DIR=$(FLOW_DIR) VIEWS_DIR=$(VIEWS_DIR) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA) $(call pnr_command,$(1))
 
-.PHONY: help views views-a views-b views-b1 views-b1-135 views-revision views-compare views-check views-check-fails
+.PHONY: help views views-a views-b views-b1 views-b1-135 views-b2-135 views-revision views-compare views-check views-check-fails
 
 help:
 	@echo "make ci              checks of every landing (model, bench, mutants, placement, equivalence, scan, floorplan)"
 	@echo "make gds             revision A to GDS in build/flow (revb-gds: revision B in build/flow/revb)"
 	@echo "make eco1-gds        revision B1, the metal-only change of B, in build/flow/eco1"
 	@echo "make revb1-135-gds   the 135 MHz speed grade of B1 in build/flow/revb1_135"
-	@echo "make signoff         the four configurations to GDS, the sign-off command and the project's own checks"
-	@echo "make views           hand-off views of the four configurations (a, b, b1, b1_135), each checked:"
-	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe.gds                            merged GDS"
-	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe.lef                            LEF abstract"
-	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe_{slow,fast}_{func,shift}.lib   Liberty models"
-	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe.v                              netlist without physical-only cells"
-	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe.phys.v                         netlist with them and the supplies"
-	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe_{slow,typ,fast}.spef           parasitics"
-	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe.{func,shift}.sdc               constraints of each mode"
-	@echo "                       build/views/{a,b,b1,b1_135}/ikebana_rpe.spares.csv                     spare cell map"
-	@echo "make pictures        layout pictures of A, B, B1's change and the speed grade into doc/images"
+	@echo "make b2-gds          revision B2 at 135 MHz, the metal-only change of the grade, in build/flow/b2_135"
+	@echo "make signoff         the five configurations to GDS, the sign-off command and the project's own checks"
+	@echo "make views           hand-off views of the five configurations (a, b, b1, b1_135, b2_135), each checked:"
+	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe.gds                            merged GDS"
+	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe.lef                            LEF abstract"
+	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe_{slow,fast}_{func,shift}.lib   Liberty models"
+	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe.v                              netlist without physical-only cells"
+	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe.phys.v                         netlist with them and the supplies"
+	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe_{slow,typ,fast}.spef           parasitics"
+	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe.{func,shift}.sdc               constraints of each mode"
+	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe.spares.csv                     spare cell map"
+	@echo "make pictures        layout pictures of A, B, B1's change, the speed grade and B2's change into doc/images"
 
-views: views-a views-b views-b1 views-b1-135 views-compare views-check-fails
+views: views-a views-b views-b1 views-b1-135 views-b2-135 views-compare views-check-fails
 
 views-a: gds
 	@$(MAKE) --no-print-directory views-revision VIEWS_REVISION=a
@@ -53,6 +54,9 @@ views-b1: eco1-gds
 
 views-b1-135: revb1-135-gds
 	@$(sg135_make) views-revision VIEWS_REVISION=b1_135
+
+views-b2-135: b2-gds
+	@$(b2_make) views-revision VIEWS_REVISION=b2_135
 
 views-revision:
 	rm -rf $(VIEWS_DIR) && mkdir -p $(VIEWS_DIR)
@@ -94,9 +98,11 @@ views-compare:
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b/$(FLOW_TOP).lef
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b1/$(FLOW_TOP).lef
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b1_135/$(FLOW_TOP).lef
+	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b2_135/$(FLOW_TOP).lef
 	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/revb/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
 	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/eco1/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
 	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/revb1_135/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
+	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/b2_135/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
 
 # Each check must refuse a damaged copy: a pin moved into the notch, a filler cell in the netlist without
 # physical-only cells, a model without the arcs of pix_valid (refused by the arc check and by the timing
