@@ -205,9 +205,13 @@ synchronizer.
 
 A register reset that falls while a commit is being carried to the core can
 leave the core with the reset set, or with a mix of the old and the new set,
-in every revision and in the speed grade (design review row 40). After
-asserting rst_reg_n without rst_core_n, software must therefore write its set
-and commit it again before it relies on the core's configuration. A reset of
+in revisions A, B and B1 and in the 1.3 speed grade (design review row 40).
+Revision B2 at 135 MHz fixes it: there the core runs its previous set or the
+committed one, whole. On every revision, B2 included, the register side
+reloads its reset values into its held set at the release, and a later core
+reset alone makes the core fetch them. After asserting rst_reg_n without
+rst_core_n, software must therefore write its set and commit it again before
+it relies on the core's configuration, whatever VERSION reads. A reset of
 both domains together is not affected.
 
 Scan
@@ -462,6 +466,29 @@ the window of the clocking notes.
 The grade's Liberty models (``build/views/b1_135/ikebana_rpe_{slow,fast}_{func,shift}.lib``)
 are written with clk_core at 7.407 ns and are checked against the block's own
 timing like those of the other revisions.
+
+Revision B2 at 135 MHz
+----------------------
+
+Revision B2 at 135 MHz (``ikebana_rpe_revb1_135_eco1``) is a metal-only
+change of the 1.3 speed grade's layout (:doc:`eco_b2`). It is meant for the
+SoC whose top level is closed on the grade's release 1.3 views. No cell,
+pin, macro, blockage, grid shape or fill cell moves, and the masks that
+change are Metal1 to Metal5 and Via1 to Via4. For that SoC:
+
+* VERSION reads 2, against 1 in the 1.3 grade. ID does not change.
+* A register reset during a configuration transfer leaves the core with its
+  previous set or the committed one, whole, and COMMIT reads 0 after the
+  release. The second commit after a register reset alone stays required,
+  as on every revision, because a later core reset alone fetches the reset
+  values.
+* Capture patterns must be generated again. The read data logic and one AND
+  at the held set's clock gate are new, and in capture mode, where scan_mode
+  sends rst_reg_n straight to the register reset net, that port now reaches
+  a clock gate's enable. The chains and their shift patterns are the grade's.
+* The timing models, netlist and parasitics are B2's own
+  (``build/views/b2_135/``), written at 7.407 ns. The LEF abstract, the pins
+  and the spare map are A's, with B2's 12 used spares marked.
 
 Views
 -----

@@ -121,7 +121,7 @@ Register map
 =======  ==========  ======  ===========  =================================================
 address  name        access  reset value  fields
 =======  ==========  ======  ===========  =================================================
-0x00     ID          RO      0x52504541   0x52504542 in revisions B and B1
+0x00     ID          RO      0x52504541   0x52504542 in revisions B, B1 and B2
 0x01     COMMIT      RW      0            bit 0: write 1 to commit, reads 1 until the core
                                           holds the set
 0x02     WIDTH       RW      127          6:0 row width in tiles minus one (``W = 32 (v+1)``)
@@ -135,7 +135,8 @@ address  name        access  reset value  fields
                                           stores 1
 0x08     CORNER      RW      16           7:0 corner threshold ``K``
 0x09     NOISE       RW      32           7:0 noise threshold ``Q``
-0x0A     VERSION     RO      1 in B1      3:0 metal fix, 31:4 zero. Not named in A and B,
+0x0A     VERSION     RO      1 in B1      3:0 metal fix, 31:4 zero. 1 in B1 and the
+                                          135 MHz grade, 2 in B2. Not named in A and B,
                                           so it reads 0 there
 0x10     STATUS      RO      .            bit 0: core in reset, bit 1: commit pending
 0x11     EVENTS      W1C     0            bit 0: frame ended, bit 1: sof error,
@@ -190,9 +191,12 @@ rst_core_n     pix_ready and prop_tvalid low, the pipeline, tile store state,
                pix_ready. A frame in progress is lost, and the source must
                start again with pix_sof.
 rst_reg_n      reg_ack and reg_irq low, the registers at their reset values,
-               any pending commit dropped. The core keeps running with its
-               set. After the release the register side loads the reset
-               values into its held set before it answers a fetch.
+               and COMMIT reads 0 after the release. A commit whose transfer
+               has not begun is dropped. One whose transfer has begun may
+               still reach the core, so in B2 the core runs its previous set
+               or the committed one, whole (see below for the other
+               revisions). After the release the register side loads the
+               reset values into its held set before it answers a fetch.
 both           the whole engine starts from its reset values.
 =============  ==============================================================
 
@@ -204,6 +208,17 @@ the other domain's copy. A shorter pulse leaves the outcome undefined. The
 first transfer after a release may start in the first cycle after it. On the
 pixel port it is taken once pix_ready is high, and on the register port the
 request is held and answered as described above.
+
+A transfer has begun once the sender has raised its request to the core.
+While the core runs, the request rises at the second clk_reg edge after the
+cycle with reg_ack of the write to COMMIT. In revisions A, B, B1 and the 135 MHz grade a register reset during a
+transfer can instead leave the core with the reset values or a mix of the two
+sets (:doc:`design_review`, row 40). On every revision the core's set after a
+register reset alone is therefore not the one in the registers, and a later
+core reset alone makes the core fetch the reset values. Software must write
+and commit its set again after a register reset alone, whatever VERSION
+reads. A reset of both domains together starts the whole engine from its
+reset values.
 
 In scan_mode the reset ports drive the resets directly, with no synchronizer.
 
