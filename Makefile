@@ -101,7 +101,7 @@ early-b: revb-place
 # LAYOUT PICTURES
 .PHONY: pictures
 
-pictures: finish revb-finish eco1-finish revb1-135-finish
+pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/flow/revb/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
@@ -112,6 +112,9 @@ pictures: finish revb-finish eco1-finish revb1-135-finish
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/spare_image.tcl
 	IMAGE_DEF=$(BUILD)/flow/eco1/final/$(FLOW_TOP).def IMAGE_USED=$(BUILD)/flow/eco1/route/used_spares.txt IMAGE_NETS='eco1_*' \
 	  IMAGE_RESOLUTION=0.5 IMAGE_AREA="840 360 1240 800" IMAGE_PNG=$(CURDIR)/doc/images/eco_b1.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_image.tcl
+	IMAGE_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_USED=$(B2_FLOW_DIR)/route/used_spares.txt IMAGE_NETS='eco2_*' \
+	  IMAGE_RESOLUTION=0.4 IMAGE_AREA="840 0 1240 280" IMAGE_PNG=$(CURDIR)/doc/images/eco_b2.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_image.tcl
 
 # CONTINUOUS INTEGRATION
