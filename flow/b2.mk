@@ -100,11 +100,16 @@ mutants-b2: b2-tree
 # into the reset input.
 B2_ORDER_OUT := $(B2_FLOW_DIR)/reset_order
 
-.PHONY: b2-reset-order b2-reset-order-fails
+.PHONY: b2-reset-order b2-reset-order-signoff b2-reset-order-fails
 
 b2-reset-order:
 	ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT) RPE_CORE_PERIOD_NS=$(SG135_PERIOD) \
 	  openroad -no_init -no_splash -exit scripts/reset_order.tcl
+
+# The same on the parasitics of B2's sign-off run, which its own checks follow.
+b2-reset-order-signoff:
+	ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT)_signoff ORDER_PARASITICS=$(SIGNOFF_OUT)/parasitics \
+	  RPE_CORE_PERIOD_NS=$(SG135_PERIOD) openroad -no_init -no_splash -exit scripts/reset_order.tcl
 
 b2-reset-order-fails:
 	@status=0; ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT)_damaged ORDER_DAMAGE=1 \
@@ -121,7 +126,7 @@ b2-reset-order-fails:
 # with the grade's (outline, pins, macros, blockages, grid) and its GDS with the grade's layer by layer: exactly the
 # layers in B2_MASKS must differ. Revision A's freeze check runs on the tree, outside B2's folder.
 B2_MASKS ?= Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
-B2_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS) b2-compare-layouts-final b2-mask-compare b2-reset-order
+B2_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS) b2-compare-layouts-final b2-mask-compare b2-reset-order b2-reset-order-signoff
 B2_CHECK_SETTINGS := CHECK_NETLIST_DEF=$(SG135_FLOW_DIR)/scan_replace/$(FLOW_TOP).def \
   CHECK_USED_SPARES=$(B2_FLOW_DIR)/route/used_spares.txt SCAN_REPORT=$(SG135_FLOW_DIR)/scan_stitch/chains.txt
 

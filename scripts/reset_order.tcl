@@ -37,6 +37,15 @@ proc reset_arrival {pin edge} {
   return $times
 }
 
+# Arrival at the clock gate's enable of the latest fall through the AND's reset input, or of the earliest rise through
+# its held_load input, so that the AND's own arcs count too.
+proc gate_arrival {delay edge pin} {
+  set ::path_args [list -path_delay $delay -from [get_ports rst_reg_n] -${edge}_through $pin -to [get_pins u_config_cdc.u_held_gate.u_gate/GATE]]
+  with_output_to_variable text { report_checks {*}$::path_args -format full -digits 4 }
+  if {![regexp {(-?[0-9.]+)\s+data arrival time} $text -> arrival]} { fail "no $delay path from rst_reg_n through [get_full_name $pin] to the clock gate: $text" }
+  return $arrival
+}
+
 # The AND at the clock gate's enable, and its input on the net that clears the sender's state flops
 proc find_objects {} {
   set block [ord::get_db_block]
@@ -48,9 +57,12 @@ proc find_objects {} {
     if {[$iterm isOutputSignal]} { set and [$iterm getInst] }
   }
   if {$and eq "" || ![string match sg13g2_and2* [[$and getMaster] getName]]} { fail "the held set clock gate's enable is not driven by an AND" }
-  set state [$block findInst {u_config_cdc.state\[0\]$_DFFE_PP0P_}]
-  if {$state eq "NULL"} { fail "no state flop u_config_cdc.state\[0\]" }
-  set ::reset_net [[$state findITerm RESET_B] getNet]
+  set reset_nets {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_config_cdc.state\\\[*} [$inst getName]]} { lappend reset_nets [[$inst findITerm RESET_B] getNet] }
+  }
+  if {[llength $reset_nets] != 3 || [llength [lsort -unique $reset_nets]] != 1} { fail "the sender's three state flops are not cleared by one net" }
+  set ::reset_net [lindex $reset_nets 0]
   set ::reset_pin ""
   set ::load_pin ""
   foreach pin {A B} {
@@ -66,7 +78,13 @@ if {[info exists ::env(ORDER_CORNER)]} {
   read_design $corner
   set ::clock_tree_built 1
   read_sdc $func_sdc
-  read_spef $out/layout.spef
+  if {[info exists ::env(ORDER_PARASITICS)]} {
+    set spef $::env(ORDER_PARASITICS)/[dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner].spef
+    if {![file exists $spef]} { fail "missing parasitics $spef" }
+    read_spef $spef
+  } else {
+    read_spef $out/layout.spef
+  }
   set block [ord::get_db_block]
 
   find_objects
@@ -93,12 +111,18 @@ if {[info exists ::env(ORDER_CORNER)]} {
   lassign [reset_arrival [get_pins $and_name/$reset_pin] fall] reset_early reset_late
   lassign [reset_arrival [get_pins $and_name/$load_pin] rise] load_early load_late
   set margin [expr {$load_early - $reset_late}]
+  set gate_fall [gate_arrival max fall [get_pins $and_name/$reset_pin]]
+  set gate_rise [gate_arrival min rise [get_pins $and_name/$load_pin]]
+  set gate_margin [expr {$gate_rise - $gate_fall}]
 
   set channel [open $out/$corner.rpt w]
   puts $channel [format "%-5s register reset net %s (driver %s), AND %s, reset input %s, held_load input %s" \
     $corner [$reset_net getName] $driver_pin $and_name $reset_pin $load_pin]
   puts $channel [format "%-5s reset input falls %.3f to %.3f ns, held_load rises %.3f to %.3f ns after rst_reg_n, margin %.3f ns" \
     $corner $reset_early $reset_late $load_early $load_late $margin]
+  puts $channel [format "%-5s at the clock gate the fall through the reset input ends by %.3f ns, the rise through held_load starts at %.3f ns, gate margin %.3f ns" \
+    $corner $gate_fall $gate_rise $gate_margin]
+  puts $channel [format "%-5s parasitics %s" $corner [expr {[info exists ::env(ORDER_PARASITICS)] ? "of sign-off" : "of the check's own extraction"}]]
   puts $channel [format "%-5s slew at the reset input %s ns" $corner $slew]
   puts $channel "$corner recovery on the register reset net:\n$recovery"
   puts $channel "$corner removal on the register reset net:\n$removal"
@@ -108,13 +132,16 @@ if {[info exists ::env(ORDER_CORNER)]} {
 
 # EVERY CORNER
 file mkdir $out
-read_design slow
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef $out/layout.spef
+if {![info exists ::env(ORDER_PARASITICS)]} {
+  read_design slow
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+  write_spef $out/layout.spef
+}
 
 # A bad-input run gives the wire into the AND's reset input a resistance of 1 Mohm, as a long detour would.
 if {[info exists ::env(ORDER_DAMAGE)]} {
+  if {[info exists ::env(ORDER_PARASITICS)]} { fail "a bad-input run damages the check's own extraction, not sign-off's parasitics" }
   find_objects
   if {[catch {exec python3 scripts/damage_spef.py $out/layout.spef [$reset_net getName] $and_name $reset_pin 1e6 >@ stdout} message]} {
     fail "the layout's parasitics were not damaged: $message"
@@ -131,11 +158,12 @@ foreach corner $corners {
   set text [read $channel]
   close $channel
   puts $text
-  if {![regexp {margin (-?[0-9.]+) ns} $text -> margin]} { fail "no margin in the report of corner $corner" }
-  if {$margin <= 0} {
-    puts "ORDER-FAIL: at the $corner corner held_load can rise before the AND's reset input falls (margin $margin ns)"
+  if {![regexp {after rst_reg_n, margin (-?[0-9.]+) ns} $text -> margin]} { fail "no input margin in the report of corner $corner" }
+  if {![regexp {gate margin (-?[0-9.]+) ns} $text -> gate_margin]} { fail "no gate margin in the report of corner $corner" }
+  if {$margin <= 0 || $gate_margin <= 0} {
+    puts "ORDER-FAIL: at the $corner corner held_load can rise before the AND's reset input falls (margins $margin ns at the AND, $gate_margin ns at the gate)"
     set status 1
   }
 }
 if {$status} { exit 1 }
-puts "reset_order: the reset input falls before held_load can rise at the slow and fast corners"
+puts "reset_order: the reset input falls before held_load can rise at the slow and fast corners ([expr {[info exists ::env(ORDER_PARASITICS)] ? "sign-off's parasitics" : "own extraction"}])"
