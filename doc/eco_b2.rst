@@ -90,10 +90,16 @@ input must fall before that, at every corner, or the latch of the clock gate
 can pass a high enable and the reload happens after all. We take the AND's
 reset input from the net that clears the state flops (``net18491``), so the
 reset input sees the same edge as the flops' reset pins, and the decode adds
-a flop's clear-to-output delay and three gates. ``make b2-reset-order``
+a flop's clear-to-output delay and two gates (an OR3 and a NAND2). ``make b2-reset-order``
 reports both arrivals after rst_reg_n falls at the slow and fast corners,
-with the flops' clear arcs enabled, and fails if the latest fall of the reset
-input is not ahead of the earliest rise of ``held_load``. ``make
+with the flops' clear arcs enabled. It fails if the latest fall of the reset
+input is not ahead of the earliest rise of ``held_load`` at the AND's inputs,
+or if the latest fall through the reset input does not reach the clock gate's
+enable before the earliest rise through ``held_load``, which counts the AND's
+own arcs. It runs on its own extraction and, as ``make
+b2-reset-order-signoff``, on the parasitics of the sign-off run, since the
+flow's extraction and sign-off differ by up to 0.17 ns on this layout
+(:doc:`speed_grade`). ``make
 b2-reset-order-fails`` gives the reset input's wire 1 Mohm in the layout's
 parasitics and must see the check fail. The simulation sweeps, which have no
 delays, cannot show this hazard.
@@ -120,17 +126,17 @@ Spare gates
 -----------
 
 Twelve gates of three groups are used, each taken by ``flow/eco2.tcl`` as the
-nearest free spare of its type to its logic:
+nearest free spare of its type to its logic, by Manhattan distance:
 
 =====  =================================  ===================  ======================
 group  gates used                         distance             logic
 =====  =================================  ===================  ======================
-g07    AND2                               32 um from the       reset gate of
+g07    AND2                               39 um from the       reset gate of
                                           clock gate           ``held_load``
-g00    2 NAND2, 2 NOR2, INV, AND2, OR2    about 80 um from     decode of 0x0A
+g00    2 NAND2, 2 NOR2, INV, AND2, OR2    93 to 106 um from    decode of 0x0A
                                           the address buffers
-g01    NOR2, OR2, AND2, MUX2              about 10 um from     read data of bits 0
-                                          the read data flops  and 1
+g01    NOR2, OR2, AND2, MUX2              7 to 17 um from the  read data of bits 0
+                                          read data flops      and 1
 =====  =================================  ===================  ======================
 
 The other 47 groups are untouched, g07 keeps all but its AND2, and g00 and
@@ -158,8 +164,8 @@ Metal1 cannot stay as it is. In the grade's layout the router joined the two
 inputs of most spare gates to their tie net with a short Metal1 jog between
 the pins, and a used gate's inputs take different signals, so the jog must
 go. A touched net is also drawn again whole, and the router picks its Via1
-landings and Metal1 patches at the net's other pins again. Every new
-connection to a spare pin is a Via1 on the pin shape, with no Metal1 wire.
+landings and Metal1 patches at the net's other pins again. In the final DEF
+every new connection lands on its spare pin with a Via1 and no Metal1 wire.
 ``make b2-mask-compare`` compares B2's GDS with the grade's layer by layer and
 fails on any layer outside the list, which for that reason holds the nine
 layers Metal1 to Metal5 and Via1 to Via4.

@@ -191,9 +191,10 @@ rst_core_n     pix_ready and prop_tvalid low. The         The core fetches the c
                its held set.                              frame in progress is lost, and the
                                                           source starts again with pix_sof.
 rst_reg_n      reg_ack and reg_irq low, reg_rdata 0,      The register side loads the reset
-               registers at their reset values, a         values before it answers a fetch.
-               pending commit dropped. The core keeps     The domain leaves reset on the
-               running with its set.                      second rising edge of clk_reg.
+               registers at their reset values. A         values before it answers a fetch.
+               commit whose transfer has not begun is     COMMIT reads 0. The domain leaves
+               dropped, and one that has begun may        reset on the second rising edge of
+               still reach the core (see below).          clk_reg.
 =============  =========================================  ==================================
 
 Each reset must be held low for at least 100 ns with both clocks running

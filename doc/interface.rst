@@ -137,7 +137,8 @@ address  name        access  reset value  fields
 0x09     NOISE       RW      32           7:0 noise threshold ``Q``
 0x0A     VERSION     RO      1 in B1      3:0 metal fix, 31:4 zero. 1 in B1 and the
                                           135 MHz grade, 2 in B2. Not named in A and B,
-                                          so it reads 0 there
+                                          so it reads 0 there. No value lifts the second
+                                          commit after a register reset (see *Resets*)
 0x10     STATUS      RO      .            bit 0: core in reset, bit 1: commit pending
 0x11     EVENTS      W1C     0            bit 0: frame ended, bit 1: sof error,
                                           bit 2: eol error
