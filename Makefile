@@ -120,9 +120,10 @@ pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b bench-b1 xcheck xcheck-fails place equivalence \
   scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails \
-  bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts
+  bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts \
+  b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails
 
 include ci.mk
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/ci $(BUILD)/config_reset
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/b2 $(BUILD)/ci $(BUILD)/config_reset

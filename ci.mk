@@ -15,7 +15,8 @@ CI_WIDTH_function_b := 5
 CI_RUN_function_b := mutants-b
 
 CI_WIDTH_benches := 2
-CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 model-test cases-check xcheck xcheck-fails monitors monitors-fails
+CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails model-test cases-check \
+  xcheck xcheck-fails monitors monitors-fails
 
 CI_WIDTH_flow_a := 2
 CI_RUN_flow_a := place flow-netlist revb-place frozen-check frozen-check-fails equivalence scan-sim scan-sim-fails \
@@ -29,6 +30,7 @@ CI_RUN_flow_b := revb1-135-place revb1-135-equivalence early-b revb-check-floorp
 # A step starts once the steps that build what it reads have ended, and fails without running if one of them failed.
 # Two makes must never build the same stage or the patched tree at once, so what several steps share is built by one
 # step before the others start.
+# B2's steps share build/b2/tree and run in one lane, bench-b2-fails last, since it replaces the copy with B1's RTL.
 CI_AFTER_bench-b1 := eco1-tree
 CI_AFTER_bench-revb1-135 := eco1-tree
 CI_AFTER_flow-netlist := place
