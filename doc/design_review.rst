@@ -12,8 +12,13 @@ its ECO plan (``doc/eco_b1.rst``) and checked the change list against the RTL
 by simulation, and rows 40 to 43 from the review of the 135 MHz speed grade,
 which took the requirements, the plan and the speed grade notes
 (``doc/speed_grade.rst``), recomputed the budgets and swept the crossings in
-simulation. The design carries every fix listed, except row 40, whose fix is
-proposed and not yet in any layout. Runs are testbench runs
+simulation. Rows 44 to 48 come from the review of revision B2's plan before
+the change was made, and rows 49 to 53 from the review of B2's change
+document (``doc/eco_b2.rst``), which swept a register reset over a transfer
+at four clk_reg phases in simulation, on B1's and B2's ``rpe_config_cdc``,
+and evaluated the changed read logic of B2's netlist at all 256 addresses.
+The design carries every fix listed. Row 40 is fixed in B2 alone, and
+revisions A, B and B1 and the 1.3 speed grade keep it as an erratum. Runs are testbench runs
 (``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
 against the limits), the floorplan check (``scripts/check_floorplan``), the
 size check and the goals check.
@@ -354,13 +359,15 @@ size check and the goals check.
        8.695 ns, so every revision has the fault. The locked bench's
        reset_sweep asserts the reset 3 ns after a clk_reg edge and misses it.
      - medium
-     - Proposed: load the reset set only once the reset has released, which
-       passes the sweep on a copy. It changes the RTL of every revision, so
-       it waits for an RTL revision. Until then the SoC must commit again
-       after a register reset alone (:doc:`integration`, section Resets).
-       Open in ``signoff/pending``.
-     - make config-reset-sweep (fails, listed), make config-reset-sweep-fixed
-       (passes)
+     - Fixed in revision B2 at 135 MHz: the held set is reloaded only once
+       the reset has released (:doc:`eco_b2`). A, B, B1 and the 1.3 grade
+       keep the fault as an erratum, listed in ``signoff/pending``. On every
+       revision, B2 included, the SoC must commit again after a register
+       reset alone, because the release reloads the reset values and a later
+       core reset fetches them (:doc:`integration`, section Resets).
+     - make config-reset-sweep (fails on the tree, listed), make
+       b2-config-reset-sweep (passes), B2's bench run test=reg_reset with
+       config_reset_sweep, make bench-b2-fails
    * - 41
      - The integration notes gave no clock figures for the speed grade, whose
        mean register arrival is about 0.1 ns earlier than B's at the slow
@@ -388,3 +395,83 @@ size check and the goals check.
        how it follows from the slow one.
      - No test or run. The fault was in the text alone, and the fix is in
        the speed grade notes alone.
+   * - 44
+     - VERSION 2 could tell software that it may skip the second commit
+       after a register reset alone, yet the held set then holds the reset
+       values and a later core reset alone fetches them.
+     - medium
+     - The interface and integration notes state that no VERSION lifts the
+       second commit, next to VERSION in the register map too.
+     - B2's bench run test=registers with reset_refetch
+   * - 45
+     - The interface said that a register reset drops a pending commit and
+       the core keeps its set. With the fix, a transfer that has begun may
+       still reach the core.
+     - medium
+     - The interface restates the outcome: a transfer that has begun may
+       reach the core, which runs its previous set or the committed one,
+       whole, and COMMIT reads 0 after the release.
+     - B2's bench run test=reg_reset with config_reset_sweep
+   * - 46
+     - The grade's locked bench expects VERSION 1, so it cannot judge B2.
+     - low
+     - B2 is signed off with its own patched bench, and the locked bench
+       stays the judge of the 1.3 grade.
+     - make bench-b2, make bench-revb1-135
+   * - 47
+     - The AND at the clock gate's enable can race the sender's asynchronous
+       clear to LOAD at reset assertion, which no zero-delay sweep shows.
+     - medium
+     - The reset order check times both edges from rst_reg_n at the slow and
+       fast corners and fails if the order can invert.
+     - make b2-reset-order, b2-reset-order-signoff, b2-reset-order-fails
+   * - 48
+     - The status crossing clears its snapshot load on reset, the fault
+       window of row 40 depends on the core clock's phase too, and the
+       capture comes at the third core edge after the request.
+     - low
+     - The status sweeps run as regressions, the top-level sweeps step the
+       reset against both clocks, and the change document gives the capture
+       edge.
+     - B2's bench runs test=reset_sweep with status_reset_sweep and
+       test=core_reset with config_core_sweep
+   * - 49
+     - The change document described bench cases that the bench patch did
+       not yet hold, so make bench-b2-fails could not pass.
+     - high
+     - The bench patch holds the sweeps and the refetch case, and the design
+       file runs them.
+     - make bench-b2, make bench-b2-fails
+   * - 50
+     - The integration notes' reset table still said that a register reset
+       drops a pending commit and the core keeps its set, where a swept
+       reset let the core take the committed set at about 110 of 178
+       offsets a phase.
+     - medium
+     - The table takes the interface's outcome.
+     - No test or run. The fault was in the text alone.
+   * - 51
+     - Row 40 and the README tied the second commit to the fault, so a
+       reader could take B2 as lifting it.
+     - medium
+     - Row 40, the README and the register map say that the second commit
+       stays required on every revision.
+     - B2's bench run test=registers with reset_refetch
+   * - 52
+     - The reset order check compared the edges at the AND's inputs only,
+       on the flow's extraction, which differs from sign-off's by up to
+       0.17 ns on this layout, against a fast-corner margin of 0.196 ns.
+     - medium
+     - The check also compares the edges at the clock gate's enable, with
+       the AND's own arcs, and runs on sign-off's parasitics as B2's own
+       check.
+     - make b2-reset-order-signoff
+   * - 53
+     - The change document counted three gates in the state decode (the
+       netlist has two), gave a straight-line spare distance where the
+       script measures Manhattan distance, and claimed Via1 landings that no
+       run showed.
+     - low
+     - The document gives two gates, Manhattan distances and the landings as
+       read from the final DEF.
+     - No test or run. The fault was in the text alone.
