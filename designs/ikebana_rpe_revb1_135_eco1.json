@@ -73,10 +73,10 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=regions +also=orientation",
-      "+test=registers",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=reset_sweep",
+      "+test=registers +also=reset_refetch",
+      "+test=core_reset +also=config_core_sweep",
+      "+test=reg_reset +also=config_reset_sweep",
+      "+test=reset_sweep +also=status_reset_sweep",
       "+test=halves",
       "+test=small +also=false_pair",
       "+test=random +seed=1"
