@@ -288,3 +288,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 cells
      - ``r23_release_1_3.rst``
+   * - r24 B2 at 135 MHz, metal-only change
+     - 5cf1be7
+     - sign-off without record (b2_try2)
+     - +0.305
+     - 0.000
+     - +0.096 fast, +0.275 slow
+     - 0
+     - 0 (deck and router)
+     - 1,037,889 cells, 43 nets rerouted
+     - ``r24_b2_metal_fix.rst``
