@@ -289,7 +289,7 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 cells
      - ``r23_release_1_3.rst``
    * - r24 B2 at 135 MHz, metal-only change
-     - 5cf1be7
+     - 548c6f9
      - sign-off without record (b2_try2)
      - +0.305
      - 0.000
