@@ -44,6 +44,21 @@ ikebana_rpe_revb1_135,setup_slack_ns,0.304648
 ikebana_rpe_revb1_135,synth_cells,37714
 ikebana_rpe_revb1_135,timed_endpoints,44598
 ikebana_rpe_revb1_135,wire_length_um,3.00712e+06
+ikebana_rpe_revb1_135_eco1,bench_cycles_per_row,1024
+ikebana_rpe_revb1_135_eco1,bench_proposal_latency_cycles,376
+ikebana_rpe_revb1_135_eco1,cell_area_um2,1.03789e+06
+ikebana_rpe_revb1_135_eco1,core_area_um2,3.75685e+06
+ikebana_rpe_revb1_135_eco1,die_area_um2,3.84241e+06
+ikebana_rpe_revb1_135_eco1,excepted_endpoints,4282
+ikebana_rpe_revb1_135_eco1,exceptions,16
+ikebana_rpe_revb1_135_eco1,hold_slack_ns,0.096038
+ikebana_rpe_revb1_135_eco1,max_delays_ns,7.407
+ikebana_rpe_revb1_135_eco1,period_ns,7.407
+ikebana_rpe_revb1_135_eco1,power_mw,43.7478
+ikebana_rpe_revb1_135_eco1,setup_slack_ns,0.304648
+ikebana_rpe_revb1_135_eco1,synth_cells,37626
+ikebana_rpe_revb1_135_eco1,timed_endpoints,44598
+ikebana_rpe_revb1_135_eco1,wire_length_um,3.00803e+06
 ikebana_rpe_revb_eco1,bench_cycles_per_row,1024
 ikebana_rpe_revb_eco1,bench_proposal_latency_cycles,376
 ikebana_rpe_revb_eco1,cell_area_um2,1.03394e+06
