@@ -298,3 +298,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 1,037,889 cells, 43 nets rerouted
      - ``r24_b2_metal_fix.rst``
+   * - r25 release 1.4 record, B2 at 135 MHz
+     - 89eed86
+     - sign-off, record
+     - +0.305
+     - 0.000
+     - +0.096 fast, +0.275 slow
+     - 0
+     - 0 (deck and router)
+     - 1,037,889 cells, 43 nets rerouted
+     - ``r25_record_1_4.rst``
