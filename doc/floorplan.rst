@@ -270,7 +270,8 @@ spare output drives a net, or when a spare lies in a halo, a channel mouth or
 the notch. For a metal-only change it takes the list of spares that the change
 uses, and needs those to have every pin connected instead. The first such
 change, revision B1, uses 46 gates of the groups g00, g01, g11, g15, g16, g17
-and g21 (``doc/eco_b1.rst``).
+and g21 (``doc/eco_b1.rst``). Revision B2 at 135 MHz uses 12 gates of the
+speed grade's groups g00, g01 and g07 (``doc/eco_b2.rst``).
 
 Decap and fill
 --------------

@@ -32,6 +32,12 @@ register and cycle count is B1's, and ID and VERSION read as in B1. Each reset
 must still be held low for at least 100 ns, which at 7.407 ns is 14 cycles of
 clk_core, not 12. Its timing is derived in :doc:`speed_grade`.
 
+Revision B2 at 135 MHz (``ikebana_rpe_revb1_135_eco1``) is the speed grade
+with the register reset fix of :doc:`eco_b2`. It computes what the grade
+computes, VERSION reads 2, and a register reset during a configuration
+transfer leaves the core with its previous set or the committed one, whole
+(:doc:`interface`, section Resets).
+
 Notation
 --------
 
