@@ -211,8 +211,8 @@ pixel port it is taken once pix_ready is high, and on the register port the
 request is held and answered as described above.
 
 A transfer has begun once the sender has raised its request to the core.
-While the core runs, the request rises at the second clk_reg edge after the
-cycle with reg_ack of the write to COMMIT. In revisions A, B, B1 and the 135 MHz grade a register reset during a
+While the core runs, the request rises two clk_reg edges after the edge that
+raises reg_ack of the write to COMMIT. In revisions A, B, B1 and the 135 MHz grade a register reset during a
 transfer can instead leave the core with the reset values or a mix of the two
 sets (:doc:`design_review`, row 40). On every revision the core's set after a
 register reset alone is therefore not the one in the registers, and a later
