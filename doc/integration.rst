@@ -491,6 +491,11 @@ change are Metal1 to Metal5 and Via1 to Via4. For that SoC:
   (``build/views/b2_135/``), written at 7.407 ns. The LEF abstract, the pins
   and the spare map are A's, with B2's 12 used spares marked.
 
+The clocks, port paths, power (43.7 mW on the workload) and static drop
+(0.211% on VDD and 0.206% on VSS) are the grade's within the figures of the
+record run r25, since no clock cell, port path or register changed, and the
+insertion delays and mean arrivals of the previous section hold for B2.
+
 Views
 -----
 
