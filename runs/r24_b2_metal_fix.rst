@@ -52,6 +52,28 @@ Its goals read ``cells_added``, ``cells_removed``, ``cells_moved`` and
 nets and 13 that the router moved. That run used the first bench patch, which
 only expected VERSION 2.
 
+Changed nets
+------------
+
+Comparing the routing of every net in the grade's and B2's final DEFs gives
+the same 43 nets as sign-off's ``nets_rerouted``:
+
+* the 30 touched nets: the 12 new nets ``eco2_*``, ``held_load``
+  (``_06306_``), the register reset net ``net18491``, the address nets
+  ``net14779`` to ``net14786``, the D nets ``_06602_`` and ``_06620_``, and
+  the tie nets ``spare_g00_tie_net_0`` and ``_1``, ``spare_g01_tie_net_0`` to
+  ``_2`` and ``spare_g07_tie_net_1``,
+* 13 nets that the router moved to make room: ``_02841_``, ``_06488_``,
+  ``_06490_``, ``_06558_``, ``_06559_``, ``_06569_``, ``_06670_``,
+  ``net20748``, ``spare_g07_tie_net_2``, ``u_config_cdc.held_set[52]``,
+  ``u_status_cdc.snapshot[43]``, a bit of the tile store's touched stream,
+  and one leaf net of the clk_core tree (``clknet_leaf_282_clk_core``). The
+  tree's cells, places and sinks did not change (frozen ``clock_tree``, 0
+  changes), and clk_core's skew stays 0.189 ns.
+
+``spare_g00_tie_net_0`` is left with its tie cell alone, since all four of
+its NAND2 and NOR2 inputs are used.
+
 Before and after
 ----------------
 
