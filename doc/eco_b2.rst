@@ -61,7 +61,9 @@ held_from_commit`` in every reachable state. We take the AND form because it
 is exactly the function of one AND gate at the clock gate's enable, so the
 changed netlist can be proved equal to the RTL register by register. The OR
 form differs from it where the state is IDLE while reg_rst_n is low, which a
-proof that does not know the asynchronous clear cannot exclude.
+proof that does not know the asynchronous clear cannot exclude. With the OR
+form in the RTL, sign-off's equivalence check failed on the 65 ``held_set``
+flops of the same layout (run r24).
 
 The outcome at each phase in which rst_reg_n can fall:
 
