@@ -64,3 +64,16 @@ equals A's with 12 spares of 3 groups marked used::
 
     spare_map: 700 spare cells in 50 groups written to build/views/b2_135/ikebana_rpe.spares.csv, 12 used in 3 groups
     views-check-fails: 6 of 6 refusals seen
+
+CI
+--
+
+``.ci/run`` in a clean clone of commit 7cd45b6, which adds only documents
+and run records to 1fc6107, with HOME pointing at no folder, passed on the
+idle machine::
+
+    ci: bench-b2 passed in 289 s on CPUs 10,11
+    ci: b2-config-reset-sweep passed in 0 s on CPUs 10,11
+    ci: bench-b2-fails passed in 251 s on CPUs 10,11
+    ci: 33 steps in 19 min 6 s
+    ci: 33 passed, 0 failed
