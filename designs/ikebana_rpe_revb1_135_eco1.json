@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=dense",
       "+test=backpressure",
-      "+test=malformed",
+      "+test=malformed +also=status_first_copy",
       "+test=regions +also=orientation",
       "+test=registers +also=reset_refetch",
       "+test=core_reset +also=config_core_sweep",

@@ -12,7 +12,37 @@
    localparam string EXPECT_FILE = ".revb1.expect.hex";
    localparam string ALT_EXPECT_FILE = ".revb1.alt.expect.hex";
  `elsif RPE_REV_B
-@@ -2186,6 +2190,508 @@
+@@ -268,11 +272,28 @@
+     end
+   end
+ 
++  // While reg_clock_locked is set, clk_reg is made from clk_core rather than run at 20 ns. Its
++  // period is then exactly three core periods, and each of its edges falls a quarter of a core
++  // period after an edge of clk_core. The switch is made in a low phase, which it lengthens, so
++  // no short pulse is made.
++  bit reg_clock_locked;
++
+   initial begin
+     clk_reg = 1'b0;
++    reg_clock_locked = 1'b0;
+     #3.1;
+     forever begin
+-      #10.0 clk_reg = ~clk_reg;
++      #10.0 clk_reg = 1'b1;
++      #10.0 clk_reg = 1'b0;
++      if (reg_clock_locked) begin
++        #10.0;
++        while (reg_clock_locked) begin
++          @(posedge clk_core) #(period_ns / 4.0) clk_reg = 1'b1;
++          @(posedge clk_core);
++          @(negedge clk_core) #(period_ns / 4.0) clk_reg = 1'b0;
++          @(posedge clk_core);
++        end
++      end
+     end
+   end
+ 
+@@ -2186,6 +2207,614 @@
        $display("status sweep passed");
    endtask
  
@@ -498,9 +528,113 @@
 +    $display("reset values fetched after a register reset and a core reset");
 +  endtask
 +
++  // FIRST COUNTER COPY AFTER A REGISTER RESET
++  // A register reset clears both ends of the counter handshake, so the clk_reg edge at which
++  // FRAMES first shows the core's count again must follow from the release alone. With clk_reg
++  // locked to clk_core, the releases of a group keep one phase against both clocks, while the
++  // assertion moves by one core cycle from reset to reset and so meets every state of the
++  // handshake.
++  localparam int COPY_STEPS = 16;         // assertions, one core cycle apart
++  localparam int COPY_LAG = 16;           // clk_reg cycles a counter copy may lag the core
++
++  // Returns the edge after the release at which the bench takes the first read of FRAMES that
++  // gives the core's count. The reads run back to back from the first cycle after the release, or
++  // from the fourth when late is set. A request in any of the first three cycles is answered at
++  // the third edge, so only the fourth gives the other parity of edges.
++  task automatic first_copy_trial(input int step, input int place, input bit late, output int first);
++    logic [31:0] data;
++    bit          done;
++    int          hold_cycles;
++    int          release_cycles;
++    int          edge_index;
++    real         reg_period;
++    realtime     released_at;
++    string       what;
++
++    reg_period = 3.0 * period_ns;
++    hold_cycles = int'($ceil(min_reset_ns / period_ns)) + step;
++    release_cycles = 3 * ((hold_cycles - step + COPY_STEPS + 2) / 3) + place;
++    what = $sformatf("register reset of %0d core cycles released in core cycle %0d of clk_reg", hold_cycles,
++                     place);
++
++    // Both reset edges fall an eighth of a core period from the nearest edge of either clock.
++    @(posedge clk_reg);
++    #((release_cycles - hold_cycles + 0.375) * period_ns);
++    rst_reg_n = 1'b0;
++    reg_reset_started();
++    #(hold_cycles * period_ns);
++    rst_reg_n = 1'b1;
++    released_at = $realtime;
++    mirror_reset();
++
++    repeat (late ? 3 : 1)
++      @(posedge clk_reg);
++    reg_acquire_now();
++    first = 0;
++    while (first == 0) begin
++      reg_transfer(1'b0, A_FRAMES, 32'd0, data, done, 1'b1);
++      edge_index = int'($floor(($realtime - released_at) / reg_period)) + 1;
++      if (!done)
++        fail($sformatf("%s: read of FRAMES lost", what));
++      if (data == 32'(frames_ended))
++        first = edge_index;
++      else if (data != 32'd0)
++        fail($sformatf("%s: FRAMES reads %08h at edge %0d, the core holds %0d", what, data, edge_index,
++                       frames_ended));
++      // the domain leaves reset at edge 2, and a read is taken two edges after its copy
++      else if (edge_index > 2 + COPY_LAG + 2)
++        fail($sformatf("%s: FRAMES still reads 0 at edge %0d after the release", what, edge_index));
++    end
++    #(DRIVE_NS);
++    reg_idle();
++    @(posedge clk_reg);
++    reg_release();
++    repeat (8)
++      @(posedge clk_reg);
++  endtask
++
++  task automatic first_copy_sweep();
++    int    first [COPY_STEPS];
++    int    hold_cycles;
++    string group;
++    string text;
++
++    sweep_start();
++    tiny_setup();
++    tiny_quiet();
++    repeat (3)
++      tiny_frame();
++    settle_status();
++    reg_expect(A_FRAMES, 32'(frames_ended), "FRAMES before the register resets");
++
++    reg_clock_locked = 1'b1;
++    repeat (4)
++      @(posedge clk_reg);
++    hold_cycles = int'($ceil(min_reset_ns / period_ns));
++    for (int place = 0; place < 3; place++)
++      for (int late = 0; late < 2; late++) begin
++        group = $sformatf("release in core cycle %0d of clk_reg, reads from cycle %0d", place, late ? 4 : 1);
++        text = "";
++        for (int step = 0; step < COPY_STEPS; step++) begin
++          first_copy_trial(step, place, late[0], first[step]);
++          text = {text, $sformatf(" %0d", first[step])};
++        end
++        for (int step = 1; step < COPY_STEPS; step++)
++          if (first[step] != first[0])
++            fail($sformatf("%s: FRAMES first gave the count at edges%s after resets of %0d to %0d core cycles",
++                           group, text, hold_cycles, hold_cycles + COPY_STEPS - 1));
++        $display("%s: %s: FRAMES gives the count from edge %0d after each of %0d resets", test_name, group,
++                 first[0], COPY_STEPS);
++      end
++    reg_clock_locked = 1'b0;
++    repeat (4)
++      @(posedge clk_reg);
++    mon_finish(which_unused);
++  endtask
++
 +  function automatic bit sweep_name(input string name);
 +    return name == "config_reset_sweep" || name == "config_core_sweep" || name == "status_reset_sweep" ||
-+           name == "reset_refetch";
++           name == "reset_refetch" || name == "status_first_copy";
 +  endfunction
 +
 +  task automatic run_config_sweeps(input string name);
@@ -513,6 +647,8 @@
 +        status_sweep();
 +      "reset_refetch":
 +        reset_refetch();
++      "status_first_copy":
++        first_copy_sweep();
 +      default:
 +        fail($sformatf("unknown run %s", name));
 +    endcase
@@ -521,7 +657,7 @@
    // MAIN
    initial begin
      string text;
-@@ -2249,7 +2755,7 @@
+@@ -2249,7 +2878,7 @@
        "workload", "dense", "malformed", "regions", "small", "orientation", "false_pair": begin
          figures_valid = 1'b1;
          run_cases(1'b0);
@@ -530,7 +666,7 @@
            test_name = also_name;
            run_cases(1'b0);
            also_name = "";
-@@ -2282,6 +2788,11 @@
+@@ -2282,6 +2911,11 @@
        default:
          fail("unknown run");
      endcase
