@@ -318,3 +318,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 / 1,037,889 cells
      - ``r26_release_1_4.rst``
+   * - r27 release 1.4 again, B2's bench with status_first_copy
+     - c4f20c1
+     - release sign-off
+     - +1.615 / +0.905 / +0.802 / +0.305 / +0.305
+     - 0.000
+     - +0.050 / +0.085 / +0.085 / +0.096 / +0.096 fast
+     - 0
+     - 0 (deck and router)
+     - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 / 1,037,889 cells
+     - ``r27_release_1_4_bench.rst``
