@@ -73,6 +73,19 @@ copies refused.
 revision A's netlist identical to that of the frozen RTL (235,222 lines,
 35,163 cells).
 
+CI
+--
+
+``.ci/run`` in a clean clone of commit 347cc0a, which adds only documents
+and run records to c4f20c1, with HOME pointing at no folder, passed on the
+machine after the release run::
+
+    ci: bench-b2 passed in 256 s on CPUs 10,11
+    ci: b2-config-reset-sweep passed in 0 s on CPUs 10,11
+    ci: bench-b2-fails passed in 265 s on CPUs 10,11
+    ci: 33 steps in 18 min 39 s
+    ci: 33 passed, 0 failed
+
 Not checked
 -----------
 
