@@ -62,6 +62,7 @@ include flow/revb.mk
 include flow/eco1.mk
 include flow/revb1_135.mk
 include flow/b2.mk
+include flow/compact.mk
 include flow/signoff.mk
 include flow/views.mk
 

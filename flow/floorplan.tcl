@@ -92,13 +92,21 @@ make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 # NOTCH
-set notch [list [expr {$die_width - $notch_width}] [expr {$die_height - $notch_height}] $die_width $die_height]
-create_blockage -region $notch
-foreach layer $routing_layers {
-  create_obstruction -region $notch -layer $layer
+# An outline with a notch in its northeast corner (notch_width and notch_height above zero) gets a hard placement
+# blockage and a routing blockage on every layer there. A plain rectangle (both zero) gets neither.
+set has_notch [expr {$notch_width > 0 && $notch_height > 0}]
+set row_cuts {}
+if {$has_notch} {
+  set notch [list [expr {$die_width - $notch_width}] [expr {$die_height - $notch_height}] $die_width $die_height]
+  create_blockage -region $notch
+  foreach layer $routing_layers {
+    create_obstruction -region $notch -layer $layer
+  }
+  # Rows end one row short of the notch, because a rail on its edge gets no via up to the straps, which the notch cuts.
+  set row_cuts [list [list [lindex $notch 0] [expr {[lindex $notch 1] - $row_height}] $die_width $die_height]]
+} elseif {$notch_width != 0 || $notch_height != 0} {
+  flow::fail "a notch of $notch_width x $notch_height um is neither a notch nor none"
 }
-# Rows end one row short of the notch, because a rail on its edge gets no via up to the straps, which the notch cuts.
-set row_cuts [list [list [lindex $notch 0] [expr {[lindex $notch 1] - $row_height}] $die_width $die_height]]
 
 # MACROS
 set macros {}
@@ -116,8 +124,9 @@ foreach {group query} $macro_groups {
 
 proc snap {value step origin} { expr {$origin + floor(($value - $origin) / $step + 1e-9) * $step} }
 
-# The east stack hangs from the notch and is then lowered by whole rows onto the south core edge, so that no cells sit
-# between F1 and the die edge, where they could reach the proposal pins only up the narrow strip east of F1.
+# The east stack hangs from the notch (or, with no notch, from the north core edge) and is then lowered by whole rows
+# onto the south core edge, so that no cells sit between F1 and the die edge, where they could reach the proposal pins
+# only up the narrow strip east of F1.
 proc stack_bottom {stack top} {
   global banks block dbu row_height core_bottom back_gap channel_width
   set cursor $top
@@ -128,7 +137,7 @@ proc stack_bottom {stack top} {
   }
   return $y
 }
-set east_top [expr {$die_height - $notch_height - $macro_halo}]
+set east_top [expr {$has_notch ? $die_height - $notch_height - $macro_halo : $core_top - $macro_halo}]
 set east_drop [expr {floor(([stack_bottom $east_stack $east_top] - $core_bottom - $macro_halo) / $row_height + 1e-9) * $row_height}]
 set east_top [expr {$east_top - $east_drop}]
 
@@ -147,7 +156,7 @@ foreach {stack_name stack top x_side} [list \
     if {$x_side eq "left"} {
       set x [snap [expr {$core_left + $macro_halo}] $site_width 0]
     } else {
-      set x [snap [expr {$core_right - $macro_halo - $width}] $site_width 0]
+      set x [snap [expr {$core_right - $macro_halo - $east_gap - $width}] $site_width 0]
     }
     place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
     lappend placed [list $name $group $bank $orient $x $y $width $height]
@@ -245,7 +254,7 @@ foreach entry $placed {
   if {[$inst getOrient] ne $orient} { flow::fail "macro $name is [$inst getOrient], planned $orient" }
   if {[$box xMin] < $core_left * $dbu || [$box yMin] < $core_bottom * $dbu ||
       [$box xMax] > $core_right * $dbu || [$box yMax] > $core_top * $dbu} { flow::fail "macro $name leaves the core" }
-  if {[$box xMax] > [lindex $notch 0] * $dbu && [$box yMax] > [lindex $notch 1] * $dbu} { flow::fail "macro $name enters the notch" }
+  if {$has_notch && [$box xMax] > [lindex $notch 0] * $dbu && [$box yMax] > [lindex $notch 1] * $dbu} { flow::fail "macro $name enters the notch" }
   foreach other $placed {
     set other_name [lindex $other 0]
     if {$other_name eq $name} continue

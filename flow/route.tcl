@@ -1,7 +1,10 @@
 source flow/settings.tcl
 source flow/util.tcl
 set flow_dir $::env(FLOW_DIR)
-set stage_dir $flow_dir/route
+# A trial (FLOW_TRIAL set) runs this stage up to the repaired global routes in a folder of its own and stops there,
+# before any antenna repair or detailed route, to judge a floorplan.
+set trial [expr {[info exists ::env(FLOW_TRIAL)] && $::env(FLOW_TRIAL) ne ""}]
+set stage_dir $flow_dir/[expr {$trial ? "trial_route" : "route"}]
 file mkdir $stage_dir
 flow::read_timing $repair_corners
 flow::load cts
@@ -54,12 +57,14 @@ set die [$block getDieArea]
 set die_right [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}]
 set die_top [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]
 set strip [expr {$core_margin_x + $macro_halo}]
-foreach region [list [list 0 0 $strip $die_top] [list [expr {$die_right - $strip}] 0 $die_right $die_top]] {
+foreach region [list [list 0 0 $strip $die_top] [list [expr {$die_right - $strip - $east_gap}] 0 $die_right $die_top]] {
   set_global_routing_region_adjustment $region -layer Metal2 -adjustment $edge_strip_adjustment
 }
 file delete $stage_dir/congestion.rpt $stage_dir/congestion_repaired.rpt
-global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose
-flow::check_overflow $stage_dir/congestion.rpt
+# A trial keeps going past overflow, so that its reports show the timing and the congestion together.
+set overflow_flags [expr {$trial ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion.rpt -verbose {*}$overflow_flags
+if {!$trial} { flow::check_overflow $stage_dir/congestion.rpt }
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
@@ -68,10 +73,17 @@ repair_design
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion_repaired.rpt -verbose
-flow::check_overflow $stage_dir/congestion_repaired.rpt
+global_route -congestion_iterations 100 -congestion_report_file $stage_dir/congestion_repaired.rpt -verbose {*}$overflow_flags
+if {!$trial} { flow::check_overflow $stage_dir/congestion_repaired.rpt }
 estimate_parasitics -global_routing
 flow::check_sram_clock $stage_dir/sram_clock.rpt
+if {$trial} {
+  flow::report_stage $stage_dir
+  flow::save trial_route
+  flow::check_overflow $stage_dir/congestion.rpt
+  flow::check_overflow $stage_dir/congestion_repaired.rpt
+  exit
+}
 
 # ANTENNAS ON GLOBAL ROUTES
 repair_antennas $antenna_cell -ratio_margin $antenna_margin

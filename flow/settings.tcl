@@ -26,6 +26,7 @@ set notch_height 525.2
 set macro_halo 10.0
 set channel_keepout 0.0                 ;# beyond the halo along each pin edge; the derived widths need none
 set back_gap 10.0                       ;# between back-to-back macros
+set east_gap 0.0                        ;# between the east stack's halo and the core edge
 set row_min_width 20.0
 set utilization_max 0.52                ;# revision A aims at 0.48 at freeze, revision B reaches about 0.52
 set channel_width(CS) 57.8

@@ -14,10 +14,28 @@ set dbu [$block getDbUnitsPerMicron]
 # are FIRM (FIXED in DEF) on two neighbouring rows at the grid point, every input is tied low through tie cells of at most
 # spare_tie_fanout loads, outputs stay open, and cells and tie nets are dont_touch.
 lassign [flow::spare_band] band_left band_bottom band_right band_top
-set pitch_x [expr {($band_right - $band_left) / double($spare_columns)}]
-set pitch_y [expr {($band_top - $band_bottom) / double($spare_rows)}]
-puts [format "spare band %.2f %.2f %.2f %.2f um, %d x %d groups, pitch %.1f x %.1f um" \
-  $band_left $band_bottom $band_right $band_top $spare_columns $spare_rows $pitch_x $pitch_y]
+set spare_regions [list [list band $band_left $band_bottom $band_right $band_top $spare_columns $spare_rows]]
+# An outline with no notch also takes groups in the northeast corner: the rows east of the band above the east stack's
+# halo, to the core's east edge.
+if {[info exists spare_northeast]} {
+  lassign $spare_northeast ne_columns ne_rows
+  set ne_bottom 0.0
+  set core_east 0.0
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock] && [$box xMin] / double($dbu) >= $band_right} {
+      set ne_bottom [expr {max($ne_bottom, [$box yMax] / double($dbu) + $macro_halo)}]
+    }
+  }
+  foreach row [$block getRows] { set core_east [expr {max($core_east, [[$row getBBox] xMax] / double($dbu))}] }
+  if {$ne_bottom == 0.0} { flow::fail "no east stack below the northeast corner" }
+  lappend spare_regions [list northeast $band_right $ne_bottom $core_east $band_top $ne_columns $ne_rows]
+}
+foreach region $spare_regions {
+  lassign $region region_name left bottom right top columns rows
+  puts [format "spare %s %.2f %.2f %.2f %.2f um, %d x %d groups, pitch %.1f x %.1f um" $region_name \
+    $left $bottom $right $top $columns $rows [expr {($right - $left) / double($columns)}] [expr {($top - $bottom) / double($rows)}]]
+}
 
 proc row_at {x y} {
   foreach row [[ord::get_db_block] getRows] {
@@ -57,64 +75,69 @@ if {$tie_master eq "NULL"} { flow::fail "no tie cell $spare_tie_cell" }
 set groups 0
 set cells 0
 set map [open $stage_dir/spares.txt w]
-for {set row 0} {$row < $spare_rows} {incr row} {
-  for {set column 0} {$column < $spare_columns} {incr column} {
-    set group [format g%02d $groups]
-    set x [expr {round(($band_left + ($column + 0.5) * $pitch_x) * $dbu)}]
-    set y [expr {round(($band_bottom + ($row + 0.5) * $pitch_y) * $dbu)}]
-    # Gates on the row of the grid point, the flop and the tie cells on the row above.
-    set gate_masters {}
-    set gate_names {}
-    set flop_masters {}
-    set flop_names {}
-    foreach {kind master_name count} $spare_mix {
-      set master [$db findMaster $master_name]
-      if {$master eq "NULL"} { flow::fail "no spare master $master_name" }
-      for {set index 0} {$index < $count} {incr index} {
-        if {[$master isSequential]} {
-          lappend flop_masters $master
-          lappend flop_names spare_${group}_${kind}_$index
-        } else {
-          lappend gate_masters $master
-          lappend gate_names spare_${group}_${kind}_$index
+foreach region $spare_regions {
+  lassign $region region_name region_left region_bottom region_right region_top region_columns region_rows
+  set pitch_x [expr {($region_right - $region_left) / double($region_columns)}]
+  set pitch_y [expr {($region_top - $region_bottom) / double($region_rows)}]
+  for {set row 0} {$row < $region_rows} {incr row} {
+    for {set column 0} {$column < $region_columns} {incr column} {
+      set group [format g%02d $groups]
+      set x [expr {round(($region_left + ($column + 0.5) * $pitch_x) * $dbu)}]
+      set y [expr {round(($region_bottom + ($row + 0.5) * $pitch_y) * $dbu)}]
+      # Gates on the row of the grid point, the flop and the tie cells on the row above.
+      set gate_masters {}
+      set gate_names {}
+      set flop_masters {}
+      set flop_names {}
+      foreach {kind master_name count} $spare_mix {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL"} { flow::fail "no spare master $master_name" }
+        for {set index 0} {$index < $count} {incr index} {
+          if {[$master isSequential]} {
+            lappend flop_masters $master
+            lappend flop_names spare_${group}_${kind}_$index
+          } else {
+            lappend gate_masters $master
+            lappend gate_names spare_${group}_${kind}_$index
+          }
         }
       }
-    }
-    set inputs 0
-    foreach master [concat $gate_masters $flop_masters] {
-      foreach mterm [$master getMTerms] {
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr inputs }
+      set inputs 0
+      foreach master [concat $gate_masters $flop_masters] {
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { incr inputs }
+        }
       }
-    }
-    set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
-    for {set index 0} {$index < $ties} {incr index} {
-      lappend flop_masters $tie_master
-      lappend flop_names spare_${group}_tie_$index
-    }
-    set spares [concat [place_run $group $gate_masters $gate_names $x $y] \
-                       [place_run $group $flop_masters $flop_names $x [expr {$y + round($row_height * $dbu)}]]]
-    # Inputs in the order of the cells, in runs of spare_tie_fanout on each tie cell.
-    set tie_cells [lrange $spares end-[expr {$ties - 1}] end]
-    set loads {}
-    foreach inst [lrange $spares 0 end-$ties] {
-      foreach iterm [$inst getITerms] {
-        set mterm [$iterm getMTerm]
-        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { lappend loads $iterm }
+      set ties [expr {($inputs + $spare_tie_fanout - 1) / $spare_tie_fanout}]
+      for {set index 0} {$index < $ties} {incr index} {
+        lappend flop_masters $tie_master
+        lappend flop_names spare_${group}_tie_$index
       }
-    }
-    foreach tie $tie_cells index [lsearch -all $tie_cells *] {
-      set net [odb::dbNet_create $block spare_${group}_tie_net_$index]
-      foreach mterm [[$tie getMaster] getMTerms] {
-        if {[$mterm getIoType] eq "OUTPUT"} { [$tie findITerm [$mterm getName]] connect $net }
+      set spares [concat [place_run $group $gate_masters $gate_names $x $y] \
+                         [place_run $group $flop_masters $flop_names $x [expr {$y + round($row_height * $dbu)}]]]
+      # Inputs in the order of the cells, in runs of spare_tie_fanout on each tie cell.
+      set tie_cells [lrange $spares end-[expr {$ties - 1}] end]
+      set loads {}
+      foreach inst [lrange $spares 0 end-$ties] {
+        foreach iterm [$inst getITerms] {
+          set mterm [$iterm getMTerm]
+          if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} { lappend loads $iterm }
+        }
       }
-      foreach iterm [lrange $loads [expr {$index * $spare_tie_fanout}] [expr {($index + 1) * $spare_tie_fanout - 1}]] { $iterm connect $net }
+      foreach tie $tie_cells index [lsearch -all $tie_cells *] {
+        set net [odb::dbNet_create $block spare_${group}_tie_net_$index]
+        foreach mterm [[$tie getMaster] getMTerms] {
+          if {[$mterm getIoType] eq "OUTPUT"} { [$tie findITerm [$mterm getName]] connect $net }
+        }
+        foreach iterm [lrange $loads [expr {$index * $spare_tie_fanout}] [expr {($index + 1) * $spare_tie_fanout - 1}]] { $iterm connect $net }
+      }
+      foreach inst $spares {
+        lassign [$inst getLocation] ix iy
+        puts $map [format "%s %s %s %.2f %.2f" $group [$inst getName] [[$inst getMaster] getName] [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]]
+      }
+      incr cells [llength $spares]
+      incr groups
     }
-    foreach inst $spares {
-      lassign [$inst getLocation] ix iy
-      puts $map [format "%s %s %s %.2f %.2f" $group [$inst getName] [[$inst getMaster] getName] [expr {$ix / double($dbu)}] [expr {$iy / double($dbu)}]]
-    }
-    incr cells [llength $spares]
-    incr groups
   }
 }
 close $map

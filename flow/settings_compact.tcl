@@ -1,0 +1,62 @@
+# COMPACT DERIVATIVE OF REVISION B2 AT 135 MHZ
+# ikebana_rpe_revb2_135_compact is B2's function with clk_core at 7.407 ns in a plain rectangle of at most 3.15 mm2.
+# Its floorplan is planned by the floorplan stage from these settings, read after flow/settings.tcl; every figure
+# below is derived in doc/compact.rst. Revision A's settings stay as they are.
+set core_period_ns 7.407
+if {![info exists ::env(RPE_CORE_PERIOD_NS)] || $::env(RPE_CORE_PERIOD_NS) != $core_period_ns} {
+  puts "FLOW-FAIL: the compact derivative's stages need RPE_CORE_PERIOD_NS = $core_period_ns"
+  exit 1
+}
+
+# OUTLINE
+# 402 rows hold the west stack as built; 4,212 sites are the widest die under 3,150,000 um2 at that height.
+set die_width 2041.92                   ;# 4,212 sites and two margins: 2,041.92 x 1,542.24 um = 3,149,130 um2
+set die_height 1542.24                  ;# 402 rows and two margins
+set notch_width 0.0                     ;# a plain rectangle
+set notch_height 0.0
+set utilization_max 0.66                ;# scan-inserted netlist over the placeable core; about 0.63 expected
+set east_gap 10.0                       ;# a strip for the vertical nets between the northeast corner and the east channels
+
+# PINS
+# Same sides and order as revision A. The band runs from x = 814.64 to 1,308.56 um (0.399 to 0.641 of the width),
+# so the south shares are taken inside it.
+set pin_groups {
+  pixel    left   {channel CS} {pix_valid pix_ready pix_data[*] pix_sof pix_eol}
+  proposal right  {channel F}  {prop_tvalid prop_tready prop_tdata[*] prop_tlast}
+  register bottom {share 0.41 0.55} {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] reg_irq}
+  clock    bottom {share 0.56 0.58} {clk_core clk_reg rst_core_n rst_reg_n}
+  scan     bottom {share 0.59 0.63} {scan_en scan_mode scan_in[*] scan_out[*]}
+}
+
+# SPARE CELLS
+# Three columns of ten over the band and four columns of three over the northeast corner: the outer band columns stand
+# 82 um inside the band, clear of the 40 um channel mouths, and every point of the two regions lies within
+# spare_distance_max of a group.
+set spare_columns 3
+set spare_rows 10
+set spare_northeast {4 3}
+set spare_distance_max 125.0
+
+# PLACEMENT
+# B's logic is in, so the association needs no room to grow.
+set assoc_padding 0
+set place_density 0.66                  ;# the placer's least feasible density, about 0.663
+
+# ROUTING
+# The grade's reserves (flow/settings_revb1_135.tcl).
+set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.05}
+
+# SLACK BY CLASS
+# The grade's classes and the classes of the derivative's placement plan (doc/compact.rst), reported at every stage.
+set slack_class_limit 2.0
+set slack_classes {
+  table_read_enable  {u_region_merge.s3_*}   {*u_table_bank*/A_MEN *u_table_bank*/A_REN *u_table_bank*/A_ADDR*}
+  tile_read_vote     {*u_tile_store*}        {u_region_merge.s3_vote*}
+  pair_path          {u_assoc.queue_score*}  {u_scorer.bin_pair*}
+  queue_to_estimate  {u_assoc.queue_score*}  {u_scorer.estimate*}
+  association_loop   {*}                     {u_assoc.window_* u_assoc.current_run* u_assoc.previous_* u_assoc.current_here* u_assoc.g_queue*}
+  running_record     {*}                     {u_region_merge.running_record*}
+  sram_read          {*u_sram/*}             {*}
+  sram_input         {*}                     {*u_sram/*}
+  prop_tready        {prop_tready}           {*}
+}
