@@ -63,6 +63,7 @@ include flow/eco1.mk
 include flow/revb1_135.mk
 include flow/b2.mk
 include flow/compact.mk
+include flow/compact_checks.mk
 include flow/signoff.mk
 include flow/views.mk
 

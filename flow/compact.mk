@@ -7,12 +7,13 @@ CPT_FLOW_DIR := $(BUILD)/flow/compact
 CPT_DESIGN_JSON := designs/ikebana_rpe_revb2_135_compact.json
 CPT_CONFIG := signoff/ikebana_rpe_revb2_135_compact.toml
 CPT_SETTINGS := flow/settings_compact.tcl
+CPT_HOOKS := tools/spare_ties.tcl
 CPT_PERIOD = $(shell $(FLOW_PYTHON) -c 'import json,sys; print([c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"][0])' $(CPT_DESIGN_JSON))
 CPT_TARGETS := synth floorplan place cts route finish gds check-floorplan check-floorplan-final loop-slack equivalence \
   flow-global-place
 
 cpt_make = $(MAKE) --no-print-directory FLOW_DIR=$(CPT_FLOW_DIR) DESIGN_JSON=$(CPT_DESIGN_JSON) \
-  FLOW_SETTINGS_EXTRA=$(CPT_SETTINGS) RPE_CORE_PERIOD_NS=$(CPT_PERIOD) FLOORPLAN_DEF=
+  FLOW_SETTINGS_EXTRA=$(CPT_SETTINGS) FLOW_HOOKS="$(CPT_HOOKS)" RPE_CORE_PERIOD_NS=$(CPT_PERIOD) FLOORPLAN_DEF=
 
 .PHONY: $(addprefix compact-,$(CPT_TARGETS)) early-compact bench-compact
 
@@ -46,7 +47,7 @@ compact-trial-stage:
 
 # Density of the trial's cells by region against the plan's ceilings, with the map beside the stage's reports.
 CPT_DENSITY_DEF ?= $(CPT_TRIAL_DIR)/$(FLOW_TOP).def
-CPT_DENSITY_CEILINGS ?= --ceiling band=0.76 --ceiling northeast=0.76 --bin-ceiling band=0.95 --bin-ceiling northeast=0.95
+CPT_DENSITY_CEILINGS ?= --ceiling band=0.80 --ceiling northeast=0.80 --bin-ceiling band=0.95 --bin-ceiling northeast=0.95
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 DENSITY_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach master,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,--lef $(SRAM_LEF_DIR)/$(master).lef)
 

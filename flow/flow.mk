@@ -5,7 +5,9 @@ FLOW_TOP := ikebana_rpe
 FLOW_SDC := constraints/ikebana_rpe.func.sdc
 # A revision may add settings of its own, read after flow/settings.tcl and keyed with it.
 FLOW_SETTINGS_EXTRA ?=
-FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS_EXTRA) flow/util.tcl flow/flow.mk tools/tools.mk
+# Hook scripts that a revision's settings source join its stage keys too.
+FLOW_HOOKS ?=
+FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS_EXTRA) $(FLOW_HOOKS) flow/util.tcl flow/flow.mk tools/tools.mk
 FLOW_PYTHON ?= python3
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 

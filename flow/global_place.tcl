@@ -21,6 +21,15 @@ if {[llength $assoc_cells]} {
   set_placement_padding -instances [get_cells $assoc_cells] -left $assoc_padding -right $assoc_padding
 }
 
+# TIE CELLS
+# With tie_separation set, each constant input gets a tie cell of its own, placed with it, in place of the buffer tree
+# from one tie cell that every later repair builds again, so that no cells are added once the routes are planned.
+if {[info exists tie_separation]} {
+  foreach port {sg13g2_tiehi/L_HI sg13g2_tielo/L_LO} {
+    repair_tie_fanout -separation $tie_separation $port
+  }
+}
+
 # Scan inputs stay open until stitching, so the check for unconstrained endpoints waits for that stage.
 global_placement -timing_driven -density $place_density
 flow::save global_place

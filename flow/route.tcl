@@ -48,6 +48,11 @@ global_connect
 detailed_placement
 check_placement -verbose
 
+# HOOKS
+if {[info exists route_hooks]} {
+  foreach hook $route_hooks { source $hook }
+}
+
 # GLOBAL ROUTE
 foreach {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -57,7 +62,14 @@ set die [$block getDieArea]
 set die_right [expr {[$die xMax] / double([$block getDbUnitsPerMicron])}]
 set die_top [expr {[$die yMax] / double([$block getDbUnitsPerMicron])}]
 set strip [expr {$core_margin_x + $macro_halo}]
-foreach region [list [list 0 0 $strip $die_top] [list [expr {$die_right - $strip - $east_gap}] 0 $die_right $die_top]] {
+set strips [list [list 0 0 $strip $die_top] [list [expr {$die_right - $strip}] 0 $die_right $die_top]]
+# With an east gap, its rows hold cells, so only the core margin and the east stack's outer halo are free of pins.
+if {$east_gap > 0} {
+  set east_edge [expr {$die_right - $strip - $east_gap}]
+  set strips [list [lindex $strips 0] [list [expr {$die_right - $core_margin_x}] 0 $die_right $die_top] \
+    [list [expr {$east_edge - $macro_halo}] 0 $east_edge $die_top]]
+}
+foreach region $strips {
   set_global_routing_region_adjustment $region -layer Metal2 -adjustment $edge_strip_adjustment
 }
 file delete $stage_dir/congestion.rpt $stage_dir/congestion_repaired.rpt

@@ -15,7 +15,7 @@ set die_height 1542.24                  ;# 402 rows and two margins
 set notch_width 0.0                     ;# a plain rectangle
 set notch_height 0.0
 set utilization_max 0.66                ;# scan-inserted netlist over the placeable core; about 0.63 expected
-set east_gap 10.0                       ;# a strip for the vertical nets between the northeast corner and the east channels
+set east_gap 40.0                       ;# rows for the vertical nets between the northeast corner and the east channels
 
 # PINS
 # Same sides and order as revision A. The band runs from x = 814.64 to 1,308.56 um (0.399 to 0.641 of the width),
@@ -23,9 +23,9 @@ set east_gap 10.0                       ;# a strip for the vertical nets between
 set pin_groups {
   pixel    left   {channel CS} {pix_valid pix_ready pix_data[*] pix_sof pix_eol}
   proposal right  {channel F}  {prop_tvalid prop_tready prop_tdata[*] prop_tlast}
-  register bottom {share 0.41 0.55} {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] reg_irq}
-  clock    bottom {share 0.56 0.58} {clk_core clk_reg rst_core_n rst_reg_n}
-  scan     bottom {share 0.59 0.63} {scan_en scan_mode scan_in[*] scan_out[*]}
+  register bottom {share 0.41 0.54} {reg_req reg_we reg_addr[*] reg_wdata[*] reg_ack reg_rdata[*] reg_irq}
+  clock    bottom {share 0.55 0.57} {clk_core clk_reg rst_core_n rst_reg_n}
+  scan     bottom {share 0.58 0.61} {scan_en scan_mode scan_in[*] scan_out[*]}
 }
 
 # SPARE CELLS
@@ -40,11 +40,16 @@ set spare_distance_max 125.0
 # PLACEMENT
 # B's logic is in, so the association needs no room to grow.
 set assoc_padding 0
-set place_density 0.66                  ;# the placer's least feasible density, about 0.663
+set tie_separation 0.5                  ;# a tie cell beside each constant input
+set place_density 0.68
 
 # ROUTING
-# The grade's reserves (flow/settings_revb1_135.tcl).
+# The grade's reserves (flow/settings_revb1_135.tcl). Repair on the global routes keeps the 0.17 ns by which the
+# grade's own extraction read its worst path optimistic against sign-off.
 set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.05}
+set grt_setup_margin 0.2
+set spare_tie_via_only 1
+set route_hooks {tools/spare_ties.tcl}
 
 # SLACK BY CLASS
 # The grade's classes and the classes of the derivative's placement plan (doc/compact.rst), reported at every stage.

@@ -154,7 +154,9 @@ def main():
             name = region(column, row)
             area_free, area_used = totals.get(name, (0.0, 0.0))
             totals[name] = (area_free + free[index], area_used + used[index])
-            if free[index] >= 0.5 * step * step:
+            # Only bins that lie wholly on rows count for the fullest bin, since a bin cut by a halo or a region edge
+            # holds cells that stand on its neighbour's rows.
+            if free[index] >= 0.9 * step * step:
                 density = used[index] / free[index]
                 if density > fullest.get(name, (0.0,))[0]:
                     fullest[name] = (density, column * step, row * step)
