@@ -13,6 +13,14 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 proc box_of {object} { list [$object xMin] [$object yMin] [$object xMax] [$object yMax] }
+proc microns {box} {
+  global dbu
+  format "%.2f %.2f %.2f %.2f um" {*}[lmap value $box { expr {$value / double($dbu)} }]
+}
+proc layer_of {obstruction} {
+  set layer [[$obstruction getBBox] getTechLayer]
+  expr {$layer eq "NULL" ? "no layer" : [$layer getName]}
+}
 
 # Signal wires as the DEF's NETS section gives them: name, layer and the box of each segment.
 # The database's wire objects give no shapes in this release, so the text is read.
@@ -147,37 +155,76 @@ puts [format "placeable core %.0f um2, scan-inserted netlist %.0f um2, utilizati
   $placeable $netlist_area [expr {100 * $utilization}] $placed_area [expr {100 * $placed_area / $placeable}]]
 if {$utilization > $utilization_max} { fault [format "utilization %.1f%% is over %.1f%%" [expr {100 * $utilization}] [expr {100 * $utilization_max}]] }
 
-# NOTCH
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "UNPLACED" && [overlaps [box_of [$inst getBBox]] $notch]} { fault "instance [$inst getName] lies in the notch" }
+# BLOCKAGES
+proc covers_nothing {box} {
+  lassign $box x0 y0 x1 y1
+  expr {$x1 <= $x0 || $y1 <= $y0 || ![overlaps $box $::die]}
 }
-set hard 0
 foreach blockage [$block getBlockages] {
   set box [box_of [$blockage getBBox]]
-  if {![$blockage isSoft] && [lindex $box 0] <= [lindex $notch 0] && [lindex $box 1] <= [lindex $notch 1] &&
-      [lindex $box 2] >= [lindex $notch 2] && [lindex $box 3] >= [lindex $notch 3]} { set hard 1 }
+  if {[covers_nothing $box]} { fault "placement blockage at [microns $box] covers nothing"; continue }
+  if {[$blockage getMaxDensity] > 0} { puts [format "partial placement blockage at %s, at most %.0f%% full" [microns $box] [$blockage getMaxDensity]] }
 }
-if {!$hard} { fault "the notch has no hard placement blockage" }
-foreach layer $routing_layers {
-  set covered 0
-  foreach obstruction [$block getObstructions] {
-    set box [box_of [$obstruction getBBox]]
-    if {[[$obstruction getBBox] getTechLayer] ne "NULL" && [[[$obstruction getBBox] getTechLayer] getName] eq $layer &&
-        [lindex $box 0] <= [lindex $notch 0] && [lindex $box 1] <= [lindex $notch 1] &&
-        [lindex $box 2] >= [lindex $notch 2] && [lindex $box 3] >= [lindex $notch 3]} { set covered 1 }
+foreach obstruction [$block getObstructions] {
+  set box [box_of [$obstruction getBBox]]
+  if {[covers_nothing $box]} { fault "routing blockage at [microns $box] on [layer_of $obstruction] covers nothing" }
+}
+
+# NOTCH
+set has_notch [expr {$notch_width > 0 && $notch_height > 0}]
+if {$has_notch} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "UNPLACED" && [overlaps [box_of [$inst getBBox]] $notch]} { fault "instance [$inst getName] lies in the notch" }
   }
-  if {!$covered} { fault "the notch has no routing blockage on $layer" }
-}
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach sbox [$swire getWires] {
-      if {[overlaps [box_of $sbox] $notch]} { fault "supply shape of [$net getName] in the notch at [box_of $sbox]"; break }
+  set hard 0
+  foreach blockage [$block getBlockages] {
+    set box [box_of [$blockage getBBox]]
+    if {![$blockage isSoft] && [lindex $box 0] <= [lindex $notch 0] && [lindex $box 1] <= [lindex $notch 1] &&
+        [lindex $box 2] >= [lindex $notch 2] && [lindex $box 3] >= [lindex $notch 3]} { set hard 1 }
+  }
+  if {!$hard} { fault "the notch has no hard placement blockage" }
+  foreach layer $routing_layers {
+    set covered 0
+    foreach obstruction [$block getObstructions] {
+      set box [box_of [$obstruction getBBox]]
+      if {[[$obstruction getBBox] getTechLayer] ne "NULL" && [[[$obstruction getBBox] getTechLayer] getName] eq $layer &&
+          [lindex $box 0] <= [lindex $notch 0] && [lindex $box 1] <= [lindex $notch 1] &&
+          [lindex $box 2] >= [lindex $notch 2] && [lindex $box 3] >= [lindex $notch 3]} { set covered 1 }
+    }
+    if {!$covered} { fault "the notch has no routing blockage on $layer" }
+  }
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[overlaps [box_of $sbox] $notch]} { fault "supply shape of [$net getName] in the notch at [box_of $sbox]"; break }
+      }
     }
   }
-}
-foreach segment [routed_segments $def_file] {
-  lassign $segment name layer box
-  if {[overlaps $box $notch]} { fault "wire of $name on $layer in the notch at $box" }
+  foreach segment [routed_segments $def_file] {
+    lassign $segment name layer box
+    if {[overlaps $box $notch]} { fault "wire of $name on $layer in the notch at $box" }
+  }
+} elseif {$notch_width != 0 || $notch_height != 0} {
+  fault "a notch of $notch_width x $notch_height um is neither a notch nor none"
+} else {
+  # Halos alone, no routing blockage
+  set halo_boxes {}
+  foreach inst $macros {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [box_of [$blockage getBBox]]
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0 || [covers_nothing $box]} continue
+    set matched 0
+    foreach halo_box $halo_boxes {
+      if {[tcl::mathfunc::max {*}[lmap a $box b $halo_box { expr {abs($a - $b)} }]] <= 1} { set matched 1; break }
+    }
+    if {!$matched} { fault "hard placement blockage at [microns $box] is no macro halo" }
+  }
+  foreach obstruction [$block getObstructions] {
+    fault "routing blockage at [microns [box_of [$obstruction getBBox]]] on [layer_of $obstruction] in an outline with no notch"
+  }
 }
 
 # ROUTING LAYERS
@@ -326,7 +373,8 @@ if {$chained != $scan_flops} { fault "$chained of $scan_flops scan flops are on 
 
 # SPARE CELLS
 # Every planned group is there with its mix, each spare input is driven by a tie cell of its own group, outputs are
-# open, no spare lies under a macro halo, in the notch or in a channel mouth, and no spare flop is on a chain.
+# open, no spare lies under a macro halo, in the notch or in a channel mouth, every group lies in its spare region, and
+# no spare flop is on a chain.
 set planned_mix {}
 set planned_inputs 0
 foreach {kind master_name count} $spare_mix {
@@ -349,6 +397,7 @@ if {[info exists ::env(CHECK_USED_SPARES)]} {
   if {![llength $used_spares]} { fault "the list of used spares $::env(CHECK_USED_SPARES) is empty" }
 }
 set used_seen 0
+set tied_inputs {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![string match $spare_pattern $name]} continue
@@ -379,6 +428,7 @@ foreach inst [$block getInsts] {
     set net [$iterm getNet]
     if {[$mterm getIoType] eq "INPUT"} {
       if {$net eq "NULL"} { fault "spare input $name/[$mterm getName] floats"; continue }
+      lappend tied_inputs $iterm
       set drivers [lmap pin [$net getITerms] { expr {[$pin isOutputSignal] ? $pin : [continue]} }]
       if {[llength $drivers] != 1 || [[[lindex $drivers 0] getInst] getMaster] ne [$db findMaster $spare_tie_cell] ||
           ![string match spare_${group}_* [[[lindex $drivers 0] getInst] getName]]} {
@@ -392,6 +442,7 @@ foreach inst [$block getInsts] {
 if {$used_seen != [llength $used_spares]} { fault "[llength $used_spares] spares listed as used, $used_seen of them found" }
 if {[llength $used_spares]} { puts "spare cells used by the change: $used_seen" }
 set expected_groups [expr {$spare_columns * $spare_rows}]
+if {[info exists spare_northeast]} { incr expected_groups [expr {[lindex $spare_northeast 0] * [lindex $spare_northeast 1]}] }
 for {set index 0} {$index < $expected_groups} {incr index} {
   set group [format g%02d $index]
   if {![dict exists $spare_groups $group]} { fault "spare group $group is missing"; continue }
@@ -430,6 +481,38 @@ foreach stack [list $west_stack $east_stack] {
     set previous [list $group $bank $orient $channel]
   }
 }
+
+# Regions as the spare stage takes them: the band over the rows' height and, with spare_northeast, the corner east of
+# the band from the east stack's halo up to the top row.
+set band_bottom $die_top
+set band_top $die_bottom
+set core_east $die_left
+foreach row [$block getRows] {
+  lassign [box_of [$row getBBox]] row_left row_bottom row_right row_top
+  set band_bottom [expr {min($band_bottom, $row_bottom)}]
+  set band_top [expr {max($band_top, $row_top)}]
+  set core_east [expr {max($core_east, $row_right)}]
+}
+set regions [list [list $band_left $band_bottom $band_right $band_top]]
+set region_text "the band"
+if {[info exists spare_northeast]} {
+  set northeast_bottom 0
+  foreach inst $macros {
+    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
+    if {$x0 >= $band_right} { set northeast_bottom [expr {max($northeast_bottom, $y1 + $halo)}] }
+  }
+  if {!$northeast_bottom} { fault "no east stack below the northeast corner" }
+  lappend regions [list $band_right $northeast_bottom $core_east $band_top]
+  set region_text "the band and the northeast corner"
+}
+proc in_regions {box} {
+  lassign $box x0 y0 x1 y1
+  foreach region $::regions {
+    lassign $region left bottom right top
+    if {$x0 >= $left && $y0 >= $bottom && $x1 <= $right && $y1 <= $top} { return 1 }
+  }
+  return 0
+}
 set centres {}
 dict for {group insts} $spare_groups {
   set box {}
@@ -442,13 +525,18 @@ dict for {group insts} $spare_groups {
   foreach mouth $mouths {
     if {[overlaps $box $mouth]} { fault "spare group $group lies in a channel mouth" }
   }
+  if {![in_regions $box]} { fault "spare group $group at [microns $box] lies outside $region_text" }
   lappend centres [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
 }
 
-# Largest distance to the nearest group, over points 10 um apart on the placeable rows, and over the band alone.
+# Largest distance to the nearest group, over points 10 um apart on the placeable rows, over the band alone, and over
+# the spare regions.
 set step [expr {10 * $dbu}]
 set farthest 0.0
 set farthest_band 0.0
+set farthest_regions 0.0
+set farthest_point {}
+set region_points 0
 if {[llength $centres]} {
   foreach row [$block getRows] {
     lassign [box_of [$row getBBox]] row_left row_bottom row_right row_top
@@ -465,6 +553,12 @@ if {[llength $centres]} {
       }
       set farthest [expr {max($farthest, $nearest)}]
       if {$x >= $band_left && $x <= $band_right} { set farthest_band [expr {max($farthest_band, $nearest)}] }
+      if {![in_regions $point]} continue
+      incr region_points
+      if {$nearest > $farthest_regions} {
+        set farthest_regions $nearest
+        set farthest_point [list $x $y]
+      }
     }
   }
 }
@@ -473,8 +567,288 @@ puts [format "spare cells: %d groups, %d cells, %.0f um2 (%.2f%% of the placed c
   $spare_area [expr {$placed_area > 0 ? 100 * $spare_area / $placed_area : 0}] $mix_text]
 puts [format "spare cells: nearest group at most %.0f um from a point of the band, %.0f um from any placeable point" \
   [expr {$farthest_band / $dbu}] [expr {$farthest / $dbu}]]
+if {[info exists spare_distance_max]} {
+  puts [format "spare cells: nearest group at most %.0f um from a point of %s, bound %.0f um" \
+    [expr {$farthest_regions / $dbu}] $region_text $spare_distance_max]
+  if {![llength $centres]} {
+    fault "no spare group to measure the distance to"
+  } elseif {!$region_points} {
+    fault "no placeable point of $region_text to measure the spare distance from"
+  } elseif {$farthest_regions > $spare_distance_max * $dbu} {
+    fault [format "point %.2f %.2f um of %s is %.0f um from the nearest spare group, over the bound of %.0f um" \
+      {*}[lmap value $farthest_point { expr {$value / double($dbu)} }] $region_text [expr {$farthest_regions / $dbu}] $spare_distance_max]
+  }
+}
 puts [format "utilization with spares: %.1f%% (netlist %.0f um2 and spares %.0f um2 over %.0f um2)" \
   [expr {100 * ($netlist_area + $spare_area) / $placeable}] $netlist_area $spare_area $placeable]
+
+# SPARE TIES
+# With spare_tie_via_only (or CHECK_SPARE_VIAS=1 in the environment), every tied spare input that is not left by a Via1
+# on its own Metal1 shape alone, with no Metal1 of its tie net on the pin, is listed, because a metal-only change that
+# uses it must change Metal1. The router cannot always avoid that, so the list is a report; a tie net that is not
+# routed or cannot be read is a fault.
+set via_only [expr {([info exists spare_tie_via_only] && $spare_tie_via_only == 1) ||
+                    ([info exists ::env(CHECK_SPARE_VIAS)] && $::env(CHECK_SPARE_VIAS) eq "1")}]
+set pin_layer Metal1
+
+# Tie net statements as words
+proc tie_statements {def_file} {
+  set channel [open $def_file]
+  set text [read $channel]
+  close $channel
+  set start [string first "\nNETS " $text]
+  if {$start < 0} { return {} }
+  set stop [string first "\nEND NETS" $text $start]
+  set statements {}
+  foreach match [regexp -all -indices -inline -start $start {\n\s*-\s+spare_g[0-9]+_tie_net_[0-9]+\s} $text] {
+    lassign $match from
+    if {$stop >= 0 && $from > $stop} break
+    set to [string first ";" $text $from]
+    if {$to < 0 || ($stop >= 0 && $to > $stop)} { set to [expr {$stop < 0 ? [string length $text] : $stop}] }
+    set words [regexp -all -inline {[()]|[^\s()]+} [string range $text $from [expr {$to - 1}]]]
+    dict set statements [lindex $words 1] $words
+  }
+  return $statements
+}
+
+proc number {word} {
+  if {![string is integer -strict $word]} { error "'$word' where a number was expected" }
+  return $word
+}
+proc routing_layer {name} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} { error "'$name' where a routing layer was expected" }
+  return $layer
+}
+
+# Routing of one tie net: whether it is routed, its shapes on the pin layer (label and box) and its vias up from the pin
+# layer (name, position and pad boxes). A word that is not understood is an error, because a tie net must not be
+# judged on part of its routing.
+proc tie_routing {words} {
+  global pin_layer
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set count [llength $words]
+  set index 2
+  while {[lindex $words $index] eq "("} {
+    set close [lsearch -exact -start $index $words ")"]
+    if {$close < 0} { error "a connection is not closed" }
+    set index [expr {$close + 1}]
+  }
+  set routed 0
+  set shapes {}
+  set vias {}
+  while {$index < $count} {
+    if {[lindex $words $index] ne "+"} { error "'[lindex $words $index]' where an option was expected" }
+    set keyword [lindex $words [incr index]]
+    incr index
+    if {$keyword in {USE SOURCE WEIGHT}} {
+      incr index
+      continue
+    }
+    if {$keyword ni {ROUTED FIXED COVER}} { error "the option + $keyword" }
+    set routed 1
+    set layer [lindex $words $index]
+    incr index
+    set half [expr {[[routing_layer $layer] getWidth] / 2}]
+    set x ""
+    set y ""
+    while {$index < $count && [lindex $words $index] ne "+"} {
+      set word [lindex $words $index]
+      incr index
+      switch -- $word {
+        NEW {
+          set layer [lindex $words $index]
+          incr index
+          set half [expr {[[routing_layer $layer] getWidth] / 2}]
+          set x ""
+          set y ""
+        }
+        ( {
+          set close [lsearch -exact -start $index $words ")"]
+          set values [lrange $words $index [expr {$close - 1}]]
+          if {$close < 0 || [llength $values] ni {2 3}} { error "a point ( $values )" }
+          set index [expr {$close + 1}]
+          lassign $values px py pext
+          if {$x eq "" && "*" in [list $px $py]} { error "a first point ( $values )" }
+          if {$px eq "*"} { set px $x }
+          if {$py eq "*"} { set py $y }
+          number $px
+          number $py
+          set pext [expr {$pext eq "" ? $half : [number $pext]}]
+          # A wire reaches past each end point by its extension, half its width unless the point gives one.
+          if {$x ne "" && $layer eq $pin_layer} {
+            if {$x != $px && $y != $py} { error "a diagonal wire ( $x $y ) ( $px $py )" }
+            if {$y == $py} {
+              lassign [lsort -integer -index 0 [list [list $x $ext] [list $px $pext]]] low high
+              set box [list [expr {[lindex $low 0] - [lindex $low 1]}] [expr {$y - $half}] [expr {[lindex $high 0] + [lindex $high 1]}] [expr {$y + $half}]]
+            } else {
+              lassign [lsort -integer -index 0 [list [list $y $ext] [list $py $pext]]] low high
+              set box [list [expr {$x - $half}] [expr {[lindex $low 0] - [lindex $low 1]}] [expr {$x + $half}] [expr {[lindex $high 0] + [lindex $high 1]}]]
+            }
+            lappend shapes [list "$pin_layer wire ( $x $y ) ( $px $py )" $box]
+          }
+          set x $px
+          set y $py
+          set ext $pext
+        }
+        RECT {
+          if {$x eq "" || [lindex $words $index] ne "(" || [lindex $words [expr {$index + 5}]] ne ")"} {
+            error "a patch RECT [lrange $words $index [expr {$index + 5}]]"
+          }
+          lassign [lmap value [lrange $words [expr {$index + 1}] [expr {$index + 4}]] { number $value }] dx0 dy0 dx1 dy1
+          incr index 6
+          if {$layer eq $pin_layer} {
+            set box [list [expr {$x + min($dx0, $dx1)}] [expr {$y + min($dy0, $dy1)}] [expr {$x + max($dx0, $dx1)}] [expr {$y + max($dy0, $dy1)}]]
+            lappend shapes [list "$pin_layer patch ( [lrange $box 0 1] ) ( [lrange $box 2 3] )" $box]
+          }
+        }
+        VIRTUAL {
+          if {$x eq "" || [lindex $words $index] ne "(" || [lindex $words [expr {$index + 3}]] ne ")"} { error "a VIRTUAL point" }
+          lassign [lrange $words [expr {$index + 1}] [expr {$index + 2}]] px py
+          set x [number [expr {$px eq "*" ? $x : $px}]]
+          set y [number [expr {$py eq "*" ? $y : $py}]]
+          set ext $half
+          incr index 4
+        }
+        MASK - STYLE - TAPERRULE {
+          if {$word ne "TAPERRULE"} { number [lindex $words $index] }
+          incr index
+        }
+        TAPER {}
+        default {
+          set via [$block findVia $word]
+          if {$via eq "NULL"} { set via [$tech findVia $word] }
+          if {$via eq "NULL"} { error "'$word', which is no via" }
+          if {$x eq ""} { error "via $word before any point" }
+          if {[lindex $words $index] in {N S E W FN FS FE FW}} {
+            if {[lindex $words $index] ne "N"} { error "via $word turned [lindex $words $index]" }
+            incr index
+          }
+          set bottom [[$via getBottomLayer] getName]
+          set top [[$via getTopLayer] getName]
+          if {$bottom eq $pin_layer} {
+            set pads {}
+            foreach box [$via getBoxes] {
+              if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq $pin_layer} {
+                lappend pads [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}]]
+              }
+            }
+            lappend vias [list $word $x $y $pads]
+          }
+          # The path goes on from the via on its other layer.
+          if {$layer eq $bottom} {
+            set layer $top
+          } elseif {$layer eq $top} {
+            set layer $bottom
+          } else {
+            error "via $word on $layer"
+          }
+          set half [expr {[[routing_layer $layer] getWidth] / 2}]
+          set ext $half
+        }
+      }
+    }
+  }
+  return [list $routed $shapes $vias]
+}
+
+proc touching {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+# Pin shapes through the instance transform
+proc pin_shapes {iterm layer} {
+  set transform [[$iterm getInst] getTransform]
+  set boxes {}
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne $layer} continue
+      set corners {}
+      foreach {x y} [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        set point [odb::new_Point $x $y]
+        $transform apply $point
+        lappend corners [$point getX] [$point getY]
+      }
+      lassign $corners x0 y0 x1 y1
+      lappend boxes [list [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+    }
+  }
+  return $boxes
+}
+
+if {$via_only} {
+  set routings {}
+  set unread {}
+  set routed_nets {}
+  set unrouted_nets {}
+  dict for {net_name words} [tie_statements $def_file] {
+    if {[catch {tie_routing $words} routing]} {
+      fault "the NETS statement of $net_name cannot be read: $routing"
+      lappend unread $net_name
+      continue
+    }
+    dict set routings $net_name $routing
+    if {[lindex $routing 0]} { lappend routed_nets $net_name } else { lappend unrouted_nets $net_name }
+  }
+  if {[dict size $routings] && ![llength $routed_nets]} {
+    puts "spare ties: not routed, not judged"
+  } else {
+    if {[llength $unrouted_nets] == 1} {
+      fault "tie net [lindex $unrouted_nets 0] is not routed, although other tie nets are ([llength $routed_nets] of [dict size $routings] routed)"
+    } elseif {[llength $unrouted_nets]} {
+      fault "tie nets [lindex $unrouted_nets 0] and [expr {[llength $unrouted_nets] - 1}] more are not routed, although other tie nets are ([llength $routed_nets] of [dict size $routings] routed)"
+    }
+    set clean 0
+    foreach iterm $tied_inputs {
+      set input "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set net_name [[$iterm getNet] getName]
+      if {$net_name in $unread} continue
+      if {![dict exists $routings $net_name]} { fault "spare input $input is on $net_name, which is no tie net of the DEF"; continue }
+      lassign [dict get $routings $net_name] routed shapes vias
+      if {!$routed} continue
+      set pins [pin_shapes $iterm $pin_layer]
+      if {![llength $pins]} { fault "spare input $input has no $pin_layer shape"; continue }
+
+      # Vias on the pin, pads of the rest
+      set on_pin 0
+      set others {}
+      foreach via $vias {
+        lassign $via via_name x y pads
+        set placed 0
+        foreach pin $pins { if {[touching [list $x $y $x $y] $pin]} { set placed 1 } }
+        if {$placed} {
+          incr on_pin
+        } else {
+          foreach pad $pads { lappend others [list "$pin_layer pad of $via_name at ( $x $y )" $pad] }
+        }
+      }
+      set leaving {}
+      foreach shape [concat $shapes $others] {
+        lassign $shape label box
+        foreach pin $pins {
+          if {[touching $box $pin]} { lappend leaving $label; break }
+        }
+      }
+
+      set reasons {}
+      if {!$on_pin} { lappend reasons "has no Via1 on its pin" }
+      if {[llength $leaving] > 1} {
+        lappend reasons "is left by [lindex $leaving 0] and [expr {[llength $leaving] - 1}] more $pin_layer shapes"
+      } elseif {[llength $leaving]} {
+        lappend reasons "is left by [lindex $leaving 0]"
+      }
+      if {[llength $reasons]} {
+        puts "spare tie: spare input $input [join $reasons " and "]"
+      } else {
+        incr clean
+      }
+    }
+    puts "spare ties: [llength $tied_inputs] inputs, $clean left by a via alone"
+  }
+}
 
 if {$faults} {
   puts "check_floorplan: FAIL, $faults faults"
