@@ -35,7 +35,7 @@ early-compact: compact-place
 # read from that stage's DEF and congestion reports.
 CPT_TRIAL_DIR := $(CPT_FLOW_DIR)/trial_route
 
-.PHONY: compact-trial compact-trial-stage compact-density
+.PHONY: compact-trial compact-trial-stage compact-density compact-trial-pictures
 
 compact-trial: b2-tree
 	@$(cpt_make) flow-cts
@@ -54,3 +54,12 @@ DENSITY_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(
 compact-density:
 	$(FLOW_PYTHON) scripts/density_map.py $(CPT_DENSITY_DEF) $(DENSITY_LEFS) --halo 10 $(CPT_DENSITY_CEILINGS) \
 	  --png $(basename $(CPT_DENSITY_DEF)).density.png | tee $(basename $(CPT_DENSITY_DEF)).density.rpt
+
+# Pictures of the trial for its run record, written into doc/images.
+compact-trial-pictures:
+	$(FLOW_PYTHON) scripts/density_map.py $(CPT_TRIAL_DIR)/$(FLOW_TOP).def $(DENSITY_LEFS) --halo 10 --bin 40 --scale 8 \
+	  --png $(CURDIR)/doc/images/compact_trial_density.png
+	$(FLOW_PYTHON) scripts/density_map.py $(CPT_TRIAL_DIR)/$(FLOW_TOP).def $(DENSITY_LEFS) --halo 10 --bin 20 \
+	  --unit-png $(CURDIR)/doc/images/compact_trial_units.png
+	IMAGE_DEF=$(CPT_TRIAL_DIR)/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/compact_trial_layout.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl

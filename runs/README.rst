@@ -328,3 +328,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 / 1,037,889 cells
      - ``r27_release_1_4_bench.rst``
+   * - r28 compact derivative, trial placements and global routes
+     - b2e9c6b
+     - global route (12 trials), routed in scratch runs
+     - +0.531 global route, +0.605 routed (flow's own)
+     - 0.000
+     - +0.066 fast (global route)
+     - 0 first and repaired
+     - 0 router markers
+     - 1,091,652 cells (78.4% of the placeable core)
+     - ``r28_compact_trial.rst``

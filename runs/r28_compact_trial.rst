@@ -1,0 +1,159 @@
+r28 Compact derivative: trial placements and global routes
+==========================================================
+
+The trials judged the compact derivative's arrangement (``doc/compact.rst``)
+before the layout went on. Each ran the flow to the repaired global routes
+(``make compact-trial``), and several were routed and extracted in scratch
+folders to see what the global routes hid. All use B2's netlist at
+7.407 ns (35,872 cells at synthesis, the sign-off command's count) in the
+2,041.92 x 1,542.24 um outline. The accepted trial is the last row, on
+commit b2e9c6b.
+
+Trials
+------
+
+Overflow counts gcell edges over the adjusted capacity on the first global
+route and after the repair on it. Setup is the flow's own timing on the
+global routes (slow corner, func, OCV and uncertainty in), and, where the
+trial was routed, on the flow's extraction of the routed layout.
+
+==  ===========================================  ===========  ==============  ==============
+    change against the row above                 overflow     setup, global   setup, routed
+                                                                route (ns)      (ns)
+==  ===========================================  ===========  ==============  ==============
+1   A's stacks, density 0.70, no east gap        35, not run  not reported    not routed
+2   partial blockages over the channels          20,252       not reported    not routed
+3   placement for routability instead            35           not reported    not routed
+4   density 0.66, no partial blockage            21           not reported    not routed
+5   east gap 10 um                               7            not reported    not routed
+6   east gap 20 um                               1 / 519      -0.379          -0.244
+7   density 0.70                                 2 / 576      -1.345          not routed
+8   density 0.68                                 0 / 595      +0.282          -0.162
+9   T2 in the east stack, 378 rows x 2,170.08    47 / 1,018   -0.937          not routed
+10  row 8, a tie cell per constant input         1 / 11       +0.317          -0.010
+11  east gap 30 um, 0.2 ns margin on the routes  0 / 0        +0.526          +0.682
+12  spare tie hook, east gap 40 um, south pins   0 / 0        +0.531          +0.605
+    inside the band
+==  ===========================================  ===========  ==============  ==============
+
+Every routed trial left no router marker. Trial 9 is the second
+arrangement (a lower, wider die with T2 moved to the top of the east
+stack); the others are the first, with A's stacks.
+
+Causes and fixes
+----------------
+
+* Channel RB (trials 1 to 3). At a density of 0.70 the channels filled to
+  77% before repair, and the routes along channel RB overflowed where the
+  TopMetal1 straps at x = 663 to 779 um drop their via stacks onto every
+  rail of the channel. Partial blockages emptied the channels to 30% and
+  overloaded the band to 85%, and placement for routability changed
+  nothing.
+* East strip (trials 4 to 6). The region merge fills the northeast corner,
+  and its read data and write records reach the east ends of channels G01
+  and G23 down the 20 um strip between the east stack's halo and the die
+  edge, which has room for 21 tracks across a gcell column. A gap between
+  the stack and the core edge cured it; at 30 um one run of two still
+  overflowed by one track there, at 40 um neither did.
+* Spreading (trials 6 and 7). At 0.66 the placer spread every cell evenly,
+  which pushed a column-state read register into channel RB, 450 um from
+  its macro (setup -0.244 ns on the column-state read after routing). At
+  0.70 the repair's buffers overflowed the channels and die edges.
+* Tie trees (trials 8 to 10). Synthesis drives 7,880 constant inputs from
+  one tie cell, and each repair step built a tree of 3,257 cells behind it
+  again, the last time on the global routes, where it overflowed 595 gcell
+  edges and the routed setup fell 0.44 ns below the global-route figure. A
+  tie cell of its own for each constant input before placement
+  (``tie_separation``) removed the tree, at the cost of 11,122 tie cells
+  (80,700 um2).
+* Correlation (trial 11). A setup margin of 0.2 ns on the global routes
+  covers the 0.17 ns by which the flow's extraction read the grade's worst
+  path optimistic.
+* Arrangement 2 (trial 9). The wider band helped the tile store read
+  (+1.18 ns), but the northeast corner shrank to 208 um, the region merge
+  spread along the east column, and its running record failed by 0.94 ns,
+  with 1,018 edges over after repair.
+
+Accepted trial
+--------------
+
+The first and the repaired global routes of trial 12 have no overflow::
+
+    Layer         Resource        Demand        Usage (%)
+    Metal1           44814          8461           18.88%
+    Metal2          243277         85581           35.18%
+    Metal3          310908        103051           33.15%
+    Metal4          371870        100370           26.99%
+    Metal5          888944         95740           10.77%
+
+The grade used 13%, 33%, 29%, 23% and 11% of the same layers (r21). Slack
+by class on the repaired global routes (func, slow corner; the grade's
+sign-off figures of r21 beside them):
+
+===================  ==========  ========  ================================================
+class                trial 12    grade     worst path in the trial
+===================  ==========  ========  ================================================
+table read enable    above 2.0   +0.305    none below 2.0 ns
+tile read into vote  +1.431      +0.419    reserved bank rd_data[16] to s3_vote[3]
+SRAM reads           +0.636      +0.681    column-state bank 0, A_DOUT[27] to rd_data[27]
+prop_tready          +0.636      +0.544    prop_tready to slice_data[21]
+association loop     +0.780      +0.685    scan_mode to previous_has_child (reset pin)
+running record       +0.870      +0.747    s4_up_running to running_record[31]
+queue to estimate    +0.825      +0.682    queue_score[0] to estimate5[12]
+===================  ==========  ========  ================================================
+
+The worst setup on the global routes is +0.531 ns at the slow corner,
+within 5% of the period. The merge's stage-3 registers (60 cells) stand in
+the northeast corner above G0 (median at 1,684, 1,164 um), not at the mouth
+of channel G01 that the plan named, and the table's read enable has more
+than 2 ns of slack, so no region was added for them.
+
+The SRAM clock pins lead the mean register arrival by 0.876 to 0.929 ns at
+the slow corner and 0.399 to 0.416 ns at the fast corner, inside the window
+of 0.73 to 1.8 and 0.29 to 1.8 ns. Fast hold on the global routes is
++0.066 ns, +0.101 ns on the flow's extraction of the routed layout.
+
+Density by region (``make compact-density``, bins of 40 um):
+
+===================  ========  ===========  ================================
+region               mean      fullest bin  ceiling (mean, bin)
+===================  ========  ===========  ================================
+band                 75.1%     97.3%        80%, 95%: the bin misses
+northeast corner     75.1%     94.6%        80%, 95%
+channels             89.6%     104.2%       not gated
+===================  ========  ===========  ================================
+
+The band's fullest bin (x = 1,240 to 1,280 um, y = 160 to 200 um) is the
+mouth of channel F, where the proposal slice and the FIFO's pointers stand.
+It misses the plan's bin ceiling of 95%. The router left no marker there,
+and nothing was changed for it. The cell density of the whole placeable core
+is 78.4% on the trial, above the plan's estimate of 75%, because the tie
+cells add 80,700 um2.
+
+.. image:: ../doc/images/compact_trial_units.png
+   :width: 412
+
+The map gives the unit with the most cell area in each 20 um bin
+(``scripts/density_map.py --unit-png``): the column state and the pixel
+front end at the northwest, the association in the band's north half, the
+scorer and the tile store in its south half, the region merge in the
+northeast corner and along channels G01 and G23, and the proposal FIFO's
+logic in channel F and the east column's south end.
+
+.. image:: ../doc/images/compact_trial_density.png
+   :width: 408
+
+Cell density in 40 um bins from green (empty) through yellow (50%) to red
+(full), on the trial's placement.
+
+.. image:: ../doc/images/compact_trial_layout.png
+   :width: 408
+
+What was not checked
+--------------------
+
+The trial reads the flow's own timing, not sign-off's. The routed figures of
+trials 6, 8, 10 and 11 come from scratch runs of the route stage with its
+overflow stop turned off. The final layout of trial 12 showed two slew
+misses on the column-state write address (B_ADDR[8], 0.70 ns against the
+macro's 0.60 ns), which the record run (r29) takes up.
