@@ -26,11 +26,21 @@ proc flow::add_diode {net x y} {
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $net
 }
+# With diode_skip_ties set, an SRAM input whose net comes from a tie cell of its own gets no diode, since the tie
+# cell's drain stands beside the pin and discharges the net.
+proc flow::tie_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+set skip_ties [expr {[info exists diode_skip_ties] && $diode_skip_ties}]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$skip_ties && [flow::tie_driven $net]} continue
     lassign [$iterm getAvgXY] found x y
     if {[$iterm isInputSignal]} {
       flow::add_diode $net $x $y

@@ -48,6 +48,7 @@ set place_density 0.68
 # grade's own extraction read its worst path optimistic against sign-off.
 set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.05}
 set grt_setup_margin 0.2
+set diode_skip_ties 1                   ;# each tied SRAM input has its own tie cell beside it
 set spare_tie_via_only 1
 set route_hooks {tools/spare_ties.tcl}
 
