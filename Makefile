@@ -103,12 +103,14 @@ early-b: revb-place
 # LAYOUT PICTURES
 .PHONY: pictures
 
-pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish
+pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish compact-finish
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(BUILD)/flow/revb/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(SG135_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb1_135.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
+	IMAGE_DEF=$(CPT_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_compact.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/spares.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/spare_image.tcl
@@ -123,7 +125,8 @@ pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish
 CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b bench-b1 xcheck xcheck-fails place equivalence \
   scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails \
   bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts \
-  b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails
+  b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails \
+  compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact
 
 include ci.mk
 

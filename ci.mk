@@ -20,7 +20,8 @@ CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 b2-tree bench-b2 b2-config-
 
 CI_WIDTH_flow_a := 2
 CI_RUN_flow_a := place flow-netlist revb-place frozen-check frozen-check-fails equivalence scan-sim scan-sim-fails \
-  check-floorplan check-floorplan-fails early equivalence-fails
+  check-floorplan check-floorplan-fails compact-place compact-check-floorplan compact-check-floorplan-fails \
+  compact-equivalence early equivalence-fails early-compact
 
 CI_WIDTH_flow_b := 1
 CI_RUN_flow_b := revb1-135-place revb1-135-equivalence early-b revb-check-floorplan compare-layouts compare-layouts-fails \
@@ -53,6 +54,13 @@ CI_AFTER_revb1-135-equivalence := revb1-135-place
 CI_AFTER_early-revb1-135 := revb1-135-place
 CI_AFTER_revb1-135-check-floorplan := revb1-135-place
 CI_AFTER_revb1-135-compare-layouts := place revb1-135-place
+# The compact derivative's synthesis and equivalence read B2's patched tree, which bench-b2-fails replaces.
+CI_AFTER_compact-place := b2-tree
+CI_AFTER_compact-check-floorplan := compact-place
+CI_AFTER_compact-check-floorplan-fails := compact-place
+CI_AFTER_compact-equivalence := compact-place
+CI_AFTER_early-compact := compact-place
+CI_AFTER_bench-b2-fails := compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact
 
 ci_items = $(foreach lane,$(CI_LANES),$(CI_RUN_$(lane)))
 ci_width = $(foreach lane,$(CI_LANES),$(CI_WIDTH_$(lane)))

@@ -35,7 +35,7 @@ early-compact: compact-place
 # read from that stage's DEF and congestion reports.
 CPT_TRIAL_DIR := $(CPT_FLOW_DIR)/trial_route
 
-.PHONY: compact-trial compact-trial-stage compact-density compact-trial-pictures
+.PHONY: compact-trial compact-trial-stage compact-density compact-density-final compact-trial-pictures
 
 compact-trial: b2-tree
 	@$(cpt_make) flow-cts
@@ -50,6 +50,9 @@ CPT_DENSITY_DEF ?= $(CPT_TRIAL_DIR)/$(FLOW_TOP).def
 CPT_DENSITY_CEILINGS ?= --ceiling band=0.80 --ceiling northeast=0.80 --bin-ceiling band=0.95 --bin-ceiling northeast=0.95
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 DENSITY_LEFS = --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef $(foreach master,RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist,--lef $(SRAM_LEF_DIR)/$(master).lef)
+
+compact-density-final:
+	@$(MAKE) --no-print-directory compact-density CPT_DENSITY_DEF=$(CPT_FLOW_DIR)/final/$(FLOW_TOP).def
 
 compact-density:
 	$(FLOW_PYTHON) scripts/density_map.py $(CPT_DENSITY_DEF) $(DENSITY_LEFS) --halo 10 $(CPT_DENSITY_CEILINGS) \

@@ -14,26 +14,28 @@ CLOCK_OUT := $(FLOW_DIR)/clocks
 SIGNOFF_PREREQ ?= gds
 OWN_CHECK_PREREQ ?= finish
 
-.PHONY: signoff signoff-a signoff-b signoff-revb1-135 signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
+.PHONY: signoff signoff-a signoff-b signoff-revb1-135 signoff-compact signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
-# The five layouts are built first, then the configurations are signed off side by side, each with its own log. The
+# The six layouts are built first, then the configurations are signed off side by side, each with its own log. The
 # summary gives each configuration's sign-off lines and one line for each own check.
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds && \
 	  $(MAKE) --no-print-directory eco1-gds eco1-synth && $(MAKE) --no-print-directory revb1-135-gds && \
-	  $(MAKE) --no-print-directory b2-gds b2-synth || { echo "signoff: the layouts were not built"; exit 1; }; \
+	  $(MAKE) --no-print-directory b2-gds b2-synth && $(MAKE) --no-print-directory compact-gds \
+	  || { echo "signoff: the layouts were not built"; exit 1; }; \
 	$(MAKE) --no-print-directory signoff-a > $(BUILD)/signoff/signoff_a.log 2>&1 & a=$$!; \
 	$(MAKE) --no-print-directory signoff-b > $(BUILD)/signoff/signoff_b.log 2>&1 & b=$$!; \
 	$(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/signoff_eco1.log 2>&1 & e=$$!; \
 	$(MAKE) --no-print-directory signoff-revb1-135 > $(BUILD)/signoff/signoff_revb1_135.log 2>&1 & g=$$!; \
 	$(MAKE) --no-print-directory signoff-b2 > $(BUILD)/signoff/signoff_b2_135.log 2>&1 & f=$$!; \
-	wait $$a || status=1; wait $$b || status=1; wait $$e || status=1; wait $$g || status=1; wait $$f || status=1; \
-	for revision in a b eco1 revb1_135 b2_135; do \
+	$(MAKE) --no-print-directory signoff-compact > $(BUILD)/signoff/signoff_compact.log 2>&1 & c=$$!; \
+	wait $$a || status=1; wait $$b || status=1; wait $$e || status=1; wait $$g || status=1; wait $$f || status=1; wait $$c || status=1; \
+	for revision in a b eco1 revb1_135 b2_135 compact; do \
 	  echo "=== $$revision ($(BUILD)/signoff/signoff_$$revision.log)"; \
-	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|compare_gds_layers:|clock_report:|reset_order:" $(BUILD)/signoff/signoff_$$revision.log; \
+	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|compare_gds_layers:|clock_report:|reset_order:|density_map: (band|north)|spare ties:" $(BUILD)/signoff/signoff_$$revision.log; \
 	done; \
-	echo "signoff: five configurations in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
+	echo "signoff: six configurations in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
 signoff-a:
@@ -46,6 +48,11 @@ signoff-b:
 signoff-revb1-135:
 	@$(sg135_make) signoff-revision SIGNOFF_CONFIG=$(SG135_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb1_135 \
 	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) revb1-135-compare-layouts-final"
+
+# The compact derivative has no layout to compare with, so it adds the final density by region instead.
+signoff-compact: b2-tree
+	@$(cpt_make) signoff-revision SIGNOFF_CONFIG=$(CPT_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb2_135_compact \
+	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) compact-density-final"
 
 # The sign-off command locks runs/signoff.csv while a --record run writes it, so the two revisions can record side by
 # side. A lock of the file held around the command deadlocks it.
