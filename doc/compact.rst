@@ -52,9 +52,10 @@ The limits then bound the width:
 * area: ``W <= 3,150,000 / 1,542.24 = 2,042.5`` um
 * aspect: ``1.2 x 1,542.24 = 1,850.7 <= W <= 2,313.4`` um
 
-The width is whole sites (0.48 um) plus two margins of 10.08 um. We take the
-widest die under the area limit, 4,212 sites, which gives
-2,041.92 x 1,542.24 um (3,149,130 um2, aspect 1.324).
+The width is whole sites (0.48 um) plus two margins of 10.08 um. We take
+4,212 sites, which gives 2,041.92 x 1,542.24 um (3,149,130 um2, aspect
+1.324). One more site (2,042.40 um, 3,149,871 um2) would also meet the
+limit, with 129 um2 to spare.
 
 A lower die would need one macro out of the west stack. Moving T2 to the top
 of the east stack saves 175.9 um of stack height (T2, its channel and a back
@@ -139,7 +140,8 @@ utilization with spares                            63.3%
 =================================================  ===================
 
 The placeable core on the rows is about 15,000 um2 below the formula,
-because rows shorter than 20 um beside the narrower macros are cut.
+because the rows at the halo edges end on whole sites and rows, off the
+halos' own edges.
 
 In the grade, the cell area grew by 17.5% from the scan-inserted netlist to
 the final layout (clock trees, repair, hold buffers and antenna diodes). The
@@ -162,26 +164,29 @@ The channels are not gated, because their cells are the wrappers, read
 registers, antenna diodes and buffers that the macro pins need, and the
 router's result there is the judge.
 
-Global placement targets a density of 0.68. The placer's least feasible
-density is 0.663 at this utilization (cells with the timing-driven padding
-over the free area), so a target of 0.66 spreads every cell evenly. Trial 1
-showed that this pushes wrappers' read registers out of their channels
-(a column-state read register landed in channel RB, 450 um from its macro)
-and costs the SRAM reads 0.4 ns. A target of 0.70 let channels RB and CS
-fill to 77% before repair, and their routes then overflowed where the
-TopMetal1 straps' via stacks cross the channels. 0.68 leaves the placer
-1.7 points above the least feasible density. A's 0.56 is unchanged.
+Global placement is given a target density of 0.68, chosen on the trials
+before the tie cells below were added: 0.66 spread every cell evenly, and
+0.70 let channels RB and CS fill to 77% before repair, so that their routes
+overflowed where the TopMetal1 straps' via stacks cross the channels. With
+the tie cells in, the placer starts at 67.8% of the free area and its least
+feasible density (with the timing-driven padding) is 0.708, so it raises
+the target to that figure and spreads the cells evenly after all. A's 0.56
+is unchanged.
 
-The floorplan check holds the netlist to a utilization of at most 66%
-(``utilization_max``), 3 points above the expected 62.8%, and A keeps its
-52%.
+The floorplan check holds the scan-inserted netlist to a utilization of at
+most 66% (``utilization_max``), 3 points above the expected 62.8%, and A
+keeps its 52%. The tie cells below are made at global placement, after the
+netlist that the check counts, so they are not in that figure.
 
 Every constant input gets a tie cell of its own before global placement
 (``tie_separation``). Synthesis drives 7,880 constant inputs from one tie
 cell, and every repair step otherwise builds a buffer tree of 3,257 cells
 behind it again, the last time at the route stage, after the placement is
-settled. In trial 1 that growth alone made the repaired global routes
-overflow on 595 gcell edges.
+settled. In trial 8 that growth made the repaired global routes overflow on
+595 gcell edges. The tie cells take 11,122 cells and 80,700 um2, 5.8% of
+the placeable core, which is why the final density exceeds the 75% above.
+Sharing one tie cell among up to eight neighbouring inputs, as the spare
+groups do, would take about 10,000 um2 and is left for a later layout.
 
 The route stage puts an antenna diode beside each driven SRAM input and
 beside each gate that an SRAM output drives (:doc:`floorplan`). With a tie
@@ -230,8 +235,11 @@ under the band's east half, so the farthest SRAM (CS1) is about as far from
 it as in the grade.
 
 Fast hold was the grade's smallest margin (+0.096 ns, column-state write
-data into the SRAM). The repairs keep a hold margin of 0.1 ns at both
-corners, and the trial reports fast hold on the global routes.
+data into the SRAM). The repairs aim at a hold margin of 0.1 ns at both
+corners, and the trial reports fast hold on the global routes. The repair can
+stop short of the margin, as on the pixel inputs, whose minimum input delay
+is 0 ns against a fast register arrival of 0.8 ns (+0.04 ns on one trial),
+so sign-off's fast hold is the judge.
 
 Repair on the global routes keeps a setup margin of 0.2 ns in place of
 0.05 ns, because the grade's own extraction read its worst path 0.17 ns
@@ -348,8 +356,9 @@ Trial
 A trial placement and global route at 7.407 ns gates the arrangement
 (``make compact-trial``): no overflow on the first and the repaired global
 routes, the density ceilings above, every class, the SRAM lead and fast hold
-reported, and the slow corner's setup, with scan flops, clock gates, OCV and
-uncertainty in, within 5% of the period (0.37 ns). The route stage stops
+reported, the slew, capacitance and fanout limits read (``limits.rpt``), and
+the slow corner's setup, with scan flops, clock gates, OCV and uncertainty
+in, within 5% of the period (0.37 ns). The route stage stops
 after its repaired global routes in ``trial_route`` and writes its reports
 there. The run record ``runs/r28_compact_trial.rst`` gives the trials, their
 classes, the congestion and the density maps.

@@ -17,6 +17,11 @@ the change was made, and rows 49 to 53 from the review of B2's change
 document (``doc/eco_b2.rst``), which swept a register reset over a transfer
 at four clk_reg phases in simulation, on B1's and B2's ``rpe_config_cdc``,
 and evaluated the changed read logic of B2's netlist at all 256 addresses.
+Rows 54 to 59 come from the review of the compact derivative's plan before
+the notes were written, row 60 from the review of release 1.4, and rows 61
+to 70 from the review of the compact derivative's notes
+(``doc/compact.rst``), which recomputed the outline, the stacks, the spare
+grid and the pin shares and read the trial's reports.
 The design carries every fix listed. Row 40 is fixed in B2 alone, and
 revisions A, B and B1 and the 1.3 speed grade keep it as an erratum. Runs are testbench runs
 (``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
@@ -474,4 +479,124 @@ size check and the goals check.
      - low
      - The document gives two gates, Manhattan distances and the landings as
        read from the final DEF.
+     - No test or run. The fault was in the text alone.
+   * - 54
+     - At 3.05 mm2 the final density would be about 80% (88% in the band),
+       and the flow's global placement density of 0.56 and the floorplan
+       check's 0.52 bound stop the run.
+     - high
+     - The outline takes the limit of 3.15 mm2, the derivative has its own
+       placement density and check bound (0.66), and the final density is
+       budgeted and gated by the trial.
+     - make compact-trial, run r28
+   * - 55
+     - The west stack needs 1,542.24 um of die height with the floorplan
+       stage's row snapping, not about 1,530 um.
+     - medium
+     - The notes derive 402 rows from the stack and the snapping.
+     - make compact-floorplan (the stage fails a stack that does not fit)
+   * - 56
+     - Including the grade's locked limits would make the die-area limit
+       impossible.
+     - high
+     - The derivative's configuration includes its own locked limits file.
+     - signoff lock, signoff run (goals)
+   * - 57
+     - The spare stage placed no group in the northeast corner and two in
+       channel mouths at a band of 430 um, and the check only printed the
+       largest distance.
+     - medium
+     - Groups stand on a band grid and a northeast grid, and the floorplan
+       check fails a layout beyond spare_distance_max.
+     - make compact-check-floorplan-fails (group g35 removed)
+   * - 58
+     - The grade's smallest margins (region table read enable, tile store
+       read into the vote, prop_tready, fast hold) had no place in the plan.
+     - medium
+     - The notes give a placement plan by class, and every stage reports the
+       classes.
+     - run r28 (classes on the trial's global routes)
+   * - 59
+     - Lesser: A's band is 773 um between halos, the placeable core is about
+       15,000 um2 below the formula, and A's south shares would put the
+       clocks under a halo.
+     - low
+     - The notes give the band, the row loss and new south shares inside the
+       band.
+     - make compact-check-floorplan (pin sides)
+   * - 60
+     - Every metal-only change so far changed Metal1 (B1 19 um2, B2 4.12
+       um2), because the spare inputs are tied through Metal1 jogs.
+     - medium
+     - The derivative's tie nets are kept to Metal2 and above, and the
+       floorplan check lists each spare input that is not left by a via
+       alone. 52 of 1,008 inputs still are (router patches on or2 B, the
+       flop's D and SCD joined on Metal1), which the notes list.
+     - make compact-check-floorplan-final, make compact-spare-ties-fails
+   * - 61
+     - The placement density argument left out the tie cells: with 11,122 of
+       them the placer starts at 67.8% and raises the target of 0.68 to its
+       least feasible 0.708, so the setting does not act.
+     - high
+     - The notes say so and count the tie cells (80,700 um2) in the density.
+       Sharing ties among neighbouring inputs is left for a later layout.
+     - run r28, global placement log
+   * - 62
+     - The repair was read to build the tie trees again at the route stage
+       (RSZ-9912 in a stage log of 14:02).
+     - high
+     - The layout that is signed off has a tie cell per constant input from
+       global placement on, and no stage log of it reports a tie tree.
+     - stage logs of the record run r29
+   * - 63
+     - Fast hold on the trial's global routes (+0.042 ns) is below the
+       repair's 0.1 ns margin, on the pixel inputs.
+     - medium
+     - The notes say that the repair can stop short of its margin and that
+       sign-off's fast hold is the judge.
+     - sign-off run r29 (hold at the fast corner)
+   * - 64
+     - The no-notch rules let a layout with every halo blockage deleted, a
+       partial blockage over the corner or a blockage on no row pass.
+     - medium
+     - The check requires one halo blockage per macro, faults soft and
+       partial blockages and blockages on no row in an outline with no notch.
+     - make compact-check-floorplan-fails
+   * - 65
+     - The trials that the notes cite had no record.
+     - medium
+     - Run record r28 and its row in the run table.
+     - run r28
+   * - 66
+     - The spare distance sampling never reached the region corners: 120 um
+       reported where (2031.84, 1054.17) um is 124.5 um from g33.
+     - low
+     - The check also samples the rows' east ends and the regions' corners.
+     - make compact-check-floorplan-fails (g33 moved)
+   * - 67
+     - 4,212 sites is not the widest die under the limit: 4,213 give
+       3,149,871 um2.
+     - low
+     - The notes say that one more site would fit. The outline keeps 4,212.
+     - No test or run. The fault was in the text alone.
+   * - 68
+     - Comments in the derivative's settings gave the band of an outline with
+       no east gap (to 1,308.56 um, 0.641 of the width).
+     - low
+     - The comments give the band to 1,268.72 um (0.621).
+     - No test or run. The fault was in the text alone.
+   * - 69
+     - The trial gate did not read the slew, capacitance and fanout limits,
+       and the trial's layout broke the macro slew limit on B_ADDR[8] of both
+       column-state banks (0.70 ns against 0.60 ns).
+     - low
+     - The gate reads limits.rpt. The cause was antenna diodes on tie nets
+       displaced into the next channel, which diode_skip_ties removes.
+     - sign-off run r29 (electrical)
+   * - 70
+     - The row loss against the formula was put down to rows under 20 um,
+       which the DEF does not have.
+     - low
+     - The notes give the cause, rows that end on whole sites and rows at the
+       halo edges.
      - No test or run. The fault was in the text alone.

@@ -1,7 +1,4 @@
 # COMPACT DERIVATIVE OF REVISION B2 AT 135 MHZ
-# ikebana_rpe_revb2_135_compact is B2's function with clk_core at 7.407 ns in a plain rectangle of at most 3.15 mm2.
-# Its floorplan is planned by the floorplan stage from these settings, read after flow/settings.tcl; every figure
-# below is derived in doc/compact.rst. Revision A's settings stay as they are.
 set core_period_ns 7.407
 if {![info exists ::env(RPE_CORE_PERIOD_NS)] || $::env(RPE_CORE_PERIOD_NS) != $core_period_ns} {
   puts "FLOW-FAIL: the compact derivative's stages need RPE_CORE_PERIOD_NS = $core_period_ns"
@@ -9,8 +6,7 @@ if {![info exists ::env(RPE_CORE_PERIOD_NS)] || $::env(RPE_CORE_PERIOD_NS) != $c
 }
 
 # OUTLINE
-# 402 rows hold the west stack as built; 4,212 sites are the widest die under 3,150,000 um2 at that height.
-set die_width 2041.92                   ;# 4,212 sites and two margins: 2,041.92 x 1,542.24 um = 3,149,130 um2
+set die_width 2041.92                   ;# 4,212 sites and two margins: 3,149,130 um2 with the height below
 set die_height 1542.24                  ;# 402 rows and two margins
 set notch_width 0.0                     ;# a plain rectangle
 set notch_height 0.0
@@ -18,7 +14,7 @@ set utilization_max 0.66                ;# scan-inserted netlist over the placea
 set east_gap 40.0                       ;# rows for the vertical nets between the northeast corner and the east channels
 
 # PINS
-# Same sides and order as revision A. The band runs from x = 814.64 to 1,308.56 um (0.399 to 0.641 of the width),
+# Same sides and order as revision A. The band runs from x = 814.16 to 1,268.72 um (0.399 to 0.621 of the width),
 # so the south shares are taken inside it.
 set pin_groups {
   pixel    left   {channel CS} {pix_valid pix_ready pix_data[*] pix_sof pix_eol}
@@ -29,9 +25,8 @@ set pin_groups {
 }
 
 # SPARE CELLS
-# Three columns of ten over the band and four columns of three over the northeast corner: the outer band columns stand
-# 82 um inside the band, clear of the 40 um channel mouths, and every point of the two regions lies within
-# spare_distance_max of a group.
+# Three columns of ten over the band and four columns of three over the northeast corner. The outer band columns stand
+# 76 um inside the band, clear of the 40 um channel mouths.
 set spare_columns 3
 set spare_rows 10
 set spare_northeast {4 3}
