@@ -1,3 +1,4 @@
+import argparse
 import re
 import sys
 
@@ -52,9 +53,14 @@ def subtract(region, holes):
 
 
 # INPUTS
-if len(sys.argv) != 5:
-    fail("usage: abstract_lef.py ROUTER_LEF FINAL_DEF TECH_LEF OUT_LEF")
-router_lef, final_def, tech_lef, out_lef = sys.argv[1:5]
+parser = argparse.ArgumentParser()
+parser.add_argument("router_lef")
+parser.add_argument("final_def")
+parser.add_argument("tech_lef")
+parser.add_argument("out_lef")
+parser.add_argument("--no-notch", action="store_true", help="the outline is a plain rectangle")
+arguments = parser.parse_args()
+router_lef, final_def, tech_lef, out_lef = arguments.router_lef, arguments.final_def, arguments.tech_lef, arguments.out_lef
 lef = open(router_lef).read()
 obs_start = lef.find("\n  OBS\n")
 if obs_start < 0:
@@ -83,9 +89,14 @@ blocked = {}
 for layer, *box in re.findall(r"- LAYER (\S+) RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \) ;", definition):
     blocked.setdefault(tuple(int(v) for v in box), set()).add(layer)
 notches = [box for box, layers in blocked.items() if set(SIGNAL_LAYERS + [SUPPLY_LAYER]) <= layers]
-if len(notches) != 1 or notches[0][2:] != die[2:]:
+if arguments.no_notch:
+    if notches:
+        fail("expected no blockage on every layer in a plain outline, found %s" % notches)
+    notch = None
+elif len(notches) != 1 or notches[0][2:] != die[2:]:
     fail("expected one blockage on every layer at the northeast corner, found %s" % notches)
-notch = notches[0]
+else:
+    notch = notches[0]
 
 spacing = {}
 technology = open(tech_lef).read()
@@ -103,20 +114,26 @@ for layer in SIGNAL_LAYERS + [SUPPLY_LAYER]:
         fail("no spacing for %s in %s" % (layer, tech_lef))
 
 # OBSTRUCTIONS
-# Every layer of the block is covered outside the notch. Each pin keeps a pocket of one spacing on its own layer,
-# and TopMetal1 is open over the supply pins, where the SoC lands its vias.
-outside_notch = [(die[0], die[1], die[2], notch[1]), (die[0], notch[1], notch[0], die[3])]
+# Every layer of the block is covered outside the notch, or over the whole die in a plain outline. Each pin keeps a
+# pocket of one spacing on its own layer, and TopMetal1 is open over the supply pins, where the SoC lands its vias.
+if notch:
+    regions = [(die[0], die[1], die[2], notch[1]), (die[0], notch[1], notch[0], die[3])]
+else:
+    regions = [die]
 lines = ["  OBS"]
 for layer in SIGNAL_LAYERS + [SUPPLY_LAYER]:
     gap = spacing[layer]
     holes = [(b[0] - gap, b[1] - gap, b[2] + gap, b[3] + gap) for name, use, pin_layer, b in pins if pin_layer == layer]
     lines.append("    LAYER %s ;" % layer)
-    for region in outside_notch:
+    for region in regions:
         for box in subtract(region, holes):
             lines.append("      RECT %s ;" % " ".join("%.3f" % (v / SCALE) for v in box))
 lines.append("  END")
 
 with open(out_lef, "w") as out:
     out.write(lef[:obs_start + 1] + "\n".join(lines) + "\n" + lef[obs_end:])
-print("abstract_lef: %d pin shapes, notch %.1f x %.1f um kept open, %s written"
-      % (len(pins), (notch[2] - notch[0]) / SCALE, (notch[3] - notch[1]) / SCALE, out_lef))
+if notch:
+    print("abstract_lef: %d pin shapes, notch %.1f x %.1f um kept open, %s written"
+          % (len(pins), (notch[2] - notch[0]) / SCALE, (notch[3] - notch[1]) / SCALE, out_lef))
+else:
+    print("abstract_lef: %d pin shapes, no notch, %s written" % (len(pins), out_lef))

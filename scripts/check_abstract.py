@@ -141,8 +141,10 @@ def check_abstract(lef_path, def_path, notch_size):
     die, def_pins = read_def(def_path)
     if abstract is None:
         return
-    width, height = to_dbu(notch_size[0]), to_dbu(notch_size[1])
-    notch = (die[2] - width, die[3] - height, die[2], die[3])
+    notch = None
+    if notch_size:
+        width, height = to_dbu(notch_size[0]), to_dbu(notch_size[1])
+        notch = (die[2] - width, die[3] - height, die[2], die[3])
     if abstract["size"] != (die[2] - die[0], die[3] - die[1]):
         fault("abstract size %s differs from the die %s" % (abstract["size"], die))
     lef_pins = abstract["pins"]
@@ -150,18 +152,21 @@ def check_abstract(lef_path, def_path, notch_size):
     # Nothing of the block may reach into the notch, and TopMetal2 belongs to the SoC.
     for name, pin in lef_pins.items():
         for layer, box in pin["shapes"]:
-            if overlaps(box, notch):
+            if notch and overlaps(box, notch):
                 fault("pin %s on %s at %s lies in the notch" % (name, layer, box))
             if layer == SOC_LAYER:
                 fault("pin %s has a shape on %s" % (name, layer))
     for layer, box in abstract["obstructions"]:
-        if overlaps(box, notch):
+        if notch and overlaps(box, notch):
             fault("obstruction on %s at %s lies in the notch" % (layer, box))
         if layer == SOC_LAYER:
             fault("obstruction on %s at %s" % (layer, box))
 
-    # Outside the notch, each layer is obstructed except around its own pins.
-    region = [(die[0], die[1], die[2], notch[1]), (die[0], notch[1], notch[0], die[3])]
+    # Outside the notch, or over the whole die in a plain outline, each layer is obstructed except around its own pins.
+    if notch:
+        region = [(die[0], die[1], die[2], notch[1]), (die[0], notch[1], notch[0], die[3])]
+    else:
+        region = [die]
     supply = {name for name, pin in lef_pins.items() if pin["use"] in ("POWER", "GROUND")}
     for layer in SIGNAL_LAYERS + [SUPPLY_LAYER]:
         covered = [box for obstruction_layer, box in abstract["obstructions"] if obstruction_layer == layer]
@@ -199,15 +204,19 @@ def check_abstract(lef_path, def_path, notch_size):
 
 parser = argparse.ArgumentParser()
 parser.add_argument("files", nargs=2)
-parser.add_argument("--notch", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
+outline = parser.add_mutually_exclusive_group()
+outline.add_argument("--notch", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"))
+outline.add_argument("--no-notch", action="store_true", help="the outline is a plain rectangle")
 parser.add_argument("--compare-pins", action="store_true")
 arguments = parser.parse_args()
 if arguments.compare_pins:
     compare_pins(*arguments.files)
 elif arguments.notch:
     check_abstract(arguments.files[0], arguments.files[1], arguments.notch)
+elif arguments.no_notch:
+    check_abstract(arguments.files[0], arguments.files[1], None)
 else:
-    fault("give --notch WIDTH HEIGHT or --compare-pins")
+    fault("give --notch WIDTH HEIGHT, --no-notch or --compare-pins")
 if faults:
     print("ABSTRACT FAIL: %d faults" % len(faults))
     sys.exit(1)

@@ -61,6 +61,7 @@ def main():
     parser.add_argument("--bin-ceiling", action="append", default=[], help="REGION=LIMIT on the region's fullest bin")
     parser.add_argument("--png")
     parser.add_argument("--unit-png", help="map of the unit with the most cell area in each bin")
+    parser.add_argument("--scale", type=int, default=4, help="pixels per bin edge in the maps")
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lef)
@@ -126,7 +127,7 @@ def main():
         column = min(int((x + width / 2) // step), columns - 1)
         row = min(int((y + height / 2) // step), rows_count - 1)
         used[row * columns + column] += width * height
-        unit = name.split(".")[0] if "." in name else "top"
+        unit = re.sub(r"\\?\[\d+\\?\]$", "", name.split(".")[0]) if "." in name else "top"
         units_by_bin[row * columns + column][unit] = units_by_bin[row * columns + column].get(unit, 0.0) + width * height
         cell_area += width * height
     if not macros:
@@ -190,7 +191,7 @@ def main():
         print(line)
 
     if args.png:
-        scale = 4
+        scale = args.scale
         width, height = columns * scale, rows_count * scale
         pixels = bytearray(width * height * 3)
         for row in range(rows_count):
@@ -210,10 +211,11 @@ def main():
     if args.unit_png:
         palette = [(230, 25, 75), (60, 180, 75), (255, 225, 25), (0, 130, 200), (245, 130, 48), (145, 30, 180),
                    (70, 240, 240), (240, 50, 230), (210, 245, 60), (250, 190, 212), (0, 128, 128), (170, 110, 40),
-                   (128, 0, 0), (170, 255, 195), (128, 128, 0), (255, 215, 180)]
+                   (128, 0, 0), (170, 255, 195), (128, 128, 0), (255, 215, 180), (0, 0, 128), (128, 128, 128),
+                   (255, 255, 255), (90, 60, 20), (180, 180, 255), (255, 100, 100), (100, 200, 255), (200, 150, 0)]
         names = sorted({unit for bin_units in units_by_bin for unit in bin_units})
         colours = {unit: palette[index % len(palette)] for index, unit in enumerate(names)}
-        scale = 4
+        scale = args.scale
         width, height = columns * scale, rows_count * scale
         pixels = bytearray(width * height * 3)
         for row in range(rows_count):
