@@ -319,7 +319,14 @@ the derivative, the tie nets are kept to Metal2 and above
 (``tools/spare_ties.tcl``), so that each spare input is left by a Via1 on its
 own pin shape. The floorplan check lists every spare input that is reached
 otherwise (``spare_tie_via_only``): one with no Via1 on its pin, or with a
-Metal1 wire or patch of its tie net on the pin.
+Metal1 wire or patch of its tie net on the pin. The layer range does not
+hold at the pins themselves, and on the signed-off layout 952 of the 1,008
+tied inputs are left by a via alone. The B input of 39 of the 42 or2 cells
+keeps a Metal1 patch of 0.025 x 0.045 um beside its via, the flop's D and
+SCD inputs, which lie side by side, are joined on Metal1 in four groups, and
+nine other inputs keep a Metal1 wire or patch. A metal-only change that uses
+one of these 56 inputs changes Metal1, and the check's list tells which
+they are.
 
 Floorplan stage and check without a notch
 -----------------------------------------

@@ -530,7 +530,7 @@ size check and the goals check.
      - medium
      - The derivative's tie nets are kept to Metal2 and above, and the
        floorplan check lists each spare input that is not left by a via
-       alone. 52 of 1,008 inputs still are (router patches on or2 B, the
+       alone. 56 of 1,008 inputs are not (router patches on or2 B, the
        flop's D and SCD joined on Metal1), which the notes list.
      - make compact-check-floorplan-final, make compact-spare-ties-fails
    * - 61

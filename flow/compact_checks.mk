@@ -26,7 +26,10 @@ endef
 
 # The placed layout with an empty hard blockage, with a hard blockage of 20 x 20 um in the band that is no macro halo,
 # and with the northeast group g35 removed (and one input of g03 cut from its tie), which leaves a point of the corner
-# beyond spare_distance_max.
+# beyond spare_distance_max. Then the same layout without its 13 halo blockages, with a 5% partial blockage over the
+# northeast corner, with a hard blockage of 5 x 20 um on the die's west margin where it lies on no row, with group g33
+# moved ten sites west and one row up, which takes it beyond the bound from the corner's southeast point, and with one
+# cell moved into a macro halo.
 compact-check-floorplan-fails:
 	@test -f $(CPT_PLACED_DEF) || { echo "$@: $(CPT_PLACED_DEF) is missing"; exit 1; }
 	@mkdir -p $(CPT_CHECK_DIR)
@@ -37,6 +40,16 @@ compact-check-floorplan-fails:
 	$(FLOW_PYTHON) scripts/damage_spares.py $(CPT_PLACED_DEF) $(CPT_CHECK_DIR)/northeast_spares.def g35 spare_g03_nand2_0/A
 	$(call cpt_refused,$(CPT_CHECK_DIR)/northeast_spares.def,group g35 removed,'spare group g35 is missing' \
 	  'point .* is [0-9]* um from the nearest spare group$(cpt_comma) over the bound')
+	$(FLOW_PYTHON) scripts/damage_placement_blockages.py halos $(CPT_PLACED_DEF) $(CPT_CHECK_DIR)/no_halos.def
+	$(call cpt_refused,$(CPT_CHECK_DIR)/no_halos.def,no halo blockages,'macro .* has no hard placement blockage on its halo')
+	$(FLOW_PYTHON) scripts/damage_placement_blockages.py partial $(CPT_PLACED_DEF) $(CPT_CHECK_DIR)/partial_blockage.def 5
+	$(call cpt_refused,$(CPT_CHECK_DIR)/partial_blockage.def,a partial blockage over the northeast corner,'partial placement blockage at ')
+	$(FLOW_PYTHON) scripts/damage_placement_blockages.py margin $(CPT_PLACED_DEF) $(CPT_CHECK_DIR)/margin_blockage.def 5 20
+	$(call cpt_refused,$(CPT_CHECK_DIR)/margin_blockage.def,a blockage on the west margin,'placement blockage at .* lies on no row and covers nothing')
+	$(FLOW_PYTHON) scripts/damage_cell_moves.py group $(CPT_PLACED_DEF) $(CPT_CHECK_DIR)/moved_spares.def g33 -10 1
+	$(call cpt_refused,$(CPT_CHECK_DIR)/moved_spares.def,group g33 moved,'point .* is [0-9]* um from the nearest spare group$(cpt_comma) over the bound')
+	$(FLOW_PYTHON) scripts/damage_cell_moves.py halo $(CPT_PLACED_DEF) $(CPT_CHECK_DIR)/halo_cell.def
+	$(call cpt_refused,$(CPT_CHECK_DIR)/halo_cell.def,a cell in a macro halo,'cell .* lies in the halo of macro')
 
 # A routed layout must have its spare ties judged by the via rule (spare_tie_via_only, or CHECK_SPARE_VIAS=1). The check
 # must then list an input that it passed before once a Metal1 wire touches its pin, and must refuse a tie net with no

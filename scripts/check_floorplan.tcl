@@ -110,10 +110,12 @@ foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} { lappend blocked [box_of [$blockage getBBox]] }
 }
 set halo [expr {round($macro_halo * $dbu)}]
+set halo_boxes {}
 foreach inst $macros {
   lassign [box_of [$inst getBBox]] x0 y0 x1 y1
-  lappend blocked [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
+  lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
 }
+set blocked [concat $blocked $halo_boxes]
 set placeable 0.0
 foreach row [$block getRows] {
   set box [box_of [$row getBBox]]
@@ -160,10 +162,15 @@ proc covers_nothing {box} {
   lassign $box x0 y0 x1 y1
   expr {$x1 <= $x0 || $y1 <= $y0 || ![overlaps $box $::die]}
 }
+# The placeable core counts hard blockages alone, so a soft or partial one is refused rather than left out of it.
 foreach blockage [$block getBlockages] {
   set box [box_of [$blockage getBBox]]
   if {[covers_nothing $box]} { fault "placement blockage at [microns $box] covers nothing"; continue }
-  if {[$blockage getMaxDensity] > 0} { puts [format "partial placement blockage at %s, at most %.0f%% full" [microns $box] [$blockage getMaxDensity]] }
+  if {[$blockage isSoft]} {
+    fault "soft placement blockage at [microns $box]"
+  } elseif {[$blockage getMaxDensity] > 0} {
+    fault [format "partial placement blockage at %s, at most %.0f%% full" [microns $box] [$blockage getMaxDensity]]
+  }
 }
 foreach obstruction [$block getObstructions] {
   set box [box_of [$obstruction getBBox]]
@@ -208,22 +215,47 @@ if {$has_notch} {
   fault "a notch of $notch_width x $notch_height um is neither a notch nor none"
 } else {
   # Halos alone, no routing blockage
-  set halo_boxes {}
-  foreach inst $macros {
-    lassign [box_of [$inst getBBox]] x0 y0 x1 y1
-    lappend halo_boxes [list [expr {$x0 - $halo}] [expr {$y0 - $halo}] [expr {$x1 + $halo}] [expr {$y1 + $halo}]]
-  }
+  # The floorplan cuts the rows under every halo, so a halo is exempt from the row test that other blockages must pass.
+  set row_boxes [lmap row [$block getRows] { box_of [$row getBBox] }]
+  set halo_counts [lrepeat [llength $macros] 0]
   foreach blockage [$block getBlockages] {
     set box [box_of [$blockage getBBox]]
-    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0 || [covers_nothing $box]} continue
-    set matched 0
-    foreach halo_box $halo_boxes {
-      if {[tcl::mathfunc::max {*}[lmap a $box b $halo_box { expr {abs($a - $b)} }]] <= 1} { set matched 1; break }
+    if {[covers_nothing $box]} continue
+    set hard [expr {![$blockage isSoft] && [$blockage getMaxDensity] == 0}]
+    set matched -1
+    foreach halo_box $halo_boxes index [lsearch -all $halo_boxes *] {
+      if {[tcl::mathfunc::max {*}[lmap a $box b $halo_box { expr {abs($a - $b)} }]] <= 1} { set matched $index; break }
     }
-    if {!$matched} { fault "hard placement blockage at [microns $box] is no macro halo" }
+    if {$matched >= 0} {
+      if {$hard} { lset halo_counts $matched [expr {[lindex $halo_counts $matched] + 1}] }
+      continue
+    }
+    set on_row 0
+    foreach row_box $row_boxes { if {[overlaps $box $row_box]} { set on_row 1; break } }
+    if {!$on_row} {
+      fault "placement blockage at [microns $box] lies on no row and covers nothing"
+    } elseif {$hard} {
+      fault "hard placement blockage at [microns $box] is no macro halo"
+    }
+  }
+  foreach inst $macros halo_box $halo_boxes count $halo_counts {
+    if {$count == 0} {
+      fault "macro [$inst getName] has no hard placement blockage on its halo at [microns $halo_box]"
+    } elseif {$count > 1} {
+      fault "macro [$inst getName] has $count hard placement blockages on its halo"
+    }
   }
   foreach obstruction [$block getObstructions] {
     fault "routing blockage at [microns [box_of [$obstruction getBBox]]] on [layer_of $obstruction] in an outline with no notch"
+  }
+}
+
+# CELLS IN HALOS
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+  set box [box_of [$inst getBBox]]
+  foreach macro $macros halo_box $halo_boxes {
+    if {[overlaps $box $halo_box]} { fault "cell [$inst getName] lies in the halo of macro [$macro getName]"; break }
   }
 }
 
@@ -530,35 +562,49 @@ dict for {group insts} $spare_groups {
 }
 
 # Largest distance to the nearest group, over points 10 um apart on the placeable rows, over the band alone, and over
-# the spare regions.
+# the spare regions. The grid stops short of the east ends of the rows and of the region corners, so with a distance
+# bound these points are measured too. They count for the bound alone, to keep the band figures comparable with
+# revision A's.
 set step [expr {10 * $dbu}]
+set samples {}
+foreach row [$block getRows] {
+  lassign [box_of [$row getBBox]] row_left row_bottom row_right row_top
+  set y [expr {($row_bottom + $row_top) / 2.0}]
+  for {set x $row_left} {$x <= $row_right} {incr x $step} { lappend samples [list $x $y 0] }
+  if {[info exists spare_distance_max]} { lappend samples [list $row_right $y 1] }
+}
+if {[info exists spare_distance_max]} {
+  foreach region $regions {
+    lassign $region left bottom right top
+    lappend samples [list $left $bottom 1] [list $right $bottom 1] [list $left $top 1] [list $right $top 1]
+  }
+}
 set farthest 0.0
 set farthest_band 0.0
 set farthest_regions 0.0
 set farthest_point {}
 set region_points 0
 if {[llength $centres]} {
-  foreach row [$block getRows] {
-    lassign [box_of [$row getBBox]] row_left row_bottom row_right row_top
-    set y [expr {($row_bottom + $row_top) / 2.0}]
-    for {set x $row_left} {$x <= $row_right} {incr x $step} {
-      set point [list $x $y $x $y]
-      set free 1
-      foreach cut $blocked { if {[overlaps $point $cut]} { set free 0; break } }
-      if {!$free} continue
-      set nearest Inf
-      foreach centre $centres {
-        set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
-        if {$distance < $nearest} { set nearest $distance }
-      }
+  foreach sample $samples {
+    lassign $sample x y edge
+    set point [list $x $y $x $y]
+    set free 1
+    foreach cut $blocked { if {[overlaps $point $cut]} { set free 0; break } }
+    if {!$free} continue
+    set nearest Inf
+    foreach centre $centres {
+      set distance [expr {hypot($x - [lindex $centre 0], $y - [lindex $centre 1])}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    if {!$edge} {
       set farthest [expr {max($farthest, $nearest)}]
       if {$x >= $band_left && $x <= $band_right} { set farthest_band [expr {max($farthest_band, $nearest)}] }
-      if {![in_regions $point]} continue
-      incr region_points
-      if {$nearest > $farthest_regions} {
-        set farthest_regions $nearest
-        set farthest_point [list $x $y]
-      }
+    }
+    if {![in_regions $point]} continue
+    incr region_points
+    if {$nearest > $farthest_regions} {
+      set farthest_regions $nearest
+      set farthest_point [list $x $y]
     }
   }
 }
