@@ -59,6 +59,22 @@ ikebana_rpe_revb1_135_eco1,setup_slack_ns,0.304648
 ikebana_rpe_revb1_135_eco1,synth_cells,37626
 ikebana_rpe_revb1_135_eco1,timed_endpoints,44598
 ikebana_rpe_revb1_135_eco1,wire_length_um,3.00803e+06
+ikebana_rpe_revb2_135_compact,bench_cycles_per_row,1024
+ikebana_rpe_revb2_135_compact,bench_proposal_latency_cycles,376
+ikebana_rpe_revb2_135_compact,cell_area_um2,1.04215e+06
+ikebana_rpe_revb2_135_compact,core_area_um2,3.07219e+06
+ikebana_rpe_revb2_135_compact,die_area_um2,3.14913e+06
+ikebana_rpe_revb2_135_compact,die_aspect_ratio,1.324
+ikebana_rpe_revb2_135_compact,excepted_endpoints,4282
+ikebana_rpe_revb2_135_compact,exceptions,16
+ikebana_rpe_revb2_135_compact,hold_slack_ns,0.075543
+ikebana_rpe_revb2_135_compact,max_delays_ns,7.407
+ikebana_rpe_revb2_135_compact,period_ns,7.407
+ikebana_rpe_revb2_135_compact,power_mw,43.4787
+ikebana_rpe_revb2_135_compact,setup_slack_ns,0.481686
+ikebana_rpe_revb2_135_compact,synth_cells,37626
+ikebana_rpe_revb2_135_compact,timed_endpoints,44598
+ikebana_rpe_revb2_135_compact,wire_length_um,2.73386e+06
 ikebana_rpe_revb_eco1,bench_cycles_per_row,1024
 ikebana_rpe_revb_eco1,bench_proposal_latency_cycles,376
 ikebana_rpe_revb_eco1,cell_area_um2,1.03394e+06
