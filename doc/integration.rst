@@ -496,6 +496,121 @@ The clocks, port paths, power (43.7 mW on the workload) and static drop
 record run r25, since no clock cell, port path or register changed, and the
 insertion delays and mean arrivals of the previous section hold for B2.
 
+Compact derivative for the cost-down SoC
+----------------------------------------
+
+The compact derivative ``ikebana_rpe_revb2_135_compact`` is B2's function
+at 135 MHz in a plain rectangle of its own, for the cost-down reader SoC
+(:doc:`compact`). It is not a drop-in for A's footprint. Its outline, pins,
+macro arrangement, power grid and every view are new, and it needs a full
+mask set. There is no notch, so the SoC places its fuse bank elsewhere.
+
+=========================  ===========================  ==================
+figure                     lower left, upper right      size
+=========================  ===========================  ==================
+die                        (0, 0), (2041.92, 1542.24)   2041.92 x 1542.24
+core                       (10.08, 11.34),              2021.76 x 1519.56
+                           (2031.84, 1530.90)
+=========================  ===========================  ==================
+
+The die area is 3,149,130 um2, with an aspect ratio of 1.324. Over the block
+the SoC may route on TopMetal2 only, as over A. The abstract
+(``build/views/compact/ikebana_rpe.lef``) obstructs Metal1 to TopMetal1 over
+the whole die except the pin pockets and the supply pins, and draws nothing
+on TopMetal2.
+
+Signal pins keep A's shapes, sides and order by interface. Positions are pin
+centres along the edge, read from the final DEF of run r29:
+
+==================  ====  =====  =====  ==================  ===================
+port                dir   width  side   layer               position (um)
+==================  ====  =====  =====  ==================  ===================
+pix_valid           in    1      west   Metal3              1254.54
+pix_ready           out   1      west   Metal3              1247.82
+pix_data            in    32     west   Metal3 (14 bits),   1242.78 to 1290.66
+                                        Metal5 (18 bits)
+pix_sof             in    1      west   Metal3              1268.82
+pix_eol             in    1      west   Metal5              1252.86
+prop_tvalid         out   1      east   Metal3              175.14
+prop_tready         in    1      east   Metal3              173.46
+prop_tdata          out   64     east   Metal3 (38 bits),   161.70 to 218.82
+                                        Metal5 (26 bits)
+prop_tlast          out   1      east   Metal3              193.62
+reg_wdata           in    32     south  Metal2              837.60 to 1102.56
+reg_rdata           out   32     south  Metal2              848.16 to 1018.08
+reg_irq             out   1      south  Metal2              945.12
+reg_addr            in    8      south  Metal2              957.60 to 965.28
+reg_we              in    1      south  Metal2              974.88
+reg_req             in    1      south  Metal2              976.80
+reg_ack             out   1      south  Metal2              982.56
+clk_reg             in    1      south  Metal2              1123.68
+rst_reg_n           in    1      south  Metal2              1124.64
+clk_core            in    1      south  Metal2              1125.60
+rst_core_n          in    1      south  Metal2              1126.56
+scan_mode           in    1      south  Metal2              1185.12
+scan_out            out   8      south  Metal2              1188.00 to 1195.68
+scan_in             in    8      south  Metal2              1232.16 to 1243.68
+scan_en             in    1      south  Metal2              1244.64
+==================  ====  =====  =====  ==================  ===================
+
+The supply pins are the TopMetal1 straps, 4.0 um wide at a pitch of 75.6 um
+for each net, with VSS 37.8 um east of each VDD strap. With no notch, every
+strap runs the full core height:
+
+======  ======  ======================  ==========================
+net     straps  centres (x, um)         extent (y, um)
+======  ======  ======================  ==========================
+VDD     27      30.08 to 1995.68        11.12 to 1531.12
+VSS     27      67.88 to 1957.88        10.71 to 1531.53
+======  ======  ======================  ==========================
+
+Four more VSS shapes on TopMetal1 at x = 2012.42 um stand over the east
+stack and join its Metal5 macro straps. The SoC must connect every VDD and
+VSS strap from TopMetal2, as for A.
+
+For the SoC's software and test:
+
+* The function and the registers are B2's. ID reads 0x52504542 and VERSION
+  reads 2, so software cannot tell the derivative from B2 at 135 MHz by its
+  registers.
+* A register reset during a configuration transfer leaves the core with its
+  previous set or the committed one, whole. The second commit after a
+  register reset alone stays required, because the register side reloads its
+  reset values and a later core reset alone fetches them.
+* The scan chains are the derivative's own (7 x 1,339 to 1,340 flops on
+  clk_core and 334 on clk_reg, ``make scan-sim-final``), so shift and capture
+  patterns must be generated for this netlist. Capture patterns are not
+  generated by the project.
+* The timing models (``build/views/compact/ikebana_rpe_{slow,fast}_{func,shift}.lib``),
+  netlist and parasitics are the derivative's own, written with clk_core at
+  7.407 ns.
+
+Power, drop and clocks, from the record run r29 on the final layout:
+
+==========================================  ===========================
+figure                                      derivative
+==========================================  ===========================
+power of the workload run (typical)         43.5 mW, of it 11.8 mW in
+                                            the clock trees
+static drop, fed over the TopMetal1 pins    0.244%, 2.93 mV
+drop left to the SoC's grid                 2.756%
+clk_core insertion, slow (flow's report)    1.612 / 1.684 / 1.774 ns
+clk_core insertion, fast                    0.741 / 0.783 / 0.827 ns
+clk_reg insertion, slow                     0.855 / 0.866 / 0.877 ns
+clk_reg insertion, fast                     0.378 / 0.383 / 0.388 ns
+sign-off mean arrival, slow                 clk_core 1.737 ns,
+                                            clk_reg 0.882 ns
+sign-off mean arrival, fast                 clk_core 0.756 ns,
+                                            clk_reg 0.377 ns
+==========================================  ===========================
+
+The mean arrival of clk_core at the slow corner is 0.040 ns earlier than the
+grade's (1.777 ns), and that of clk_reg 0.183 ns later (0.699 ns), so the
+SoC must balance its clocks to these figures and not to the grade's. The
+registers that face the ports lie within 0.044 ns of the mean, and the SRAM
+clock pins lead the mean register arrival inside the window of the clocking
+notes.
+
 Views
 -----
 

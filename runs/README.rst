@@ -329,12 +329,22 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 / 1,037,889 cells
      - ``r27_release_1_4_bench.rst``
    * - r28 compact derivative, trial placements and global routes
-     - b2e9c6b
-     - global route (12 trials), routed in scratch runs
-     - +0.531 global route, +0.605 routed (flow's own)
+     - 4141f07
+     - global route (13 trials), routed in scratch runs
+     - +0.394 global route, +0.429 routed (flow's own)
      - 0.000
-     - +0.066 fast (global route)
+     - +0.089 fast (global route)
      - 0 first and repaired
      - 0 router markers
-     - 1,091,652 cells (78.4% of the placeable core)
+     - 1,042,150 cells (74.9% of the placeable core)
      - ``r28_compact_trial.rst``
+   * - r29 compact derivative, record sign-off
+     - 4141f07
+     - sign-off with --record
+     - +0.482
+     - 0.000
+     - +0.076 fast, +0.267 slow
+     - 0
+     - 0 (deck and router)
+     - 1,042,150 cells
+     - ``r29_record_compact.rst``

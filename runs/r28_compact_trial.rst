@@ -7,7 +7,7 @@ before the layout went on. Each ran the flow to the repaired global routes
 folders to see what the global routes hid. All use B2's netlist at
 7.407 ns (35,872 cells at synthesis, the sign-off command's count) in the
 2,041.92 x 1,542.24 um outline. The accepted trial is the last row, on
-commit b2e9c6b.
+commit 4141f07.
 
 Trials
 ------
@@ -34,6 +34,7 @@ trial was routed, on the flow's extraction of the routed layout.
 11  east gap 30 um, 0.2 ns margin on the routes  0 / 0        +0.526          +0.682
 12  spare tie hook, east gap 40 um, south pins   0 / 0        +0.531          +0.605
     inside the band
+13  no antenna diode on tie-driven SRAM inputs   0 / 0        +0.394          +0.429
 ==  ===========================================  ===========  ==============  ==============
 
 Every routed trial left no router marker. Trial 9 is the second
@@ -69,6 +70,13 @@ Causes and fixes
 * Correlation (trial 11). A setup margin of 0.2 ns on the global routes
   covers the 0.17 ns by which the flow's extraction read the grade's worst
   path optimistic.
+* Displaced diodes (trial 12). The route stage put a diode beside each tied
+  SRAM input too (3,257 of 4,402), after placement. The legalizer moved some
+  of them into the next channel, and the column-state write address
+  B_ADDR[8] of both banks then broke the macros' slew limit (0.70 ns against
+  0.60 ns) on the routed layout. With a tie cell beside each of those pins,
+  they need no diode (``diode_skip_ties``), and trial 13 has 1,145 diodes
+  and no slew, capacitance or fanout miss in ``limits.rpt``.
 * Arrangement 2 (trial 9). The wider band helped the tile store read
   (+1.18 ns), but the northeast corner shrank to 208 um, the region merge
   spread along the east column, and its running record failed by 0.94 ns,
@@ -77,58 +85,60 @@ Causes and fixes
 Accepted trial
 --------------
 
-The first and the repaired global routes of trial 12 have no overflow::
+The first and the repaired global routes of trial 13 have no overflow::
 
     Layer         Resource        Demand        Usage (%)
-    Metal1           44814          8461           18.88%
-    Metal2          243277         85581           35.18%
-    Metal3          310908        103051           33.15%
-    Metal4          371870        100370           26.99%
-    Metal5          888944         95740           10.77%
+    Metal1           46081          7830           16.99%
+    Metal2          243277         82719           34.00%
+    Metal3          310908         97362           31.32%
+    Metal4          371870         96480           25.94%
+    Metal5          888944         90363           10.17%
 
 The grade used 13%, 33%, 29%, 23% and 11% of the same layers (r21). Slack
 by class on the repaired global routes (func, slow corner; the grade's
 sign-off figures of r21 beside them):
 
 ===================  ==========  ========  ================================================
-class                trial 12    grade     worst path in the trial
+class                trial 13    grade     worst path in the trial
 ===================  ==========  ========  ================================================
 table read enable    above 2.0   +0.305    none below 2.0 ns
-tile read into vote  +1.431      +0.419    reserved bank rd_data[16] to s3_vote[3]
-SRAM reads           +0.636      +0.681    column-state bank 0, A_DOUT[27] to rd_data[27]
-prop_tready          +0.636      +0.544    prop_tready to slice_data[21]
-association loop     +0.780      +0.685    scan_mode to previous_has_child (reset pin)
-running record       +0.870      +0.747    s4_up_running to running_record[31]
-queue to estimate    +0.825      +0.682    queue_score[0] to estimate5[12]
+tile read into vote  +1.710      +0.419    reserved bank rd_data[16] to s3_vote[3]
+SRAM reads           +0.694      +0.681    column-state bank 1, A_DOUT[23] to rd_data[23]
+prop_tready          +0.754      +0.544    prop_tready to slice_data[21]
+association loop     +0.702      +0.685    scan_en to slot_data[22] (scan enable pin)
+running record       +0.526      +0.747    s4_up_running to running_record[30]
+queue to estimate    +0.764      +0.682    queue_score[1] to estimate5[12]
 ===================  ==========  ========  ================================================
 
-The worst setup on the global routes is +0.531 ns at the slow corner,
-within 5% of the period. The merge's stage-3 registers (60 cells) stand in
+The worst setup on the global routes is +0.394 ns at the slow corner (a
+reset pin of the scorer, reached from scan_mode), within 5% of the period. The merge's stage-3 registers (60 cells) stand in
 the northeast corner above G0 (median at 1,684, 1,164 um), not at the mouth
 of channel G01 that the plan named, and the table's read enable has more
 than 2 ns of slack, so no region was added for them.
 
-The SRAM clock pins lead the mean register arrival by 0.876 to 0.929 ns at
-the slow corner and 0.399 to 0.416 ns at the fast corner, inside the window
+The SRAM clock pins lead the mean register arrival by 0.879 to 0.929 ns at
+the slow corner and 0.395 to 0.419 ns at the fast corner, inside the window
 of 0.73 to 1.8 and 0.29 to 1.8 ns. Fast hold on the global routes is
-+0.066 ns, +0.101 ns on the flow's extraction of the routed layout.
++0.089 ns, +0.078 ns on the flow's extraction of the routed layout.
 
 Density by region (``make compact-density``, bins of 40 um):
 
 ===================  ========  ===========  ================================
-region               mean      fullest bin  ceiling (mean, bin)
+region               trial 12  trial 13     ceiling (mean, fullest bin)
 ===================  ========  ===========  ================================
-band                 75.1%     97.3%        80%, 95%: the bin misses
-northeast corner     75.1%     94.6%        80%, 95%
-channels             89.6%     104.2%       not gated
+band, mean           75.1%     74.2%        80%
+band, fullest bin    97.3%     92.2%        95%
+northeast, mean      75.1%     74.7%        80%
+northeast, fullest   94.6%     94.1%        95%
+channels, mean       89.6%     76.5%        not gated
 ===================  ========  ===========  ================================
 
-The band's fullest bin (x = 1,240 to 1,280 um, y = 160 to 200 um) is the
-mouth of channel F, where the proposal slice and the FIFO's pointers stand.
-It misses the plan's bin ceiling of 95%. The router left no marker there,
-and nothing was changed for it. The cell density of the whole placeable core
-is 78.4% on the trial, above the plan's estimate of 75%, because the tie
-cells add 80,700 um2.
+Trial 12 missed the bin ceiling at the mouth of channel F (x = 1,240 to
+1,280 um, y = 160 to 200 um), and its channels held 89.6%, of which the
+displaced diodes were a part. Trial 13 meets every ceiling. Its cells fill
+74.9% of the placeable core, against the plan's estimate of 75%, although
+the tie cells add 80,700 um2, because it has 3,257 diodes fewer and fewer
+repair buffers.
 
 .. image:: ../doc/images/compact_trial_units.png
    :width: 412
@@ -144,7 +154,8 @@ logic in channel F and the east column's south end.
    :width: 408
 
 Cell density in 40 um bins from green (empty) through yellow (50%) to red
-(full), on the trial's placement.
+(full), on trial 13's placement. The pictures are drawn by ``make
+compact-trial-pictures``.
 
 .. image:: ../doc/images/compact_trial_layout.png
    :width: 408
@@ -152,8 +163,8 @@ Cell density in 40 um bins from green (empty) through yellow (50%) to red
 What was not checked
 --------------------
 
-The trial reads the flow's own timing, not sign-off's. The routed figures of
-trials 6, 8, 10 and 11 come from scratch runs of the route stage with its
-overflow stop turned off. The final layout of trial 12 showed two slew
-misses on the column-state write address (B_ADDR[8], 0.70 ns against the
-macro's 0.60 ns), which the record run (r29) takes up.
+The trial reads the flow's own timing, not sign-off's, which the record run
+r29 gives for trial 13's layout. The routed figures of trials 6, 8, 10, 11
+and 13 come from scratch runs of the route stage with its overflow stop
+turned off (trial 13's again from ``make compact-gds``). Trials 1 to 11 ran
+in scratch folders that were deleted afterwards.
