@@ -369,3 +369,9 @@ in, within 5% of the period (0.37 ns). The route stage stops
 after its repaired global routes in ``trial_route`` and writes its reports
 there. The run record ``runs/r28_compact_trial.rst`` gives the trials, their
 classes, the congestion and the density maps.
+
+The accepted trial (trial 13) had no overflow, met every density ceiling
+and read +0.394 ns of setup on its global routes. Its routed layout signed
+off with +0.482 ns of setup, +0.076 ns of fast hold, 43.5 mW and a drop of
+0.244% (run ``runs/r29_record_compact.rst``), and its cells fill 74.9% of the
+placeable core without fill.
