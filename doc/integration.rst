@@ -14,7 +14,11 @@ release 1.0 (runs r13) and keeps its outline, pins, macros and grid. Release
 off by the record runs r18 and the release runs r19, and keeps A and B of
 release 1.1. Release 1.3 adds the 135 MHz speed grade of B1 (section Speed
 grade at 135 MHz), signed off by the record run r22 and the release runs
-r23, and keeps A, B and B1 of release 1.2. These notes
+r23, and keeps A, B and B1 of release 1.2. Release 1.4 adds revision B2 at
+135 MHz (section Revision B2 at 135 MHz), and release 1.5 the compact
+derivative for the cost-down SoC (section Compact derivative for the
+cost-down SoC), signed off by the record run r29 and the release runs r30.
+These notes
 give what the SoC needs to place, feed, clock and time the
 block. The behaviour at the ports is defined in the interface and the
 specification.

@@ -348,3 +348,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 1,042,150 cells
      - ``r29_record_compact.rst``
+   * - r30 release 1.5, six configurations (B and B2 run again)
+     - ec2ab1f
+     - release sign-off
+     - +1.615 / +0.905 / +0.802 / +0.305 / +0.305 / +0.482
+     - 0.000
+     - +0.050 / +0.085 / +0.085 / +0.096 / +0.096 / +0.076 fast
+     - 0
+     - 0 (deck and router)
+     - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 / 1,037,889 / 1,042,150 cells
+     - ``r30_release_1_5.rst``
