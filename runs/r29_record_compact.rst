@@ -26,28 +26,30 @@ Against the speed grade
 
 The grade's figures are those of its record run r22 and release run r27.
 
-=========================================  ==============  ==============
-figure                                     speed grade     derivative
-=========================================  ==============  ==============
-die                                        3,842,409 um2   3,149,130 um2
-                                           with notch      plain, 1.324
-setup, func, slow / typ / fast (ns)        +0.305 / +1.640 +0.482 / +1.806
-                                           / +2.120        / +2.209
-setup, shift, slow (ns)                    +3.962          +4.693
-hold, func, slow / typ / fast (ns)         +0.275 / +0.172 +0.267 / +0.162
-                                           / +0.096        / +0.076
-clk_core skew, mean arrival (slow, ns)     0.189, 1.777    0.175, 1.737
-port skew (ns)                             0.064           0.044
-power on the workload (typical)            43.748 mW       43.479 mW
-of it clock trees                          11.8 mW         11.77 mW
-of it macros                               6.9 mW          6.93 mW
-static drop                                0.211%          0.244%
-wire length                                3.007 m         2.734 m
-cell area (sign-off)                       1,037,889 um2   1,042,150 um2
-cell density without fill                  61.0%           74.9%
-decap cells                                38,728,         19,914,
-                                           454,068 um2     218,022 um2
-=========================================  ==============  ==============
+=========================================  =================  =================
+figure                                     speed grade        derivative
+=========================================  =================  =================
+die area (um2)                             3,842,409, notch   3,149,130, plain
+setup, func, slow (ns)                     +0.305             +0.482
+setup, func, typical (ns)                  +1.640             +1.806
+setup, func, fast (ns)                     +2.120             +2.209
+setup, shift, slow (ns)                    +3.962             +4.693
+hold, func, slow (ns)                      +0.275             +0.267
+hold, func, typical (ns)                   +0.172             +0.162
+hold, func, fast (ns)                      +0.096             +0.076
+clk_core skew, slow (ns)                   0.189              0.175
+clk_core mean arrival, slow (ns)           1.777              1.737
+port skew (ns)                             0.064              0.044
+power on the workload, typical (mW)        43.748             43.479
+of it clock trees (mW)                     11.8               11.77
+of it macros (mW)                          6.9                6.93
+static drop                                0.211%             0.244%
+wire length (m)                            3.007              2.734
+cell area, sign-off (um2)                  1,037,889          1,042,150
+cell density without fill                  61.0%              74.9%
+decap cells                                38,728             19,914
+decap area (um2)                           454,068            218,022
+=========================================  =================  =================
 
 The wires are 9.1% shorter in the smaller die, and the power is 0.27 mW
 lower, under the goal of 43.75 mW. The clock trees take the same share,
