@@ -568,8 +568,8 @@ VDD     27      30.08 to 1995.68        11.12 to 1531.12
 VSS     27      67.88 to 1957.88        10.71 to 1531.53
 ======  ======  ======================  ==========================
 
-Four more VSS shapes on TopMetal1 at x = 2012.42 um stand over the east
-stack and join its Metal5 macro straps. The SoC must connect every VDD and
+Four more VSS shapes on TopMetal1 at x = 2012.42 um stand in the east gap
+beside the east stack, at the heights of its macros. The SoC must connect every VDD and
 VSS strap from TopMetal2, as for A.
 
 For the SoC's software and test:
