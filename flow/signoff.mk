@@ -16,21 +16,24 @@ OWN_CHECK_PREREQ ?= finish
 
 .PHONY: signoff signoff-a signoff-b signoff-revb1-135 signoff-compact signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
-# The six layouts are built first, then the configurations are signed off side by side, each with its own log. The
-# summary gives each configuration's sign-off lines and one line for each own check.
+# The six layouts are built first, then the configurations are signed off, each with its own log, at most
+# SIGNOFF_PARALLEL at a time. Six runs side by side took more than the machine's 47 GB, and the kernel killed two of
+# them (run r30). The summary gives each configuration's sign-off lines and one line for each own check.
+SIGNOFF_PARALLEL ?= 4
+
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds && \
 	  $(MAKE) --no-print-directory eco1-gds eco1-synth && $(MAKE) --no-print-directory revb1-135-gds && \
 	  $(MAKE) --no-print-directory b2-gds b2-synth && $(MAKE) --no-print-directory compact-gds \
 	  || { echo "signoff: the layouts were not built"; exit 1; }; \
-	$(MAKE) --no-print-directory signoff-a > $(BUILD)/signoff/signoff_a.log 2>&1 & a=$$!; \
-	$(MAKE) --no-print-directory signoff-b > $(BUILD)/signoff/signoff_b.log 2>&1 & b=$$!; \
-	$(MAKE) --no-print-directory signoff-eco1 > $(BUILD)/signoff/signoff_eco1.log 2>&1 & e=$$!; \
-	$(MAKE) --no-print-directory signoff-revb1-135 > $(BUILD)/signoff/signoff_revb1_135.log 2>&1 & g=$$!; \
-	$(MAKE) --no-print-directory signoff-b2 > $(BUILD)/signoff/signoff_b2_135.log 2>&1 & f=$$!; \
-	$(MAKE) --no-print-directory signoff-compact > $(BUILD)/signoff/signoff_compact.log 2>&1 & c=$$!; \
-	wait $$a || status=1; wait $$b || status=1; wait $$e || status=1; wait $$g || status=1; wait $$f || status=1; wait $$c || status=1; \
+	running=0; \
+	for entry in a:a b:b eco1:eco1 revb1-135:revb1_135 b2:b2_135 compact:compact; do \
+	  if [ $$running -ge $(SIGNOFF_PARALLEL) ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	  $(MAKE) --no-print-directory signoff-$${entry%%:*} > $(BUILD)/signoff/signoff_$${entry#*:}.log 2>&1 & \
+	  running=$$((running + 1)); \
+	done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for revision in a b eco1 revb1_135 b2_135 compact; do \
 	  echo "=== $$revision ($(BUILD)/signoff/signoff_$$revision.log)"; \
 	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|compare_gds_layers:|clock_report:|reset_order:|density_map: (band|north)|spare ties:" $(BUILD)/signoff/signoff_$$revision.log; \
