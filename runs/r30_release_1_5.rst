@@ -79,9 +79,16 @@ passed its 38 steps in 21 min 30 s beside the release run::
     ci: 38 steps in 21 min 30 s
     ci: 38 passed, 0 failed
 
-Not checked
------------
+Second invocation
+-----------------
 
-The six sign-off runs need more memory side by side than the machine has
-when CI runs beside them. Nothing in ``make signoff`` limits them, and the
-next release run should not share the machine.
+To have all six pass in one invocation, ``make signoff
+SIGNOFF_FLAGS=--release`` ran again in the same clone at 17:24, with nothing
+else on the machine and the stages finding their inputs unchanged. After 30
+minutes the kernel killed the sign-off runs of B1 and B2 for want of memory
+(45 of 47 GB in use), and the run was stopped. Six sign-off runs at 4 jobs
+each do not fit the machine side by side, with or without CI beside them.
+``make signoff`` now runs at most four at a time (``SIGNOFF_PARALLEL``,
+commit b911ee2), as five did in r26 and r27. No release run has been made
+with that change, so release 1.5 has no single ``make signoff`` invocation
+in which all six configurations pass.
