@@ -3,7 +3,7 @@ EQCHECK_THREADS ?= 8
 EQCHECK_WALL ?= 1800
 EQCHECK_NETLIST = $(FLOW_DIR)/netlist/$(FLOW_TOP).v
 EQCHECK_DAMAGED_REGISTER = \u_regs.config_q[0]$$
-eqcheck_command = $(FLOW_PYTHON) tools/eqcheck.py --design $(DESIGN_JSON) --synth $(FLOW_DIR)/synth \
+eqcheck_command = $(FLOW_PYTHON) tools/eqcheck.py --design $(SYNTH_JSON) --synth $(FLOW_DIR)/synth \
   --netlist $(EQCHECK_NETLIST) --work $(1) --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) \
   --synth-program $(SYNTH) --eqcheck-program $(EQCHECK)
 
