@@ -6,6 +6,8 @@ BUILD := build
 CONFIG := signoff/ikebana_rpe.toml
 CONFIG_B := signoff/ikebana_rpe_revb.toml
 CONFIG_B1 := signoff/ikebana_rpe_revb_eco1.toml
+# Revision A's base layout, in the flow's own folder, is built from the released copy of the RTL (flow/reset_fix.mk).
+SYNTH_JSON ?= $(BUILD)/released/ikebana_rpe.json
 
 .PHONY: all cases cases-check model-test bench mutants bench-b mutants-b bench-b1 bench-b1-fails early early-b ci clean
 
@@ -64,6 +66,7 @@ include flow/revb1_135.mk
 include flow/b2.mk
 include flow/compact.mk
 include flow/compact_checks.mk
+include flow/reset_fix.mk
 include flow/signoff.mk
 include flow/views.mk
 

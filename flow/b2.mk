@@ -1,8 +1,8 @@
 # REVISION B2 AT 135 MHZ
 # ikebana_rpe_revb1_135_eco1 is a metal-only change of the speed grade's release 1.3 layout: the register reset fix of
 # rpe_config_cdc and VERSION 2, made from spare gates (doc/eco_b2.rst). Its RTL and bench are the tree's with B1's
-# patches and then B2's, applied to a copy of their own, and its layout is the grade's final database rewired by
-# flow/eco2.tcl. The tree's RTL and bench, and the grade, stay as they are.
+# patches and then B2's, applied to a copy of their own, and its layout is the grade's base layout rewired by
+# flow/eco_reset.tcl.
 B2_TREE := $(BUILD)/b2/tree
 B2_RTL_PATCHES := eco/b1_rtl.patch eco/b2_rtl.patch
 B2_PATCHES := eco/b1_rtl.patch eco/b1_bench.patch eco/b2_rtl.patch eco/b2_bench.patch
@@ -11,7 +11,7 @@ B2_DESIGN_JSON := designs/ikebana_rpe_revb1_135_eco1.json
 B2_CONFIG := signoff/ikebana_rpe_revb1_135_eco1.toml
 B2_START := $(SG135_FLOW_DIR)/final/$(FLOW_TOP).odb
 
-b2_make = $(MAKE) --no-print-directory FLOW_DIR=$(B2_FLOW_DIR) DESIGN_JSON=$(B2_DESIGN_JSON) \
+b2_make = $(MAKE) --no-print-directory FLOW_DIR=$(B2_FLOW_DIR) DESIGN_JSON=$(B2_DESIGN_JSON) SYNTH_JSON=$(B2_DESIGN_JSON) \
   FLOW_SETTINGS_EXTRA=flow/settings_revb1_135.tcl RPE_CORE_PERIOD_NS=$(SG135_PERIOD)
 
 .PHONY: b2-tree b2-synth b2-route b2-finish b2-gds b2-stage-route b2-stage-finish b2-stage-gds bench-b2 bench-b2-fails \
@@ -79,7 +79,7 @@ b2-gds: b2-finish
 	@$(b2_make) b2-stage-gds
 
 b2-stage-route:
-	$(call run_stage,route,flow/eco2.tcl $(FLOW_COMMON) $(FLOW_SDC) $(B2_START),B2_START=$(B2_START) $(call stage_command,eco2),$(call checkpoint,route))
+	$(call run_stage,route,flow/eco_reset.tcl flow/b2.mk $(FLOW_COMMON) $(FLOW_SDC) $(B2_START),ECO_START=$(B2_START) ECO_CHANGES="reset version" ECO_PREFIX=eco2_ $(call stage_command,eco_reset),$(call checkpoint,route))
 
 b2-stage-finish:
 	$(call run_stage,final,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,route),$(call stage_command,finish),$(call checkpoint,final))

@@ -6,9 +6,10 @@ ECO1_PATCHES := eco/b1_rtl.patch eco/b1_bench.patch
 ECO1_FLOW_DIR := $(BUILD)/flow/eco1
 ECO1_DESIGN_JSON := designs/ikebana_rpe_revb_eco1.json
 ECO1_START := $(REVB_FLOW_DIR)/final/$(FLOW_TOP).odb
-ECO1_TARGETS := synth route finish gds
+ECO1_TARGETS := route finish gds
 
-eco1_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW_DIR) DESIGN_JSON=$(ECO1_DESIGN_JSON) FLOW_SETTINGS_EXTRA=flow/settings_revb.tcl
+eco1_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW_DIR) DESIGN_JSON=$(ECO1_DESIGN_JSON) SYNTH_JSON=$(ECO1_DESIGN_JSON) \
+  FLOW_SETTINGS_EXTRA=flow/settings_revb.tcl
 
 .PHONY: eco1-tree $(addprefix eco1-,$(ECO1_TARGETS)) eco1-stage-route eco1-stage-finish eco1-stage-gds
 
@@ -32,12 +33,6 @@ eco1-tree:
 	  echo "$$sum" > $(BUILD)/eco1/tree.sha256 && echo "eco1-tree: patched copy in $(ECO1_TREE)"; \
 	fi
 
-# SYNTHESIS OF THE PATCHED RTL
-# The netlist is what equivalence compares the changed layout with; the layout itself is not built from it.
-eco1-synth: eco1-tree
-	@echo "revision B1 in $(ECO1_FLOW_DIR):"
-	@$(eco1_make) synth
-
 # METAL-ONLY CHANGE
 eco1-route: revb-finish
 	@echo "revision B1 in $(ECO1_FLOW_DIR):"
@@ -58,26 +53,12 @@ eco1-stage-finish:
 eco1-stage-gds:
 	$(call run_stage,gds,scripts/merge_gds.py $(FINAL_DEF),klayout -b -zz -r scripts/merge_gds.py -rd def_file=$(FINAL_DEF) -rd out_file=$(FINAL_GDS) -rd top_name=$(FLOW_TOP),$(FINAL_GDS))
 
-# SIGN-OFF OF B1
-# B1 runs the sign-off command on its own configuration and the own checks of the other revisions on its final
-# layout. Its chains and netlist DEF are B's, since no flop or scan net changes. Instead of B's layout comparison it
-# compares its pins and macros with A's final layout, and its GDS with B's layer by layer: exactly the layers in
-# ECO1_MASKS, the masks that the SoC orders again, must differ.
+# MASKS OF B1
+# B1's base layout against B's, layer by layer: exactly the layers in ECO1_MASKS, the masks that the SoC orders
+# again, must differ. B1 itself is signed off with the register reset fix (flow/reset_fix.mk).
 ECO1_MASKS ?= Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
-ECO1_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS) eco1-compare-layouts-final eco1-mask-compare
-ECO1_CHECK_SETTINGS := CHECK_NETLIST_DEF=$(REVB_FLOW_DIR)/scan_replace/$(FLOW_TOP).def \
-  CHECK_USED_SPARES=$(ECO1_FLOW_DIR)/route/used_spares.txt SCAN_REPORT=$(REVB_FLOW_DIR)/scan_stitch/chains.txt
 
-.PHONY: signoff-eco1 eco1-compare-layouts-final eco1-mask-compare eco1-mask-compare-fails
-
-# The stages of B1 are made by eco1-gds. The empty prerequisites keep the sign-off run and the own checks, and every
-# make below them, from making the flow's own stages in B1's folder.
-signoff-eco1: eco1-gds eco1-synth
-	@$(eco1_make) SIGNOFF_PREREQ= OWN_CHECK_PREREQ= signoff-revision SIGNOFF_CONFIG=signoff/ikebana_rpe_revb_eco1.toml \
-	  SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb_eco1 SIGNOFF_OWN_CHECKS="$(ECO1_OWN_CHECKS)" $(ECO1_CHECK_SETTINGS)
-
-eco1-compare-layouts-final:
-	$(FLOW_PYTHON) scripts/compare_layouts.py $(REVA_FLOW_DIR)/final/$(FLOW_TOP).def $(ECO1_FLOW_DIR)/final/$(FLOW_TOP).def
+.PHONY: eco1-mask-compare eco1-mask-compare-fails
 
 eco1-mask-compare:
 	$(PYTHON_EXE) scripts/compare_gds_layers.py $(REVB_FLOW_DIR)/final/$(FLOW_TOP).gds $(ECO1_FLOW_DIR)/final/$(FLOW_TOP).gds \

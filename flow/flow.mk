@@ -10,6 +10,8 @@ FLOW_HOOKS ?=
 FLOW_COMMON := flow/settings.tcl $(FLOW_SETTINGS_EXTRA) $(FLOW_HOOKS) flow/util.tcl flow/flow.mk tools/tools.mk
 FLOW_PYTHON ?= python3
 FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
+# The design file whose RTL this folder's synthesis reads, where it is not the configuration's own.
+SYNTH_JSON ?= $(DESIGN_JSON)
 
 .PHONY: synth floorplan place cts flow-cts route flow-route finish flow-finish gds flow-floorplan flow-scan-replace flow-pdn flow-spares flow-global-place flow-scan-stitch flow-detail-place \
         check-floorplan check-floorplan-fails
@@ -38,12 +40,12 @@ stage_command = FLOW_DIR=$(FLOW_DIR) FLOW_NETLIST=$(FLOW_NETLIST) FLOW_SETTINGS_
 checkpoint = $(FLOW_DIR)/$(1)/$(FLOW_TOP).odb
 
 # SYNTHESIS
-DESIGN_SOURCES = $(if $(wildcard $(DESIGN_JSON)),$(shell $(FLOW_PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(DESIGN_JSON)))
+DESIGN_SOURCES = $(if $(wildcard $(SYNTH_JSON)),$(shell $(FLOW_PYTHON) -c 'import json,sys; d=json.load(open(sys.argv[1])); print(" ".join(d["files"]))' $(SYNTH_JSON)))
 
-synth:
-	@test -f $(DESIGN_JSON) || { echo "synth: $(DESIGN_JSON) is missing"; exit 1; }
-	$(call run_stage,synth,$(DESIGN_JSON) $(DESIGN_SOURCES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl tools/tools.mk,\
-	  $(call synth_command,$(DESIGN_JSON),$(FLOW_DIR)/synth),$(FLOW_NETLIST))
+synth: $(if $(filter $(BUILD)/released/%,$(SYNTH_JSON)),released-tree)
+	@test -f $(SYNTH_JSON) || { echo "synth: $(SYNTH_JSON) is missing"; exit 1; }
+	$(call run_stage,synth,$(SYNTH_JSON) $(DESIGN_SOURCES) $(SYNTH_SCRIPT) $(FLOW_SDC) /opt/signoff/sdc.tcl tools/tools.mk,\
+	  $(call synth_command,$(SYNTH_JSON),$(FLOW_DIR)/synth),$(FLOW_NETLIST))
 
 # FLOORPLAN
 # With FLOORPLAN_DEF set, the stage copies the floorplan of that DEF instead of planning one (see flow/revb.mk).

@@ -24,8 +24,9 @@ SIGNOFF_PARALLEL ?= 4
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds && \
-	  $(MAKE) --no-print-directory eco1-gds eco1-synth && $(MAKE) --no-print-directory revb1-135-gds && \
-	  $(MAKE) --no-print-directory b2-gds b2-synth && $(MAKE) --no-print-directory compact-gds \
+	  $(MAKE) --no-print-directory eco1-gds && $(MAKE) --no-print-directory revb1-135-gds && \
+	  $(MAKE) --no-print-directory b2-gds b2-synth && $(MAKE) --no-print-directory compact-gds && \
+	  $(MAKE) --no-print-directory fix-layouts \
 	  || { echo "signoff: the layouts were not built"; exit 1; }; \
 	running=0; \
 	for entry in a:a b:b eco1:eco1 revb1-135:revb1_135 b2:b2_135 compact:compact; do \
@@ -41,16 +42,18 @@ signoff:
 	echo "signoff: six configurations in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
-signoff-a:
-	@$(MAKE) --no-print-directory signoff-revision
+# A, B, B1 and the grade are signed off on their layouts with the register reset fix (flow/reset_fix.mk).
+signoff-a: fix-a-gds fix-a-synth
+	$(call fix_signoff,a,$(BUILD)/signoff/ikebana_rpe)
 
-signoff-b:
-	@$(revb_make) signoff-revision SIGNOFF_CONFIG=$(CONFIG_B) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb \
-	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) compare-layouts-final"
+signoff-b: fix-a-finish fix-b-gds fix-b-synth
+	$(call fix_signoff,b,$(BUILD)/signoff/ikebana_rpe_revb)
 
-signoff-revb1-135:
-	@$(sg135_make) signoff-revision SIGNOFF_CONFIG=$(SG135_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb1_135 \
-	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) revb1-135-compare-layouts-final"
+signoff-eco1: fix-a-finish fix-b1-gds fix-b1-synth
+	$(call fix_signoff,b1,$(BUILD)/signoff/ikebana_rpe_revb_eco1)
+
+signoff-revb1-135: fix-a-finish fix-135-gds fix-135-synth
+	$(call fix_signoff,135,$(BUILD)/signoff/ikebana_rpe_revb1_135)
 
 # The compact derivative has no layout to compare with, so it adds the final density by region instead.
 signoff-compact: b2-tree

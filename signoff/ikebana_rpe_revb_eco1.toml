@@ -3,9 +3,9 @@ design = "designs/ikebana_rpe_revb_eco1.json"
 patience = 3
 
 [files]
-synth = "build/flow/eco1/synth/ikebana_rpe.v"
-def = "build/flow/eco1/final/ikebana_rpe.def"
-gds = "build/flow/eco1/final/ikebana_rpe.gds"
+synth = "build/flow/fix_b1/synth/ikebana_rpe.v"
+def = "build/flow/fix_b1/final/ikebana_rpe.def"
+gds = "build/flow/fix_b1/final/ikebana_rpe.gds"
 
 [[mode]]
 name = "func"
@@ -78,11 +78,12 @@ to = ["u_config_cdc.core_set"]
 reason = "committed set held stable in flops during the handshake and loaded by the core when the synchronized request arrives"
 
 [frozen]
-start = "build/flow/revb/final/ikebana_rpe.def"
+start = "build/flow/eco1/final/ikebana_rpe.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "revision B1 is a metal-only change of revision B's release 1.1 layout: spare gates are rewired on the signal layers Metal1 to Metal5, so no cell, fill cell, pin or clock tree cell changes, and the TopMetal1 grid and its TopVia1 vias stay as they are"
+reason = "the register reset fix is a metal-only change of revision B1's layout of release 1.2: one spare AND2 is rewired on the signal layers Metal1 to Metal5, so no cell, fill cell, pin or clock tree cell changes, and the TopMetal1 grid and its TopVia1 vias stay as they are"
 
+# Targets of the register reset fix, set in doc/reset_fix.rst.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -101,4 +102,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 30

@@ -5,11 +5,19 @@ set stage_dir $flow_dir/route
 file mkdir $stage_dir
 flow::read_timing $repair_corners
 flow::read_physical
-read_db $::env(B2_START)
+read_db $::env(ECO_START)
 set ::clock_tree_built 1
 flow::read_constraints $func_sdc
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
+
+# CHANGES
+# reset: the held set's reload waits for the register reset. version: VERSION reads 2 (B2 only).
+set changes $::env(ECO_CHANGES)
+set prefix $::env(ECO_PREFIX)
+foreach change $changes {
+  if {$change ni {reset version}} { flow::fail "unknown change $change" }
+}
 
 # QUERIES
 proc inst_named {name} {
@@ -45,21 +53,23 @@ puts "held set clock gate [$held_gate getName] at [location $held_gate], enable 
 
 # VERSION READ LOGIC
 # The read data flops of bits 0 and 1, and the address bits after their input buffers.
-set rdata0 [inst_named {u_regs.reg_rdata\[0\]$_DFF_PP0_}]
-set rdata1 [inst_named {u_regs.reg_rdata\[1\]$_DFF_PP0_}]
-set rdata0_d [pin_net $rdata0 D]
-set rdata1_d [pin_net $rdata1 D]
-set address_buffers {}
-for {set bit 0} {$bit < 8} {incr bit} {
-  set port [$block findBTerm "reg_addr\[$bit\]"]
-  if {$port eq "NULL"} { flow::fail "no port reg_addr\[$bit\]" }
-  set loads [[$port getNet] getITerms]
-  if {[llength $loads] != 1} { flow::fail "reg_addr\[$bit\] has [llength $loads] loads, where its input buffer is the only one" }
-  set buffer [[lindex $loads 0] getInst]
-  set address($bit) [[pin_net $buffer X] getName]
-  lappend address_buffers $buffer
+if {"version" in $changes} {
+  set rdata0 [inst_named {u_regs.reg_rdata\[0\]$_DFF_PP0_}]
+  set rdata1 [inst_named {u_regs.reg_rdata\[1\]$_DFF_PP0_}]
+  set rdata0_d [pin_net $rdata0 D]
+  set rdata1_d [pin_net $rdata1 D]
+  set address_buffers {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    set port [$block findBTerm "reg_addr\[$bit\]"]
+    if {$port eq "NULL"} { flow::fail "no port reg_addr\[$bit\]" }
+    set loads [[$port getNet] getITerms]
+    if {[llength $loads] != 1} { flow::fail "reg_addr\[$bit\] has [llength $loads] loads, where its input buffer is the only one" }
+    set buffer [[lindex $loads 0] getInst]
+    set address($bit) [[pin_net $buffer X] getName]
+    lappend address_buffers $buffer
+  }
+  puts "read data D nets [$rdata0_d getName] and [$rdata1_d getName], address [lmap bit {7 6 5 4 3 2 1 0} { set address($bit) }]"
 }
-puts "read data D nets [$rdata0_d getName] and [$rdata1_d getName], address [lmap bit {7 6 5 4 3 2 1 0} { set address($bit) }]"
 
 # SPARE GATES
 # A spare is free while every input is on its group's tie net. The nearest free spare of a type to a point is taken.
@@ -96,40 +106,40 @@ proc centre {insts} {
 }
 
 # CHANGE LIST
-# Each gate is {name type anchor {pin signal ...}}; a signal is a net of the grade or an earlier gate's output, whose net
-# is eco2_NAME. The address 0x0A is decoded beside the address buffers, and the read data of bits 0 and 1 is changed
-# beside their flops: bit 1 takes bit 0's read value at 0x0A, where it reads 0, and bit 0 reads 0 there.
+# Each gate is {name type anchor {pin signal ...}}; a signal is a net of the start layout or an earlier gate's output,
+# whose net is PREFIXNAME. The address 0x0A is decoded beside the address buffers, and the read data of bits 0 and 1 is
+# changed beside their flops: bit 1 takes bit 0's read value at 0x0A, where it reads 0, and bit 0 reads 0 there.
 set anchor(gate) [location $held_gate]
-set anchor(address) [centre $address_buffers]
-set anchor(rdata) [centre [list $rdata0 $rdata1]]
-set gates [list \
-  held_load     and2  gate    [list A [$held_load getName] B $reset_net] \
-  upper_low     nor2  address [list A $address(7) B $address(6)] \
-  middle_low    nor2  address [list A $address(5) B $address(4)] \
-  even_high     or2   address [list A $address(2) B $address(0)] \
-  even_low      inv   address [list A even_high] \
-  odd_high      and2  address [list A $address(3) B $address(1)] \
-  upper_miss    nand2 address [list A upper_low B middle_low] \
-  lower_miss    nand2 address [list A odd_high B even_low] \
-  version       nor2  rdata   [list A upper_miss B lower_miss] \
-  not_version   or2   rdata   [list A upper_miss B lower_miss] \
-  rdata1        mux2  rdata   [list S version A0 [$rdata1_d getName] A1 [$rdata0_d getName]] \
-  rdata0        and2  rdata   [list A [$rdata0_d getName] B not_version] \
-]
-set moved_loads [list \
-  [$held_gate getName] GATE [$held_load getName] held_load \
-  [$rdata1 getName]    D    [$rdata1_d getName]  rdata1 \
-  [$rdata0 getName]    D    [$rdata0_d getName]  rdata0 \
-]
+set gates [list held_load and2 gate [list A [$held_load getName] B $reset_net]]
+set moved_loads [list [$held_gate getName] GATE [$held_load getName] held_load]
+if {"version" in $changes} {
+  set anchor(address) [centre $address_buffers]
+  set anchor(rdata) [centre [list $rdata0 $rdata1]]
+  lappend gates \
+    upper_low     nor2  address [list A $address(7) B $address(6)] \
+    middle_low    nor2  address [list A $address(5) B $address(4)] \
+    even_high     or2   address [list A $address(2) B $address(0)] \
+    even_low      inv   address [list A even_high] \
+    odd_high      and2  address [list A $address(3) B $address(1)] \
+    upper_miss    nand2 address [list A upper_low B middle_low] \
+    lower_miss    nand2 address [list A odd_high B even_low] \
+    version       nor2  rdata   [list A upper_miss B lower_miss] \
+    not_version   or2   rdata   [list A upper_miss B lower_miss] \
+    rdata1        mux2  rdata   [list S version A0 [$rdata1_d getName] A1 [$rdata0_d getName]] \
+    rdata0        and2  rdata   [list A [$rdata0_d getName] B not_version]
+  lappend moved_loads \
+    [$rdata1 getName]    D    [$rdata1_d getName]  rdata1 \
+    [$rdata0 getName]    D    [$rdata0_d getName]  rdata0
+}
 
 # REWIRING
 # Spare inputs leave their tie nets, gate outputs get nets of their own, and moved loads leave their net for a gate's
 # output. Every net that gains or loses a pin is listed, so that only these lose their wires.
 set touched {}
 proc net_of {signal} {
-  set net [[ord::get_db_block] findNet eco2_$signal]
+  set net [[ord::get_db_block] findNet $::prefix$signal]
   if {$net eq "NULL"} { set net [[ord::get_db_block] findNet $signal] }
-  if {$net eq "NULL"} { flow::fail "no net $signal or eco2_$signal" }
+  if {$net eq "NULL"} { flow::fail "no net $signal or $::prefix$signal" }
   return $net
 }
 proc take_pin {inst_name pin net} {
@@ -147,13 +157,17 @@ proc take_pin {inst_name pin net} {
   return $old
 }
 
+# Spares that an earlier change of the start layout uses stay on the list, so that the floorplan check allows them.
 set channel [open $stage_dir/used_spares.txt w]
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]] && ![free_spare $inst]} { puts $channel [$inst getName] }
+}
 foreach {name type where inputs} $gates {
   set spare [nearest_spare $type {*}$anchor($where)]
   set inst [inst_named $spare]
   $inst setDoNotTouch 0
-  set output [odb::dbNet_create $block eco2_$name]
-  if {$output eq "NULL"} { flow::fail "net eco2_$name exists already" }
+  set output [odb::dbNet_create $block $prefix$name]
+  if {$output eq "NULL"} { flow::fail "net $prefix$name exists already" }
   foreach iterm [$inst getITerms] {
     if {[$iterm isOutputSignal]} {
       if {[$iterm getNet] ne "NULL"} { flow::fail "output [$iterm getName] of $spare is not open" }
