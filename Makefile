@@ -71,7 +71,8 @@ include flow/signoff.mk
 include flow/views.mk
 
 # REVISION A FREEZE
-# Revision A built from this tree must give the netlist of the frozen RTL, with the same synthesis script and constraints.
+# Revision A's base layout, built from the released copy of the tree, must give the netlist of the frozen RTL, with the
+# same synthesis script and constraints.
 FROZEN_COMMIT := d8487f0
 FROZEN_DIR := $(BUILD)/frozen
 
@@ -106,10 +107,10 @@ early-b: revb-place
 # LAYOUT PICTURES
 .PHONY: pictures
 
-pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish compact-finish
-	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
+pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish compact-finish fix-a-finish fix-b-finish
+	IMAGE_DEF=$(BUILD)/flow/fix_a/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
-	IMAGE_DEF=$(BUILD)/flow/revb/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
+	IMAGE_DEF=$(BUILD)/flow/fix_b/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(SG135_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb1_135.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
@@ -123,15 +124,18 @@ pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish compact-fini
 	IMAGE_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_USED=$(B2_FLOW_DIR)/route/used_spares.txt IMAGE_NETS='eco2_*' \
 	  IMAGE_RESOLUTION=0.4 IMAGE_AREA="840 0 1240 280" IMAGE_PNG=$(CURDIR)/doc/images/eco_b2.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_image.tcl
+	IMAGE_DEF=$(BUILD)/flow/fix_a/final/$(FLOW_TOP).def IMAGE_USED=$(BUILD)/flow/fix_a/route/used_spares.txt IMAGE_NETS='reset_fix_*' \
+	  IMAGE_RESOLUTION=0.2 IMAGE_AREA="1080 180 1280 340" IMAGE_PNG=$(CURDIR)/doc/images/reset_fix_a.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_image.tcl
 
 # CONTINUOUS INTEGRATION
 CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b bench-b1 xcheck xcheck-fails place equivalence \
   scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails \
   bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts \
-  b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails \
-  compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact
+  b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails config-reset-sweep config-reset-sweep-fails config-reset-top config-reset-top-fails \
+  compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact fix-a-finish fix-a-reset-order
 
 include ci.mk
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/b2 $(BUILD)/ci $(BUILD)/config_reset
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/b2 $(BUILD)/ci $(BUILD)/config_reset $(BUILD)/released
