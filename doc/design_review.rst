@@ -22,8 +22,7 @@ the notes were written, row 60 from the review of release 1.4, and rows 61
 to 70 from the review of the compact derivative's notes
 (``doc/compact.rst``), which recomputed the outline, the stacks, the spare
 grid and the pin shares and read the trial's reports.
-The design carries every fix listed. Row 40 is fixed in B2 alone, and
-revisions A, B and B1 and the 1.3 speed grade keep it as an erratum. Runs are testbench runs
+The design carries every fix listed. Runs are testbench runs
 (``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
 against the limits), the floorplan check (``scripts/check_floorplan``), the
 size check and the goals check.
@@ -364,15 +363,15 @@ size check and the goals check.
        8.695 ns, so every revision has the fault. The locked bench's
        reset_sweep asserts the reset 3 ns after a clk_reg edge and misses it.
      - medium
-     - Fixed in revision B2 at 135 MHz: the held set is reloaded only once
-       the reset has released (:doc:`eco_b2`). A, B, B1 and the 1.3 grade
-       keep the fault as an erratum, listed in ``signoff/pending``. On every
-       revision, B2 included, the SoC must commit again after a register
-       reset alone, because the release reloads the reset values and a later
-       core reset fetches them (:doc:`integration`, section Resets).
-     - make config-reset-sweep (fails on the tree, listed), make
-       b2-config-reset-sweep (passes), B2's bench run test=reg_reset with
-       config_reset_sweep, make bench-b2-fails
+     - Fixed: the held set is reloaded only once the reset has released, in
+       B2 (:doc:`eco_b2`) and, as metal-only changes of their layouts, in A,
+       B, B1 and the grade (:doc:`reset_fix`). The SoC must still commit
+       again after a register reset alone, because the release reloads the
+       reset values and a later core reset fetches them (:doc:`integration`,
+       section Resets).
+     - make config-reset-sweep and config-reset-top (pass, and fail on the
+       released copy), make b2-config-reset-sweep, B2's bench run
+       test=reg_reset with config_reset_sweep, make bench-b2-fails
    * - 41
      - The integration notes gave no clock figures for the speed grade, whose
        mean register arrival is about 0.1 ns earlier than B's at the slow

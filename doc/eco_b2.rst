@@ -7,14 +7,15 @@ reset during a configuration transfer (:doc:`design_review`, row 40) in the
 grade's release 1.3 layout on the metal and via layers only, from the spare
 cells that the grade placed (:doc:`floorplan`, section *Spare cells*). No
 cell is added, removed, moved or resized, the fill and decap cells stay, and
-the TopMetal1 grid and its TopVia1 vias are untouched. The shipped layouts of
-A, B, B1 and the 1.3 grade keep the fault as an erratum.
+the TopMetal1 grid and its TopVia1 vias are untouched. A, B, B1 and the
+grade take the same fix as changes of their own layouts (:doc:`reset_fix`).
 
-The RTL change is ``eco/b2_rtl.patch`` (define ``RPE_REV_B2``) and the bench
-change ``eco/b2_bench.patch``. ``make b2-tree`` applies B1's two patches and
-then B2's to a copy of the tree in ``build/b2/tree``, ``make b2-synth``
-synthesizes the patched RTL (the netlist that equivalence compares with), and
-``make b2-gds`` rewires the grade's final database with ``flow/eco2.tcl`` and
+The tree's RTL holds the fix. VERSION is ``eco/b2_rtl.patch`` (define
+``RPE_REV_B2``), and the bench change is ``eco/b2_bench.patch``. ``make
+b2-tree`` applies B1's two patches and then B2's to a copy of the tree in
+``build/b2/tree``, ``make b2-synth`` synthesizes the patched RTL (the netlist
+that equivalence compares with), and ``make b2-gds`` rewires the grade's base
+layout with ``flow/eco_reset.tcl`` and
 writes B2's final files in ``build/flow/b2_135``. The sign-off configuration
 is ``signoff/ikebana_rpe_revb1_135_eco1.toml``, on the grade's locked limits.
 
@@ -37,8 +38,8 @@ return       ``acknowledge`` passes two clk_reg flops back, the sender clears
              the pending commit and waits in RELEASE until it falls
 ===========  ==============================================================
 
-A register reset clears the sender to LOAD at once. In A, B, B1 and the 1.3
-grade the clock gate then opens on the next clk_reg edge, while rst_reg_n is
+A register reset clears the sender to LOAD at once. Without the fix the clock
+gate then opens on the next clk_reg edge, while rst_reg_n is
 still low, and ``held_set`` takes the reset values. The register reset
 reaches the core end of the crossing only through its two-flop copy, so a
 request already inside the core synchronizer can still be captured for up to
@@ -68,7 +69,7 @@ flops of the same layout (run r24).
 The outcome at each phase in which rst_reg_n can fall:
 
 =========================  ============================  ===========================
-reset falls                A, B, B1, 1.3 grade           B2
+reset falls                without the fix               with the fix
 =========================  ============================  ===========================
 before the load            commit dropped, core keeps    the same
                            its set
@@ -127,7 +128,7 @@ change.
 Spare gates
 -----------
 
-Twelve gates of three groups are used, each taken by ``flow/eco2.tcl`` as the
+Twelve gates of three groups are used, each taken by ``flow/eco_reset.tcl`` as the
 nearest free spare of its type to its logic, by Manhattan distance:
 
 =====  =================================  ===================  ======================
@@ -187,7 +188,7 @@ reset and for both resets over a status transfer, and a core reset after a
 register reset with no second commit. ``make bench-b2-fails`` shows that the
 sweep and VERSION fail on B1's RTL. ``make b2-config-reset-sweep`` runs the
 unit sweep of :doc:`design_review` row 40 on B2's ``rpe_config_cdc`` and
-passes, while ``make config-reset-sweep`` still fails on the tree's. Sign-off's
+passes. Sign-off's
 ``equiv`` and ``rtl`` prove the changed netlist equal to B2's patched RTL.
 The scan chains are the grade's, so its chain shift patterns stay valid.
 Capture patterns must be generated again, because the changed read logic and

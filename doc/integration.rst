@@ -208,16 +208,13 @@ the ARESETn of the proposal stream, and the SoC's proposal sink must be reset
 with it. In scan_mode the reset pins drive the flop resets directly, with no
 synchronizer.
 
-A register reset that falls while a commit is being carried to the core can
-leave the core with the reset set, or with a mix of the old and the new set,
-in revisions A, B and B1 and in the 1.3 speed grade (design review row 40).
-Revision B2 at 135 MHz fixes it: there the core runs its previous set or the
-committed one, whole. On every revision, B2 included, the register side
-reloads its reset values into its held set at the release, and a later core
-reset alone makes the core fetch them. After asserting rst_reg_n without
-rst_core_n, software must therefore write its set and commit it again before
-it relies on the core's configuration, whatever VERSION reads. A reset of
-both domains together is not affected.
+A register reset that falls while a commit is being carried to the core
+leaves the core on its previous set or the committed one, whole, in every
+configuration. The register side then reloads its reset values into its held
+set at the release, and a later core reset alone makes the core fetch them.
+After asserting rst_reg_n without rst_core_n, software must therefore write
+its set and commit it again before it relies on the core's configuration. A
+reset of both domains together is not affected.
 
 Scan
 ----

@@ -194,10 +194,10 @@ rst_core_n     pix_ready and prop_tvalid low, the pipeline, tile store state,
 rst_reg_n      reg_ack and reg_irq low, the registers at their reset values,
                and COMMIT reads 0 after the release. A commit whose transfer
                has not begun is dropped. One whose transfer has begun may
-               still reach the core, so in B2 the core runs its previous set
-               or the committed one, whole (see below for the other
-               revisions). After the release the register side loads the
-               reset values into its held set before it answers a fetch.
+               still reach the core, which then runs its previous set or the
+               committed one, whole. After the release the register side
+               loads the reset values into its held set before it answers a
+               fetch.
 both           the whole engine starts from its reset values.
 =============  ==============================================================
 
@@ -212,14 +212,11 @@ request is held and answered as described above.
 
 A transfer has begun once the sender has raised its request to the core.
 While the core runs, the request rises two clk_reg edges after the edge that
-raises reg_ack of the write to COMMIT. In revisions A, B, B1 and the 135 MHz grade a register reset during a
-transfer can instead leave the core with the reset values or a mix of the two
-sets (:doc:`design_review`, row 40). On every revision the core's set after a
-register reset alone is therefore not the one in the registers, and a later
-core reset alone makes the core fetch the reset values. Software must write
-and commit its set again after a register reset alone, whatever VERSION
-reads. A reset of both domains together starts the whole engine from its
-reset values.
+raises reg_ack of the write to COMMIT. The core's set after a register reset
+alone is therefore not the one in the registers, and a later core reset alone
+makes the core fetch the reset values. Software must write and commit its set
+again after a register reset alone. A reset of both domains together starts
+the whole engine from its reset values.
 
 In scan_mode the reset ports drive the resets directly, with no synchronizer.
 
