@@ -45,7 +45,8 @@ Pixel stream
 A beat is transferred in a cycle in which pix_valid and pix_ready are both
 high. Lane 0 holds the leftmost pixel of the beat. The source may hold
 pix_valid low for any number of cycles, and must keep a beat stable while
-pix_valid is high and pix_ready is low. pix_ready is low while clk_core's
+pix_valid is high and pix_ready is low. pix_valid may also fall before the
+beat is taken, and the beat is then not transferred. pix_ready is low while clk_core's
 domain is in reset and until the core has its configuration (see *Resets*).
 
 A frame of ``H`` rows of ``W`` pixels is ``H * W / 4`` beats, the first with
@@ -104,16 +105,20 @@ Register port
 A transfer starts when reg_req is high in a cycle in which reg_ack is low. The
 engine answers with reg_ack high for exactly one cycle, in the next cycle.
 reg_we, reg_addr and reg_wdata must be stable from the start until the cycle
-with reg_ack. For a read, reg_rdata holds the data in the cycle with reg_ack
-and is 0 in every other cycle. A write takes effect with reg_ack. reg_req may
+with reg_ack. reg_rdata holds the data in the cycle with reg_ack of a read
+and is 0 in every other cycle, the reg_ack cycle of a write included. A write
+takes effect with reg_ack. reg_req may
 stay high to start the next transfer, which then starts in the cycle after
 reg_ack, so a transfer takes two cycles. reg_ack is low while clk_reg's
 domain is in reset. The domain leaves reset on the second rising edge of
 clk_reg after rst_reg_n rises. A request raised in the first cycle after the
-release is held until then and answered with reg_ack at the third edge.
+release, or one that is already high while rst_reg_n is low and stays high
+through the release, is answered with reg_ack at the third edge. The master
+keeps reg_req, reg_we, reg_addr and reg_wdata until that reg_ack.
 
-Addresses that the map does not name read as 0 and ignore writes. Fields
-marked RW read back as written, with the exceptions noted.
+Addresses that the map does not name read as 0 and ignore writes, and so do
+the bits of a register outside its fields. Fields marked RW read back as
+written, with the exceptions noted.
 
 Register map
 ~~~~~~~~~~~~
@@ -145,13 +150,23 @@ address  name        access  reset value  fields
 0x12     IRQ_ENABLE  RW      0            2:0 enables for the EVENTS bits
 0x13     FRAMES      RO      0            15:0 frames ended since rst_core_n
 0x14     ERRORS      RO      0            15:0 sof errors, 31:16 eol errors
-0x15     PROPOSALS   RO      0            15:0 proposals sent since rst_core_n
+0x15     PROPOSALS   RO      0            15:0 proposals taken on the stream (prop_tvalid
+                                          and prop_tready both high) since rst_core_n
 =======  ==========  ======  ===========  =================================================
 
-reg_irq is high while any EVENTS bit is set whose IRQ_ENABLE bit is set. The
-counters in FRAMES, ERRORS and PROPOSALS wrap and are copies taken from the
-core. A copy is refreshed every few clk_reg cycles, so a read can lag the core
-by up to 16 clk_reg cycles.
+reg_irq is high while any EVENTS bit is set whose IRQ_ENABLE bit is set. A
+frame is counted in FRAMES and EVENTS bit 0 when its last beat, or the
+pix_sof that ends it, is accepted, before its proposals leave. The counters
+in FRAMES, ERRORS and PROPOSALS wrap and are copies taken from the core. A
+copy is refreshed every few clk_reg cycles, so a read can lag the core by up
+to 16 clk_reg cycles. While rst_core_n is low the copies keep the last counts
+that reached them, and they show the cleared counts within 16 clk_reg cycles
+of its release.
+
+STATUS bit 0 is the two-flop copy of the core's reset on clk_reg. It sets two
+clk_reg edges after rst_core_n falls and clears two clk_reg edges after the
+core's own reset releases, before pix_ready rises. It does not cover the
+fetch of the configuration that follows the release.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -212,9 +227,13 @@ request is held and answered as described above.
 
 A transfer has begun once the sender has raised its request to the core.
 While the core runs, the request rises two clk_reg edges after the edge that
-raises reg_ack of the write to COMMIT. The core's set after a register reset
-alone is therefore not the one in the registers, and a later core reset alone
-makes the core fetch the reset values. Software must write and commit its set
+raises reg_ack of the write to COMMIT. A register reset during the fetch
+that follows a core reset leaves the core with the held set as it stood or
+with the reset values, whole.
+
+After a register reset alone the registers hold their reset values, while
+the core runs the set it had or the one whose transfer had begun, and a later
+core reset alone makes the core fetch the reset values. Software must therefore write and commit its set
 again after a register reset alone. A reset of both domains together starts
 the whole engine from its reset values.
 

@@ -463,6 +463,46 @@ In revisions A and B of release 1.1 the address is not named and reads 0. ID
 stays 0x52504542 in B1, so that firmware which checks for revision B works
 unchanged.
 
+Configuration
+-------------
+
+Software writes the configuration registers and then COMMIT, and the whole
+set is carried to clk_core in one handshake (:doc:`interface`, section
+*Register map*). A frame takes the set that the core holds at its first beat,
+and every unit and the merge of each of its tile rows use that set, however
+far the frame's data lag behind the input, so a commit never changes a frame
+that has started. A commit whose capture in the core meets a frame's first
+beat gives that frame one set or the other, whole. After rst_core_n alone the
+core fetches the held set from the register side before pix_ready rises. The
+outcome of the other resets is given in :doc:`interface`, section *Resets*.
+
+Throughput
+----------
+
+The association sweep of a row takes ``n + m - e`` steps, with ``n`` and
+``m`` the runs of the current and the previous row and ``e`` the places where
+a run of each ends at the same pixel (at least one in a full row). With
+``M = 4`` and ``W = 4,096`` each row holds at most 1,024 runs, so a row needs
+at most 2,047 steps, and ASSOC_LANES lanes take up to that many steps a
+cycle. The worst row that each setting sustains in the row time of 1,024
+cycles:
+
+============  ==========================================================
+ASSOC_LANES   rows sustained at full rate
+============  ==========================================================
+1             rows whose sweep needs at most one step a beat, within the
+              64 entries of the backlog FIFO (about 512 runs a row spread
+              evenly over both rows)
+2             every row (2,047 steps in 1,024 cycles, and at most two steps
+              a beat at every point of the row)
+3             every row, with a third of the cycles spare
+============  ==========================================================
+
+The design has two lanes. A row of the densest pattern then uses every
+cycle, so the change of row costs no cycle: the first runs of each row are
+kept in flops as they are written to the run buffer, and the next row's
+sweep starts from them while the buffer's read latency passes.
+
 Size
 ----
 
@@ -571,9 +611,11 @@ Latency
 ~~~~~~~
 
 Once the last run of a tile row has been associated, with no backlog and the
-output ready, the proposals of that tile row leave within 512 cycles. The
-testbench measures the time from the acceptance of the tile row's last beat to
-the beat with ``prop_tlast``, which is larger by the pipeline's own latency.
+output ready, the proposals of that tile row leave within 512 cycles. We hold
+the bound at the ports, which is stricter: from the acceptance of the tile
+row's last beat to the beat with ``prop_tlast``, with the output ready and no
+backlog, at most 512 cycles. The testbench measures this time for every tile
+row of its runs.
 
 Memories
 --------
