@@ -37,7 +37,8 @@ proc location {inst} {
 
 # HELD SET CLOCK GATE AND REGISTER RESET
 # held_load is the gate's enable. The AND takes its reset input from the net that clears the sender's state flops,
-# so that it falls with the clear that sends the state to LOAD.
+# so that it falls with the clear that sends the state to LOAD. Where that net already has the limits' fanout of 8,
+# the AND takes the input net of its buffer, or of the buffers above, which falls earlier.
 set held_gate [inst_named u_config_cdc.u_held_gate.u_gate]
 if {[[$held_gate getMaster] getName] ne "sg13g2_slgcp_1"} { flow::fail "u_config_cdc.u_held_gate.u_gate is not a clock gate" }
 set held_load [pin_net $held_gate GATE]
@@ -49,6 +50,21 @@ if {[llength $state_flops] != 3} { flow::fail "found [llength $state_flops] stat
 set reset_nets [lsort -unique [lmap inst $state_flops { [pin_net $inst RESET_B] getName }]]
 if {[llength $reset_nets] != 1} { flow::fail "the sender's state flops are cleared by several nets: $reset_nets" }
 set reset_net [lindex $reset_nets 0]
+proc net_loads {net} {
+  llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]
+}
+set fanout_limit 8
+set net [$block findNet $reset_net]
+while {[net_loads $net] >= $fanout_limit} {
+  set drivers [lsearch -all -inline [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""} }] ?*]
+  if {[llength $drivers] != 1 || ![string match sg13g2_buf_* [[[lindex $drivers 0] getMaster] getName]]} {
+    flow::fail "[$net getName] has [net_loads $net] loads and is not driven by a buffer"
+  }
+  set upstream [pin_net [lindex $drivers 0] A]
+  puts "register reset [$net getName] drives [net_loads $net] loads, so the AND looks at its buffer's input [$upstream getName]"
+  set net $upstream
+}
+set reset_net [$net getName]
 puts "held set clock gate [$held_gate getName] at [location $held_gate], enable [$held_load getName], register reset $reset_net"
 
 # VERSION READ LOGIC

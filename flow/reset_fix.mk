@@ -158,7 +158,17 @@ fix_check_settings = CHECK_NETLIST_DEF=$(fix_netlist_$(1))/scan_replace/$(FLOW_T
 fix_signoff = @$(call fix_make,$(1)) SIGNOFF_PREREQ= OWN_CHECK_PREREQ= signoff-revision SIGNOFF_CONFIG=$(fix_config_$(1)) \
   SIGNOFF_OUT=$(2) SIGNOFF_OWN_CHECKS="$(call FIX_OWN_CHECKS,$(1))" $(call fix_check_settings,$(1))
 
-.PHONY: fix-compare-with-a fix-b1-mask-compare-b fix-layouts
+# The order check must refuse A's fixed layout with a 1 Mohm wire into the AND's reset input.
+fix-a-reset-order-fails:
+	@status=0; ORDER_DEF=$(fix_dir_a)/final/$(FLOW_TOP).def ORDER_OUT=$(fix_dir_a)/reset_order_damaged ORDER_DAMAGE=1 \
+	  openroad -no_init -no_splash -exit scripts/reset_order.tcl > $(fix_dir_a)/reset_order_damaged.log 2>&1 || status=$$?; \
+	grep -E "ORDER-FAIL|bad input" $(fix_dir_a)/reset_order_damaged.log; \
+	if [ $$status -eq 0 ]; then echo "fix-a-reset-order-fails: the delayed reset input passed"; exit 1; fi; \
+	grep -q "ORDER-FAIL: at the slow corner held_load can rise before" $(fix_dir_a)/reset_order_damaged.log \
+	  || { echo "fix-a-reset-order-fails: the inverted order was not reported"; exit 1; }
+	@echo "fix-a-reset-order-fails: the delayed reset input was refused"
+
+.PHONY: fix-compare-with-a fix-b1-mask-compare-b fix-a-reset-order-fails fix-layouts
 
 fix-compare-with-a:
 	$(FLOW_PYTHON) scripts/compare_layouts.py $(fix_dir_a)/final/$(FLOW_TOP).def $(FINAL_DEF)

@@ -17,9 +17,9 @@ OWN_CHECK_PREREQ ?= finish
 .PHONY: signoff signoff-a signoff-b signoff-revb1-135 signoff-compact signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
 
 # The six layouts are built first, then the configurations are signed off, each with its own log, at most
-# SIGNOFF_PARALLEL at a time. Six runs side by side took more than the machine's 47 GB, and the kernel killed two of
-# them (run r30). The summary gives each configuration's sign-off lines and one line for each own check.
-SIGNOFF_PARALLEL ?= 4
+# SIGNOFF_PARALLEL at a time. Four runs side by side took more than the machine's 47 GB, and the kernel killed two of
+# them (run r31). The summary gives each configuration's sign-off lines and one line for each own check.
+SIGNOFF_PARALLEL ?= 2
 
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \

@@ -62,13 +62,31 @@ proc find_objects {} {
     if {[string match {u_config_cdc.state\\\[*} [$inst getName]]} { lappend reset_nets [[$inst findITerm RESET_B] getNet] }
   }
   if {[llength $reset_nets] != 3 || [llength [lsort -unique $reset_nets]] != 1} { fail "the sender's three state flops are not cleared by one net" }
-  set ::reset_net [lindex $reset_nets 0]
+  set state_reset [lindex $reset_nets 0]
+
+  # The AND is on the state flops' reset net, or on the input of a buffer that drives it through buffers alone.
+  set candidates [list $state_reset]
+  set net $state_reset
+  while {$net ne "NULL"} {
+    set upstream "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set upstream [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$upstream ne "NULL"} { lappend candidates $upstream }
+    set net $upstream
+  }
+  set ::reset_net ""
   set ::reset_pin ""
   set ::load_pin ""
   foreach pin {A B} {
-    if {[[$and findITerm $pin] getNet] eq $::reset_net} { set ::reset_pin $pin } else { set ::load_pin $pin }
+    set net [[$and findITerm $pin] getNet]
+    if {$net in $candidates} { set ::reset_net $net; set ::reset_pin $pin } else { set ::load_pin $pin }
   }
-  if {$::reset_pin eq "" || $::load_pin eq ""} { fail "no input of [$and getName] is on the register reset net [$::reset_net getName]" }
+  if {$::reset_pin eq "" || $::load_pin eq ""} {
+    fail "no input of [$and getName] is on the register reset net [$state_reset getName] or a buffer input above it"
+  }
   set ::and_name [$and getName]
 }
 
