@@ -133,7 +133,7 @@ CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutan
   scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails \
   bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts \
   b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails config-reset-sweep config-reset-sweep-fails config-reset-top config-reset-top-fails \
-  compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact fix-a-finish fix-a-reset-order
+  compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact fix-a-finish fix-a-reset-order fix-a-reset-order-fails
 
 include ci.mk
 

@@ -21,7 +21,7 @@ CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 config-reset-top b2-tree be
 CI_WIDTH_flow_a := 2
 CI_RUN_flow_a := place flow-netlist revb-place frozen-check frozen-check-fails equivalence scan-sim scan-sim-fails \
   check-floorplan check-floorplan-fails compact-place compact-check-floorplan compact-check-floorplan-fails \
-  compact-equivalence early equivalence-fails early-compact fix-a-finish fix-a-reset-order
+  compact-equivalence early equivalence-fails early-compact fix-a-finish fix-a-reset-order fix-a-reset-order-fails
 
 CI_WIDTH_flow_b := 1
 CI_RUN_flow_b := revb1-135-place revb1-135-equivalence early-b revb-check-floorplan compare-layouts compare-layouts-fails \
@@ -66,6 +66,7 @@ CI_AFTER_config-reset-top := eco1-tree
 CI_AFTER_config-reset-sweep-fails := place
 CI_AFTER_config-reset-top-fails := place
 CI_AFTER_fix-a-reset-order := fix-a-finish
+CI_AFTER_fix-a-reset-order-fails := fix-a-finish
 
 ci_items = $(foreach lane,$(CI_LANES),$(CI_RUN_$(lane)))
 ci_width = $(foreach lane,$(CI_LANES),$(CI_WIDTH_$(lane)))
