@@ -37,14 +37,14 @@ fix-layouts`` runs ``flow/eco_reset.tcl`` on each base's final database and
 writes the fixed layouts, with a synthesis of the configuration's own RTL
 that sign-off compares them with:
 
-=============  ==================  ==========================  ===================
-configuration  base folder         fixed folder                sign-off
-=============  ==================  ==========================  ===================
-A              build/flow          build/flow/fix_a            ikebana_rpe.toml
-B              build/flow/revb     build/flow/fix_b            ikebana_rpe_revb.toml
-B1             build/flow/eco1     build/flow/fix_b1           ikebana_rpe_revb_eco1.toml
-grade          build/flow/revb1_135  build/flow/fix_135        ikebana_rpe_revb1_135.toml
-=============  ==================  ==========================  ===================
+=============  ====================  ==================  ============================
+configuration  base folder           fixed folder        sign-off configuration
+=============  ====================  ==================  ============================
+A              build/flow            build/flow/fix_a    ikebana_rpe.toml
+B              build/flow/revb       build/flow/fix_b    ikebana_rpe_revb.toml
+B1             build/flow/eco1       build/flow/fix_b1   ikebana_rpe_revb_eco1.toml
+grade          build/flow/revb1_135  build/flow/fix_135  ikebana_rpe_revb1_135.toml
+=============  ====================  ==================  ============================
 
 Each sign-off configuration has a ``[frozen]`` table whose start is its base
 layout. B1's start is its own release 1.2 layout, and ``make
@@ -57,19 +57,24 @@ Change
 ``flow/eco_reset.tcl`` finds the held set's clock gate and the net that
 clears the sender's three state flops, takes the nearest free spare AND2, and
 puts it between ``held_load`` and the gate's enable, with its reset input on
-that net. The same script makes B2's change, with its VERSION gates added.
-In all four layouts the gate is ``spare_g07_and2_0``:
+that net. Where the net already drives the limits' fanout of 8, the reset
+input takes the input net of the buffer that drives it, or of the buffer
+above that, which falls earlier. The same script makes B2's change, with its
+VERSION gates added. In all four layouts the gate is ``spare_g07_and2_0``:
 
-=============  ===========================  ======================
-configuration  clock gate at (um)           AND2 from the gate
-=============  ===========================  ======================
-A              (1123.2, 294.8)              117 um
-B, B1          (1217.3, 234.4)              37 um
-grade          (1190.4, 223.0)              39 um
-=============  ===========================  ======================
+=============  ================  ==================  =============================
+configuration  clock gate (um)   AND2 from the gate  reset input
+=============  ================  ==================  =============================
+A              (1123.2, 294.8)   117 um              ``net14376``, one buffer
+                                                     above the state flops' net
+B, B1          (1217.3, 234.4)   37 um               ``net3326``, two buffers above
+grade          (1190.4, 223.0)   39 um               ``net18491``, the state flops'
+                                                     own, as in B2
+=============  ================  ==================  =============================
 
 The change touches four nets: the AND's output, ``held_load``, the register
-reset net and the tie net that loses the two spare inputs. Only these lose
+reset net that feeds the AND and the tie net that loses the two spare
+inputs. Only these lose
 their wires, and they are routed again on Metal2 to Metal5. The router may
 move other nets' wires where it needs the room. The targets in the sign-off
 configurations are no cell added, removed, moved or resized, ``[frozen]``
