@@ -41,11 +41,12 @@ b2-tree:
 bench-b2: b2-tree
 	signoff run $(B2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench_b2
 
-# B2's bench must fail on B1's RTL: a copy with B1's patches and B2's bench patch alone, whose failures must name the
-# register reset sweep and VERSION. The copy is removed afterwards, so that b2-tree makes the patched one again.
+# B2's bench must fail on B1's RTL as released: a copy with the released reload, B1's patches and B2's bench patch,
+# whose failures must name the register reset sweep and VERSION. The copy is removed afterwards, so that b2-tree makes
+# the patched one again.
 bench-b2-fails:
 	rm -rf $(B2_TREE) $(BUILD)/b2/tree.sha256 && mkdir -p $(B2_TREE) && cp -r rtl tb $(B2_TREE)/
-	for patch in eco/b1_rtl.patch eco/b1_bench.patch eco/b2_bench.patch; do \
+	for patch in eco/released_rtl.patch eco/b1_rtl.patch eco/b1_bench.patch eco/b2_bench.patch; do \
 	  patch -d $(B2_TREE) -p1 --forward --no-backup-if-mismatch < $$patch > /dev/null || exit 1; done
 	@status=0; signoff run $(B2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench_b2_fails > $(BUILD)/b2/bench_fails.log 2>&1 || status=$$?; \
 	rm -rf $(B2_TREE); \
