@@ -358,3 +358,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 974,017 / 1,033,941 / 1,033,941 / 1,037,889 / 1,037,889 / 1,042,150 cells
      - ``r30_release_1_5.rst``
+   * - r31 register reset fix of A, B, B1 and the grade, record sign-off
+     - ad8309e
+     - metal-only change, sign-off with --record
+     - +1.615 / +0.905 / +0.802 / +0.305
+     - 0.000
+     - +0.050 / +0.085 / +0.085 / +0.096 fast
+     - 0
+     - 0 (deck and router)
+     - the bases' cells; 19 / 11 / 11 / 6 nets rerouted
+     - ``r31_reset_fix.rst``

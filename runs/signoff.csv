@@ -4,46 +4,46 @@ ikebana_rpe,bench_proposal_latency_cycles,376
 ikebana_rpe,cell_area_um2,974017
 ikebana_rpe,core_area_um2,3.75685e+06
 ikebana_rpe,die_area_um2,3.84241e+06
-ikebana_rpe,excepted_endpoints,4226
+ikebana_rpe,excepted_endpoints,4228
 ikebana_rpe,exceptions,16
 ikebana_rpe,hold_slack_ns,0.050331
 ikebana_rpe,max_delays_ns,8.695
 ikebana_rpe,period_ns,8.695
-ikebana_rpe,power_mw,35.3904
+ikebana_rpe,power_mw,35.3903
 ikebana_rpe,setup_slack_ns,1.61524
-ikebana_rpe,synth_cells,35163
+ikebana_rpe,synth_cells,35285
 ikebana_rpe,timed_endpoints,42024
-ikebana_rpe,wire_length_um,2.93008e+06
+ikebana_rpe,wire_length_um,2.93018e+06
 ikebana_rpe_revb,bench_cycles_per_row,1024
 ikebana_rpe_revb,bench_proposal_latency_cycles,376
 ikebana_rpe_revb,cell_area_um2,1.03394e+06
 ikebana_rpe_revb,core_area_um2,3.75685e+06
 ikebana_rpe_revb,die_area_um2,3.84241e+06
-ikebana_rpe_revb,excepted_endpoints,4280
+ikebana_rpe_revb,excepted_endpoints,4282
 ikebana_rpe_revb,exceptions,16
 ikebana_rpe_revb,hold_slack_ns,0.085491
 ikebana_rpe_revb,max_delays_ns,8.695
 ikebana_rpe_revb,period_ns,8.695
-ikebana_rpe_revb,power_mw,37.7016
-ikebana_rpe_revb,setup_slack_ns,0.905175
-ikebana_rpe_revb,synth_cells,37679
+ikebana_rpe_revb,power_mw,37.7019
+ikebana_rpe_revb,setup_slack_ns,0.905178
+ikebana_rpe_revb,synth_cells,37769
 ikebana_rpe_revb,timed_endpoints,44598
-ikebana_rpe_revb,wire_length_um,3.28363e+06
+ikebana_rpe_revb,wire_length_um,3.28382e+06
 ikebana_rpe_revb1_135,bench_cycles_per_row,1024
 ikebana_rpe_revb1_135,bench_proposal_latency_cycles,376
 ikebana_rpe_revb1_135,cell_area_um2,1.03789e+06
 ikebana_rpe_revb1_135,core_area_um2,3.75685e+06
 ikebana_rpe_revb1_135,die_area_um2,3.84241e+06
-ikebana_rpe_revb1_135,excepted_endpoints,4280
+ikebana_rpe_revb1_135,excepted_endpoints,4282
 ikebana_rpe_revb1_135,exceptions,16
 ikebana_rpe_revb1_135,hold_slack_ns,0.095893
 ikebana_rpe_revb1_135,max_delays_ns,7.407
 ikebana_rpe_revb1_135,period_ns,7.407
-ikebana_rpe_revb1_135,power_mw,43.7479
+ikebana_rpe_revb1_135,power_mw,43.7478
 ikebana_rpe_revb1_135,setup_slack_ns,0.304648
-ikebana_rpe_revb1_135,synth_cells,37714
+ikebana_rpe_revb1_135,synth_cells,37668
 ikebana_rpe_revb1_135,timed_endpoints,44598
-ikebana_rpe_revb1_135,wire_length_um,3.00712e+06
+ikebana_rpe_revb1_135,wire_length_um,3.00721e+06
 ikebana_rpe_revb1_135_eco1,bench_cycles_per_row,1024
 ikebana_rpe_revb1_135_eco1,bench_proposal_latency_cycles,376
 ikebana_rpe_revb1_135_eco1,cell_area_um2,1.03789e+06
@@ -80,13 +80,13 @@ ikebana_rpe_revb_eco1,bench_proposal_latency_cycles,376
 ikebana_rpe_revb_eco1,cell_area_um2,1.03394e+06
 ikebana_rpe_revb_eco1,core_area_um2,3.75685e+06
 ikebana_rpe_revb_eco1,die_area_um2,3.84241e+06
-ikebana_rpe_revb_eco1,excepted_endpoints,4280
+ikebana_rpe_revb_eco1,excepted_endpoints,4282
 ikebana_rpe_revb_eco1,exceptions,16
 ikebana_rpe_revb_eco1,hold_slack_ns,0.085367
 ikebana_rpe_revb_eco1,max_delays_ns,8.695
 ikebana_rpe_revb_eco1,period_ns,8.695
-ikebana_rpe_revb_eco1,power_mw,37.7063
+ikebana_rpe_revb_eco1,power_mw,37.7062
 ikebana_rpe_revb_eco1,setup_slack_ns,0.801787
-ikebana_rpe_revb_eco1,synth_cells,37605
+ikebana_rpe_revb_eco1,synth_cells,37692
 ikebana_rpe_revb_eco1,timed_endpoints,44598
-ikebana_rpe_revb_eco1,wire_length_um,3.28997e+06
+ikebana_rpe_revb_eco1,wire_length_um,3.29015e+06
