@@ -56,6 +56,7 @@ module rpe_pixel_in
   logic        in_sof;
   logic        in_eol;
   logic        in_push;
+  config_t     in_set;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -71,12 +72,16 @@ module rpe_pixel_in
     in_data <= pix_data;
     in_sof  <= pix_sof;
     in_eol  <= pix_eol;
+    in_set  <= core_set;
   end
 
   assign in_push = in_valid && in_taken;
 
   // SKID BUFFER
+  // Each beat keeps the committed set of its transfer cycle, because a beat can wait here for many cycles while a
+  // commit reaches the core. The set of a frame's first beat is the frame's.
   logic [3:0][33:0] skid;
+  config_t [3:0] skid_set;
   logic [1:0]  skid_read;
   logic [1:0]  skid_write;
   logic [1:0]  skid_count;
@@ -86,13 +91,16 @@ module rpe_pixel_in
   logic [31:0] head_data;
   logic        head_sof;
   logic        head_eol;
+  config_t     head_set;
 
   assign head_valid = skid_count != 2'd0;
   assign {head_sof, head_eol, head_data} = skid[skid_read];
+  assign head_set = skid_set[skid_read];
 
   always_ff @(posedge clk) begin
     if (in_push) begin
-      skid[skid_write] <= {in_sof, in_eol, in_data};
+      skid[skid_write]     <= {in_sof, in_eol, in_data};
+      skid_set[skid_write] <= in_set;
     end
   end
 
@@ -160,11 +168,11 @@ module rpe_pixel_in
   assign drop_beat     = head_valid && !head_sof && !frame_open;
   assign take_beat     = frame_start || in_frame;
 
-  assign active_width       = frame_open ? frame_width : core_set.width_tiles_m1;
-  assign active_height      = frame_open ? frame_height : core_set.height_m1;
-  assign active_threshold   = frame_open ? frame_threshold : core_set.gradient_threshold;
-  assign active_min_run     = frame_open ? frame_min_run : core_set.min_run;
-  assign active_module_init = frame_open ? frame_module_init : core_set.module_init;
+  assign active_width       = frame_open ? frame_width : head_set.width_tiles_m1;
+  assign active_height      = frame_open ? frame_height : head_set.height_m1;
+  assign active_threshold   = frame_open ? frame_threshold : head_set.gradient_threshold;
+  assign active_min_run     = frame_open ? frame_min_run : head_set.min_run;
+  assign active_module_init = frame_open ? frame_module_init : head_set.module_init;
   assign active_column = frame_open ? column : 10'd0;
   assign active_row    = frame_open ? row : 12'd0;
 
@@ -187,14 +195,14 @@ module rpe_pixel_in
     .gated_clk (frame_clk)
   );
 
-  // committed set of the frame, latched with its first beat
+  // set of the frame's first beat
   always_ff @(posedge frame_clk) begin
     if (advance && frame_start) begin
-      frame_width       <= core_set.width_tiles_m1;
-      frame_height      <= core_set.height_m1;
-      frame_threshold   <= core_set.gradient_threshold;
-      frame_min_run     <= core_set.min_run;
-      frame_module_init <= core_set.module_init;
+      frame_width       <= head_set.width_tiles_m1;
+      frame_height      <= head_set.height_m1;
+      frame_threshold   <= head_set.gradient_threshold;
+      frame_min_run     <= head_set.min_run;
+      frame_module_init <= head_set.module_init;
     end
   end
 
@@ -279,11 +287,11 @@ module rpe_pixel_in
   assign config_pop   = frame_config_valid && frame_config_ready;
   assign config_entry = '{
     frame:             frame_number,
-    width_tiles_m1:    core_set.width_tiles_m1,
-    module_init:       core_set.module_init,
-    density_threshold: core_set.density_threshold,
-    corner_threshold:  core_set.corner_threshold,
-    noise_threshold:   core_set.noise_threshold
+    width_tiles_m1:    head_set.width_tiles_m1,
+    module_init:       head_set.module_init,
+    density_threshold: head_set.density_threshold,
+    corner_threshold:  head_set.corner_threshold,
+    noise_threshold:   head_set.noise_threshold
   };
 
   always_ff @(posedge clk) begin
