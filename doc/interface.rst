@@ -155,8 +155,10 @@ address  name        access  reset value  fields
 =======  ==========  ======  ===========  =================================================
 
 reg_irq is high while any EVENTS bit is set whose IRQ_ENABLE bit is set. A
-frame is counted in FRAMES and EVENTS bit 0 when its last beat, or the
-pix_sof that ends it, is accepted, before its proposals leave. The counters
+frame is counted in FRAMES and EVENTS bit 0 when the engine takes in its last
+beat, or the pix_sof that ends it, and before its proposals leave. Accepted
+beats can wait in the input stage while earlier frames are processed, so the
+count can come later than that beat's acceptance. The counters
 in FRAMES, ERRORS and PROPOSALS wrap and are copies taken from the core. A
 copy is refreshed every few clk_reg cycles, so a read can lag the core by up
 to 16 clk_reg cycles. While rst_core_n is low the copies keep the last counts
