@@ -6,8 +6,6 @@ BUILD := build
 CONFIG := signoff/ikebana_rpe.toml
 CONFIG_B := signoff/ikebana_rpe_revb.toml
 CONFIG_B1 := signoff/ikebana_rpe_revb_eco1.toml
-# Revision A's base layout, in the flow's own folder, is built from the released copy of the RTL (flow/reset_fix.mk).
-SYNTH_JSON ?= $(BUILD)/released/ikebana_rpe.json
 
 .PHONY: all cases cases-check model-test bench mutants bench-b mutants-b bench-b1 bench-b1-fails early early-b ci clean
 
@@ -57,6 +55,7 @@ bench-b1-fails:
 include tools/tools.mk
 include tools/xcheck.mk
 include tools/config_reset.mk
+include tools/frame_set.mk
 include tools/scan.mk
 include tools/monitors.mk
 include flow/flow.mk
@@ -66,13 +65,14 @@ include flow/revb1_135.mk
 include flow/b2.mk
 include flow/compact.mk
 include flow/compact_checks.mk
-include flow/reset_fix.mk
+include flow/released.mk
 include flow/signoff.mk
 include flow/views.mk
 
 # REVISION A FREEZE
-# Revision A's base layout, built from the released copy of the tree, must give the netlist of the frozen RTL, with the
-# same synthesis script and constraints.
+# Revision A's netlist must be that of the frozen RTL with the two mended units of the tree, the held set's reload of
+# rpe_config_cdc and the frame's set of rpe_pixel_in, from the same synthesis script and constraints.
+FROZEN_MENDED := rtl/rpe_config_cdc.sv rtl/rpe_pixel_in.sv
 FROZEN_COMMIT := d8487f0
 FROZEN_DIR := $(BUILD)/frozen
 
@@ -81,6 +81,7 @@ FROZEN_DIR := $(BUILD)/frozen
 frozen-check: synth
 	rm -rf $(FROZEN_DIR) && mkdir -p $(FROZEN_DIR)/tree
 	git archive $(FROZEN_COMMIT) rtl designs/ikebana_rpe.json | tar -x -C $(FROZEN_DIR)/tree
+	cp $(FROZEN_MENDED) $(FROZEN_DIR)/tree/rtl/
 	mkdir -p $(FROZEN_DIR)/tree/constraints $(FROZEN_DIR)/tree/tools
 	cp $(FLOW_SDC) $(FROZEN_DIR)/tree/constraints/
 	cp $(SYNTH_SCRIPT) $(FROZEN_DIR)/tree/tools/
@@ -107,10 +108,10 @@ early-b: revb-place
 # LAYOUT PICTURES
 .PHONY: pictures
 
-pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish compact-finish fix-a-finish fix-b-finish
-	IMAGE_DEF=$(BUILD)/flow/fix_a/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
+pictures: finish revb-finish revb1-135-finish b2-finish compact-finish
+	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/layout_reva.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
-	IMAGE_DEF=$(BUILD)/flow/fix_b/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
+	IMAGE_DEF=$(REVB_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(SG135_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_PNG=$(CURDIR)/doc/images/layout_revb1_135.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
@@ -118,14 +119,8 @@ pictures: finish revb-finish eco1-finish revb1-135-finish b2-finish compact-fini
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/layout_image.tcl
 	IMAGE_DEF=$(FINAL_DEF) IMAGE_PNG=$(CURDIR)/doc/images/spares.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/spare_image.tcl
-	IMAGE_DEF=$(BUILD)/flow/eco1/final/$(FLOW_TOP).def IMAGE_USED=$(BUILD)/flow/eco1/route/used_spares.txt IMAGE_NETS='eco1_*' \
-	  IMAGE_RESOLUTION=0.5 IMAGE_AREA="840 360 1240 800" IMAGE_PNG=$(CURDIR)/doc/images/eco_b1.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_image.tcl
 	IMAGE_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def IMAGE_USED=$(B2_FLOW_DIR)/route/used_spares.txt IMAGE_NETS='eco2_*' \
 	  IMAGE_RESOLUTION=0.4 IMAGE_AREA="840 0 1240 280" IMAGE_PNG=$(CURDIR)/doc/images/eco_b2.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_image.tcl
-	IMAGE_DEF=$(BUILD)/flow/fix_a/final/$(FLOW_TOP).def IMAGE_USED=$(BUILD)/flow/fix_a/route/used_spares.txt IMAGE_NETS='reset_fix_*' \
-	  IMAGE_RESOLUTION=0.2 IMAGE_AREA="1080 180 1280 340" IMAGE_PNG=$(CURDIR)/doc/images/reset_fix_a.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/eco_image.tcl
 
 # CONTINUOUS INTEGRATION
@@ -133,9 +128,10 @@ CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutan
   scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails \
   bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts \
   b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails config-reset-sweep config-reset-sweep-fails config-reset-top config-reset-top-fails \
-  compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact fix-a-finish fix-a-reset-order fix-a-reset-order-fails
+  compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact \
+  frame-set-top frame-set-top-fails revb1-place revb1-compare-layouts
 
 include ci.mk
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/b2 $(BUILD)/ci $(BUILD)/config_reset $(BUILD)/released
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/b2 $(BUILD)/ci $(BUILD)/config_reset $(BUILD)/released $(BUILD)/frame_set

@@ -15,17 +15,17 @@ CI_WIDTH_function_b := 5
 CI_RUN_function_b := mutants-b
 
 CI_WIDTH_benches := 2
-CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 config-reset-top b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails \
+CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 config-reset-top b2-tree bench-b2 b2-config-reset-sweep frame-set-top frame-set-top-fails bench-b2-fails \
   model-test cases-check xcheck xcheck-fails monitors monitors-fails config-reset-sweep config-reset-sweep-fails config-reset-top-fails
 
 CI_WIDTH_flow_a := 2
 CI_RUN_flow_a := place flow-netlist revb-place frozen-check frozen-check-fails equivalence scan-sim scan-sim-fails \
   check-floorplan check-floorplan-fails compact-place compact-check-floorplan compact-check-floorplan-fails \
-  compact-equivalence early equivalence-fails early-compact fix-a-finish fix-a-reset-order fix-a-reset-order-fails
+  compact-equivalence early equivalence-fails early-compact
 
 CI_WIDTH_flow_b := 1
 CI_RUN_flow_b := revb1-135-place revb1-135-equivalence early-b revb-check-floorplan compare-layouts compare-layouts-fails \
-  early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts
+  early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts revb1-place revb1-compare-layouts
 
 # ORDER ACROSS LANES
 # A step starts once the steps that build what it reads have ended, and fails without running if one of them failed.
@@ -61,12 +61,9 @@ CI_AFTER_compact-check-floorplan-fails := compact-place
 CI_AFTER_compact-equivalence := compact-place
 CI_AFTER_early-compact := compact-place
 CI_AFTER_bench-b2-fails := compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact
-# The released copies are made by A's synthesis.
 CI_AFTER_config-reset-top := eco1-tree
-CI_AFTER_config-reset-sweep-fails := place
-CI_AFTER_config-reset-top-fails := place
-CI_AFTER_fix-a-reset-order := fix-a-finish
-CI_AFTER_fix-a-reset-order-fails := fix-a-finish
+CI_AFTER_revb1-place := place eco1-tree
+CI_AFTER_revb1-compare-layouts := place revb1-place
 
 ci_items = $(foreach lane,$(CI_LANES),$(CI_RUN_$(lane)))
 ci_width = $(foreach lane,$(CI_LANES),$(CI_WIDTH_$(lane)))

@@ -1,6 +1,5 @@
-The register side of rpe_config_cdc as the layouts of A, B, B1 and the 135 MHz grade were first built, whose
-reset reload does not wait for the register reset. The base layouts that the reset fix starts from are rebuilt
-from a copy of the tree with this patch (flow/reset_fix.mk).
+The register side of rpe_config_cdc before the register reset fix, whose reset reload does not wait for the
+register reset. The register reset tests must fail on copies of the tree with this patch (flow/released.mk).
 
 --- a/rtl/rpe_config_cdc.sv
 +++ b/rtl/rpe_config_cdc.sv

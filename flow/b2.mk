@@ -1,8 +1,7 @@
 # REVISION B2 AT 135 MHZ
-# ikebana_rpe_revb1_135_eco1 is a metal-only change of the speed grade's release 1.3 layout: the register reset fix of
-# rpe_config_cdc and VERSION 2, made from spare gates (doc/eco_b2.rst). Its RTL and bench are the tree's with B1's
-# patches and then B2's, applied to a copy of their own, and its layout is the grade's base layout rewired by
-# flow/eco_reset.tcl.
+# ikebana_rpe_revb1_135_eco1 is a metal-only change of the speed grade's layout that makes VERSION read 2, from spare
+# gates (doc/eco_b2.rst). Its RTL and bench are the tree's with B1's patches and then B2's, applied to a copy of their
+# own, and its layout is the grade's final layout rewired by flow/eco_reset.tcl.
 B2_TREE := $(BUILD)/b2/tree
 B2_RTL_PATCHES := eco/b1_rtl.patch eco/b2_rtl.patch
 B2_PATCHES := eco/b1_rtl.patch eco/b1_bench.patch eco/b2_rtl.patch eco/b2_bench.patch
@@ -41,8 +40,8 @@ b2-tree:
 bench-b2: b2-tree
 	signoff run $(B2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench_b2
 
-# B2's bench must fail on B1's RTL as released: a copy with the released reload, B1's patches and B2's bench patch,
-# whose failures must name the register reset sweep and VERSION. The copy is removed afterwards, so that b2-tree makes
+# B2's bench must fail on B1's RTL before the register reset fix: a copy with the reload of eco/released_rtl.patch,
+# B1's patches and B2's bench patch, whose failures must name the register reset sweep and VERSION. The copy is removed afterwards, so that b2-tree makes
 # the patched one again.
 bench-b2-fails:
 	rm -rf $(B2_TREE) $(BUILD)/b2/tree.sha256 && mkdir -p $(B2_TREE) && cp -r rtl tb $(B2_TREE)/
@@ -80,7 +79,7 @@ b2-gds: b2-finish
 	@$(b2_make) b2-stage-gds
 
 b2-stage-route:
-	$(call run_stage,route,flow/eco_reset.tcl flow/b2.mk $(FLOW_COMMON) $(FLOW_SDC) $(B2_START),ECO_START=$(B2_START) ECO_CHANGES="reset version" ECO_PREFIX=eco2_ $(call stage_command,eco_reset),$(call checkpoint,route))
+	$(call run_stage,route,flow/eco_reset.tcl flow/b2.mk $(FLOW_COMMON) $(FLOW_SDC) $(B2_START),ECO_START=$(B2_START) ECO_CHANGES=version ECO_PREFIX=eco2_ $(call stage_command,eco_reset),$(call checkpoint,route))
 
 b2-stage-finish:
 	$(call run_stage,final,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,route),$(call stage_command,finish),$(call checkpoint,final))
@@ -95,39 +94,13 @@ b2-stage-gds:
 mutants-b2: b2-tree
 	signoff run $(B2_CONFIG) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/mutants_b2
 
-# ORDER AT THE HELD SET'S CLOCK GATE
-# At reset assertion the AND's reset input must fall before held_load can rise, at the slow and fast corners, or the
-# gate could pass a late enable and reload the reset set. The check must refuse the layout with a 1 Mohm wire
-# into the reset input.
-B2_ORDER_OUT := $(B2_FLOW_DIR)/reset_order
-
-.PHONY: b2-reset-order b2-reset-order-signoff b2-reset-order-fails
-
-b2-reset-order:
-	ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT) RPE_CORE_PERIOD_NS=$(SG135_PERIOD) \
-	  openroad -no_init -no_splash -exit scripts/reset_order.tcl
-
-# The same on the parasitics of B2's sign-off run, which its own checks follow.
-b2-reset-order-signoff:
-	ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT)_signoff ORDER_PARASITICS=$(SIGNOFF_OUT)/parasitics \
-	  RPE_CORE_PERIOD_NS=$(SG135_PERIOD) openroad -no_init -no_splash -exit scripts/reset_order.tcl
-
-b2-reset-order-fails:
-	@status=0; ORDER_DEF=$(B2_FLOW_DIR)/final/$(FLOW_TOP).def ORDER_OUT=$(B2_ORDER_OUT)_damaged ORDER_DAMAGE=1 \
-	  RPE_CORE_PERIOD_NS=$(SG135_PERIOD) openroad -no_init -no_splash -exit scripts/reset_order.tcl > $(B2_ORDER_OUT)_damaged.log 2>&1 || status=$$?; \
-	grep -E "ORDER-FAIL|bad input" $(B2_ORDER_OUT)_damaged.log; \
-	if [ $$status -eq 0 ]; then echo "b2-reset-order-fails: the delayed reset input passed"; exit 1; fi; \
-	grep -q "ORDER-FAIL: at the slow corner held_load can rise before" $(B2_ORDER_OUT)_damaged.log \
-	  || { echo "b2-reset-order-fails: the inverted order was not reported"; exit 1; }
-	@echo "b2-reset-order-fails: the delayed reset input was refused"
-
 # SIGN-OFF OF B2
 # B2 runs the sign-off command on its own configuration and the own checks of the other configurations on its final
 # layout, with the grade's chains and netlist DEF, since no flop or scan net changes. It compares its final layout
 # with the grade's (outline, pins, macros, blockages, grid) and its GDS with the grade's layer by layer: exactly the
-# layers in B2_MASKS must differ. Revision A's freeze check runs on the tree, outside B2's folder.
+# layers in B2_MASKS must differ.
 B2_MASKS ?= Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
-B2_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS) b2-compare-layouts-final b2-mask-compare b2-reset-order b2-reset-order-signoff
+B2_OWN_CHECKS = $(SIGNOFF_OWN_CHECKS) b2-compare-layouts-final b2-mask-compare
 B2_CHECK_SETTINGS := CHECK_NETLIST_DEF=$(SG135_FLOW_DIR)/scan_replace/$(FLOW_TOP).def \
   CHECK_USED_SPARES=$(B2_FLOW_DIR)/route/used_spares.txt SCAN_REPORT=$(SG135_FLOW_DIR)/scan_stitch/chains.txt
 

@@ -28,8 +28,9 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins detached: [llength $sram_pins]"
 
 # TREE
+set cts_flags [expr {[info exists cts_apply_ndr] ? [list -apply_ndr $cts_apply_ndr] : {}}]
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$cts_flags
 report_cts -out_file $stage_dir/cts.rpt
 
 # EARLY SRAM TREE
@@ -44,7 +45,7 @@ set sram_net [odb::dbNet_create $block sram_clock]
 [$sram_root findITerm X] connect $sram_net
 foreach iterm $sram_pins { $iterm connect $sram_net }
 detailed_placement
-clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew {*}$cts_flags
 report_cts -out_file $stage_dir/cts_sram.rpt
 set ::clock_tree_built 1
 flow::read_constraints $func_sdc

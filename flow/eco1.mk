@@ -1,17 +1,17 @@
 # REVISION B1
-# B1 is a metal-only change of revision B's routed layout. Its RTL and bench are the tree's with the patches in eco/,
-# applied to a copy, and its layout is B's final database with spare gates rewired by flow/eco1.tcl.
+# B1's RTL and bench are the tree's with the patches in eco/, applied to a copy. Its layout is made from its own
+# synthesis in a folder of its own, with B's settings and a placement cap of its own (flow/settings_revb1.tcl) and a
+# copy of revision A's floorplan, as revision B's is.
 ECO1_TREE := $(BUILD)/eco1/tree
 ECO1_PATCHES := eco/b1_rtl.patch eco/b1_bench.patch
-ECO1_FLOW_DIR := $(BUILD)/flow/eco1
+ECO1_FLOW_DIR := $(BUILD)/flow/revb1
 ECO1_DESIGN_JSON := designs/ikebana_rpe_revb_eco1.json
-ECO1_START := $(REVB_FLOW_DIR)/final/$(FLOW_TOP).odb
-ECO1_TARGETS := route finish gds
+ECO1_TARGETS := synth floorplan place cts route finish gds check-floorplan
 
 eco1_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW_DIR) DESIGN_JSON=$(ECO1_DESIGN_JSON) SYNTH_JSON=$(ECO1_DESIGN_JSON) \
-  FLOW_SETTINGS_EXTRA=flow/settings_revb.tcl
+  FLOW_SETTINGS_EXTRA=flow/settings_revb1.tcl FLOORPLAN_DEF=$(REVA_FLOW_DIR)/floorplan/$(FLOW_TOP).def REVA_FLOW_DIR=$(REVA_FLOW_DIR)
 
-.PHONY: eco1-tree $(addprefix eco1-,$(ECO1_TARGETS)) eco1-stage-route eco1-stage-finish eco1-stage-gds
+.PHONY: eco1-tree $(addprefix revb1-,$(ECO1_TARGETS)) revb1-compare-layouts revb1-compare-layouts-final
 
 # PATCHED COPY
 # The copy is made again whenever the tree's RTL, bench or a patch changes, and a patch that does not apply cleanly
@@ -33,46 +33,14 @@ eco1-tree:
 	  echo "$$sum" > $(BUILD)/eco1/tree.sha256 && echo "eco1-tree: patched copy in $(ECO1_TREE)"; \
 	fi
 
-# METAL-ONLY CHANGE
-eco1-route: revb-finish
+# LAYOUT
+$(addprefix revb1-,$(ECO1_TARGETS)): eco1-tree
 	@echo "revision B1 in $(ECO1_FLOW_DIR):"
-	@$(eco1_make) ECO1_START=$(ECO1_START) eco1-stage-route
+	@$(eco1_make) $(patsubst revb1-%,%,$@)
 
-eco1-finish: eco1-route
-	@$(eco1_make) eco1-stage-finish
+# LAYOUT COMPARISON WITH REVISION A
+revb1-compare-layouts: reva-place revb1-place
+	$(FLOW_PYTHON) scripts/compare_layouts.py $(REVA_PLACED_DEF) $(ECO1_FLOW_DIR)/detail_place/$(FLOW_TOP).def
 
-eco1-gds: eco1-finish
-	@$(eco1_make) eco1-stage-gds
-
-eco1-stage-route:
-	$(call run_stage,route,flow/eco1.tcl $(FLOW_COMMON) $(FLOW_SDC) $(ECO1_START),ECO1_START=$(ECO1_START) $(call stage_command,eco1),$(call checkpoint,route))
-
-eco1-stage-finish:
-	$(call run_stage,final,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,route),$(call stage_command,finish),$(call checkpoint,final))
-
-eco1-stage-gds:
-	$(call run_stage,gds,scripts/merge_gds.py $(FINAL_DEF),klayout -b -zz -r scripts/merge_gds.py -rd def_file=$(FINAL_DEF) -rd out_file=$(FINAL_GDS) -rd top_name=$(FLOW_TOP),$(FINAL_GDS))
-
-# MASKS OF B1
-# B1's base layout against B's, layer by layer: exactly the layers in ECO1_MASKS, the masks that the SoC orders
-# again, must differ. B1 itself is signed off with the register reset fix (flow/reset_fix.mk).
-ECO1_MASKS ?= Metal1,Metal2,Metal3,Metal4,Metal5,Via1,Via2,Via3,Via4
-
-.PHONY: eco1-mask-compare eco1-mask-compare-fails
-
-eco1-mask-compare:
-	$(PYTHON_EXE) scripts/compare_gds_layers.py $(REVB_FLOW_DIR)/final/$(FLOW_TOP).gds $(ECO1_FLOW_DIR)/final/$(FLOW_TOP).gds \
-	  $(FLOW_TOP) --report $(ECO1_FLOW_DIR)/final/masks.rpt --expect-changed $(ECO1_MASKS)
-
-# The comparison must refuse a copy of B's GDS with one Metal2 box moved and one Via2 square added when only Metal2 is
-# expected to change, and name Via2.
-eco1-mask-compare-fails:
-	@mkdir -p $(ECO1_FLOW_DIR)/masks_damaged
-	$(PYTHON_EXE) scripts/damage_gds.py $(REVB_FLOW_DIR)/final/$(FLOW_TOP).gds $(ECO1_FLOW_DIR)/masks_damaged/damaged.gds $(FLOW_TOP)
-	@status=0; $(PYTHON_EXE) scripts/compare_gds_layers.py $(REVB_FLOW_DIR)/final/$(FLOW_TOP).gds $(ECO1_FLOW_DIR)/masks_damaged/damaged.gds \
-	  $(FLOW_TOP) --report $(ECO1_FLOW_DIR)/masks_damaged/masks.rpt --expect-changed Metal2 > $(ECO1_FLOW_DIR)/masks_damaged/run.log 2>&1 || status=$$?; \
-	tail -3 $(ECO1_FLOW_DIR)/masks_damaged/run.log; \
-	if [ $$status -ne 1 ]; then echo "eco1-mask-compare-fails: exit $$status, where the damaged copy must fail (1)"; exit 1; fi; \
-	grep -q "changed without being expected: Via2.drawing" $(ECO1_FLOW_DIR)/masks_damaged/run.log \
-	  || { echo "eco1-mask-compare-fails: Via2 was not named"; exit 1; }
-	@echo "eco1-mask-compare-fails: the damaged copy was refused"
+revb1-compare-layouts-final:
+	$(FLOW_PYTHON) scripts/compare_layouts.py $(REVA_FLOW_DIR)/final/$(FLOW_TOP).def $(ECO1_FLOW_DIR)/final/$(FLOW_TOP).def

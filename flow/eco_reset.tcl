@@ -12,7 +12,8 @@ source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
 # CHANGES
-# reset: the held set's reload waits for the register reset. version: VERSION reads 2 (B2 only).
+# reset: the held set's reload waits for the register reset (the released layouts of commit 2506bad). version: VERSION
+# reads 2 (B2).
 set changes $::env(ECO_CHANGES)
 set prefix $::env(ECO_PREFIX)
 foreach change $changes {
@@ -39,33 +40,35 @@ proc location {inst} {
 # held_load is the gate's enable. The AND takes its reset input from the net that clears the sender's state flops,
 # so that it falls with the clear that sends the state to LOAD. Where that net already has the limits' fanout of 8,
 # the AND takes the input net of its buffer, or of the buffers above, which falls earlier.
-set held_gate [inst_named u_config_cdc.u_held_gate.u_gate]
-if {[[$held_gate getMaster] getName] ne "sg13g2_slgcp_1"} { flow::fail "u_config_cdc.u_held_gate.u_gate is not a clock gate" }
-set held_load [pin_net $held_gate GATE]
-set state_flops {}
-foreach inst [$block getInsts] {
-  if {[string match {u_config_cdc.state\\\[*} [$inst getName]]} { lappend state_flops $inst }
-}
-if {[llength $state_flops] != 3} { flow::fail "found [llength $state_flops] state flops of u_config_cdc, where the sender has 3" }
-set reset_nets [lsort -unique [lmap inst $state_flops { [pin_net $inst RESET_B] getName }]]
-if {[llength $reset_nets] != 1} { flow::fail "the sender's state flops are cleared by several nets: $reset_nets" }
-set reset_net [lindex $reset_nets 0]
-proc net_loads {net} {
-  llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]
-}
-set fanout_limit 8
-set net [$block findNet $reset_net]
-while {[net_loads $net] >= $fanout_limit} {
-  set drivers [lsearch -all -inline [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""} }] ?*]
-  if {[llength $drivers] != 1 || ![string match sg13g2_buf_* [[[lindex $drivers 0] getMaster] getName]]} {
-    flow::fail "[$net getName] has [net_loads $net] loads and is not driven by a buffer"
+if {"reset" in $changes} {
+  set held_gate [inst_named u_config_cdc.u_held_gate.u_gate]
+  if {[[$held_gate getMaster] getName] ne "sg13g2_slgcp_1"} { flow::fail "u_config_cdc.u_held_gate.u_gate is not a clock gate" }
+  set held_load [pin_net $held_gate GATE]
+  set state_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match {u_config_cdc.state\\\[*} [$inst getName]]} { lappend state_flops $inst }
   }
-  set upstream [pin_net [lindex $drivers 0] A]
-  puts "register reset [$net getName] drives [net_loads $net] loads, so the AND looks at its buffer's input [$upstream getName]"
-  set net $upstream
+  if {[llength $state_flops] != 3} { flow::fail "found [llength $state_flops] state flops of u_config_cdc, where the sender has 3" }
+  set reset_nets [lsort -unique [lmap inst $state_flops { [pin_net $inst RESET_B] getName }]]
+  if {[llength $reset_nets] != 1} { flow::fail "the sender's state flops are cleared by several nets: $reset_nets" }
+  set reset_net [lindex $reset_nets 0]
+  proc net_loads {net} {
+    llength [lsearch -all -inline -not [lmap iterm [$net getITerms] { $iterm isOutputSignal }] 1]
+  }
+  set fanout_limit 8
+  set net [$block findNet $reset_net]
+  while {[net_loads $net] >= $fanout_limit} {
+    set drivers [lsearch -all -inline [lmap iterm [$net getITerms] { expr {[$iterm isOutputSignal] ? [$iterm getInst] : ""} }] ?*]
+    if {[llength $drivers] != 1 || ![string match sg13g2_buf_* [[[lindex $drivers 0] getMaster] getName]]} {
+      flow::fail "[$net getName] has [net_loads $net] loads and is not driven by a buffer"
+    }
+    set upstream [pin_net [lindex $drivers 0] A]
+    puts "register reset [$net getName] drives [net_loads $net] loads, so the AND looks at its buffer's input [$upstream getName]"
+    set net $upstream
+  }
+  set reset_net [$net getName]
+  puts "held set clock gate [$held_gate getName] at [location $held_gate], enable [$held_load getName], register reset $reset_net"
 }
-set reset_net [$net getName]
-puts "held set clock gate [$held_gate getName] at [location $held_gate], enable [$held_load getName], register reset $reset_net"
 
 # VERSION READ LOGIC
 # The read data flops of bits 0 and 1, and the address bits after their input buffers.
@@ -125,9 +128,13 @@ proc centre {insts} {
 # Each gate is {name type anchor {pin signal ...}}; a signal is a net of the start layout or an earlier gate's output,
 # whose net is PREFIXNAME. The address 0x0A is decoded beside the address buffers, and the read data of bits 0 and 1 is
 # changed beside their flops: bit 1 takes bit 0's read value at 0x0A, where it reads 0, and bit 0 reads 0 there.
-set anchor(gate) [location $held_gate]
-set gates [list held_load and2 gate [list A [$held_load getName] B $reset_net]]
-set moved_loads [list [$held_gate getName] GATE [$held_load getName] held_load]
+set gates {}
+set moved_loads {}
+if {"reset" in $changes} {
+  set anchor(gate) [location $held_gate]
+  lappend gates held_load and2 gate [list A [$held_load getName] B $reset_net]
+  lappend moved_loads [$held_gate getName] GATE [$held_load getName] held_load
+}
 if {"version" in $changes} {
   set anchor(address) [centre $address_buffers]
   set anchor(rdata) [centre [list $rdata0 $rdata1]]

@@ -30,6 +30,25 @@ if {[info exists tie_separation]} {
   }
 }
 
+# DENSITY CAPS
+# Partial blockages from placement_caps (x1 y1 x2 y2 in um, and the highest density in percent) steer global
+# placement alone, so they are removed again before the stage is saved.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set caps {}
+if {[info exists placement_caps]} {
+  foreach cap $placement_caps {
+    lassign $cap x1 y1 x2 y2 density
+    set blockage [odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+      [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+    $blockage setMaxDensity $density
+    lappend caps $blockage
+  }
+}
+puts "density caps: [llength $caps]"
+
 # Scan inputs stay open until stitching, so the check for unconstrained endpoints waits for that stage.
-global_placement -timing_driven -density $place_density
+set routability_flags [expr {[info exists place_routability] && $place_routability ? "-routability_driven" : ""}]
+global_placement -timing_driven {*}$routability_flags -density $place_density
+foreach blockage $caps { odb::dbBlockage_destroy $blockage }
 flow::save global_place

@@ -8,7 +8,7 @@ REVB_DESIGN_JSON := designs/ikebana_rpe_revb.json
 REVB_TARGETS := synth floorplan place cts route finish gds check-floorplan
 
 revb_make = $(MAKE) --no-print-directory FLOW_DIR=$(REVB_FLOW_DIR) DESIGN_JSON=$(REVB_DESIGN_JSON) FLOW_SETTINGS_EXTRA=flow/settings_revb.tcl \
-  SYNTH_JSON=$(RELEASED_DIR)/ikebana_rpe_revb.json \
+  SYNTH_JSON=$(REVB_DESIGN_JSON) \
   FLOORPLAN_DEF=$(REVA_FLOW_DIR)/floorplan/$(FLOW_TOP).def REVA_FLOW_DIR=$(REVA_FLOW_DIR)
 
 .PHONY: $(addprefix revb-,$(REVB_TARGETS)) flow-floorplan-source reva-place reva-finish compare-layouts compare-layouts-final compare-layouts-fails
@@ -25,7 +25,7 @@ floorplan_copy_command = { FLOORPLAN_DEF=$(FLOORPLAN_DEF) $(call stage_command,f
 checkpoint_def = $(FLOW_DIR)/$(1)/$(FLOW_TOP).def
 
 reva_make = $(MAKE) --no-print-directory FLOW_DIR=$(REVA_FLOW_DIR) DESIGN_JSON=$(REVA_DESIGN_JSON) FLOORPLAN_DEF= FLOW_SETTINGS_EXTRA= \
-  SYNTH_JSON=$(RELEASED_DIR)/ikebana_rpe.json
+  SYNTH_JSON=$(REVA_DESIGN_JSON)
 
 flow-floorplan-source:
 	@echo "revision A floorplan in $(REVA_FLOW_DIR):"

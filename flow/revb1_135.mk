@@ -9,7 +9,7 @@ SG135_PERIOD = $(shell $(FLOW_PYTHON) -c 'import json,sys; print([c["period_ns"]
 SG135_TARGETS := synth floorplan place cts route finish gds check-floorplan loop-slack equivalence
 
 sg135_make = $(MAKE) --no-print-directory FLOW_DIR=$(SG135_FLOW_DIR) DESIGN_JSON=$(SG135_DESIGN_JSON) \
-  SYNTH_JSON=$(RELEASED_DIR)/ikebana_rpe_revb1_135.json \
+  SYNTH_JSON=$(SG135_DESIGN_JSON) \
   FLOW_SETTINGS_EXTRA=flow/settings_revb1_135.tcl RPE_CORE_PERIOD_NS=$(SG135_PERIOD) \
   FLOORPLAN_DEF=$(REVA_FLOW_DIR)/floorplan/$(FLOW_TOP).def REVA_FLOW_DIR=$(REVA_FLOW_DIR)
 

@@ -91,7 +91,7 @@ if {!$trial} { flow::check_overflow $stage_dir/congestion.rpt }
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 flow::report_stage $stage_dir/global
-repair_design
+repair_design {*}[expr {$repair_cap_margin > 0 ? [list -cap_margin $repair_cap_margin] : {}}]
 repair_timing -setup -setup_margin $grt_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

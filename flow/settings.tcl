@@ -132,6 +132,10 @@ set assoc_pattern *u_assoc*
 set assoc_padding 2                     ;# sites each side, for revision B
 set place_corners {slow}
 set setup_margin 0.0
+# The rows between region table bank 0 and the notch reach the channel below that bank only around its ends, where
+# the 20 um strip at the east edge cannot carry the region merge's read data and records. Global placement leaves
+# them empty (x from the bank's halo to the core edge, y from the bank's halo to the notch).
+set placement_caps {{1587.44 1054.2 2311.1 1132.8 0}}
 
 # CLOCK TREE
 set repair_corners {slow fast}
@@ -154,6 +158,7 @@ set antenna_cell sg13g2_antennanp
 set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set edge_strip_adjustment 0.1
 set grt_setup_margin 0.05
+set repair_cap_margin 10                ;# percent; an SRAM output's load on A's detailed routes came 0.3 fF over its 64 fF
 set antenna_margin 30                   ;# percent under the limits, on global routes
 set antenna_route_margin 10             ;# percent under the limits, on detailed routes: ratio 180 where the limit is 200
 set antenna_route_rounds 3

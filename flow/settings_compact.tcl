@@ -37,6 +37,17 @@ set spare_distance_max 125.0
 set assoc_padding 0
 set tie_separation 0.5                  ;# a tie cell beside each constant input
 set place_density 0.68
+set placement_caps {}                   ;# no notch
+
+# CLOCK TREE
+# With the input stage's set copies in, the mid-level clock nets at double spacing took the last tracks of two gcells
+# (one in the band, one at the east end of channel G01). Only the root nets keep the tree's non-default rule.
+set cts_apply_ndr root_only
+
+# REPAIR
+# The derivative's routed loads stay under the limits without the margin for A's SRAM output, and its buffers
+# overflowed one gcell edge of the repaired global routes.
+set repair_cap_margin 0
 
 # ROUTING
 # The grade's reserves (flow/settings_revb1_135.tcl). Repair on the global routes keeps the 0.17 ns by which the

@@ -4,3 +4,14 @@
 # happens in channel RB, where the strap at x = 741.6 um crosses it: one or two gcell edges there overflowed by one
 # track on Metal3, so Metal3 keeps a reserve of 0.4 in place of 0.5.
 set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.05}
+
+# CLOCK TREE
+# The strip between the west stack and the die edge carries the tile store's nets between the channel below bank T2
+# and channel T01, and with B's cells the mid-level clock nets there no longer fit at double spacing. Only the root
+# nets keep the tree's non-default rule.
+set cts_apply_ndr root_only
+
+# REPAIR
+# B's routed loads stay under the limits without the margin for A's SRAM output, and its buffers overflowed B's global
+# routes at the west strip.
+set repair_cap_margin 0

@@ -13,6 +13,11 @@ if {![info exists ::env(RPE_CORE_PERIOD_NS)] || $::env(RPE_CORE_PERIOD_NS) != $c
 # channel RB (flow/settings_revb.tcl).
 set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.05}
 
+# REPAIR
+# The grade's routed loads stay under the limits without the margin for A's SRAM output, and its buffers overflowed
+# one gcell edge of the grade's repaired global routes.
+set repair_cap_margin 0
+
 # SLACK BY CLASS
 # The classes of the speed grade's plan (doc/speed_grade.rst), reported at every stage (flow::report_classes).
 set slack_class_limit 2.0

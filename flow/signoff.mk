@@ -1,7 +1,6 @@
 # SIGN-OFF OF THE ROUTED LAYOUTS
-# Each revision runs every check on its GDS and final DEF, then the project's own checks on the same layout.
-# Revision B and the speed grade also compare their final layouts with revision A's, B1 its layout with A's and its
-# GDS with B's, and B2 its layout and GDS with the speed grade's.
+# Each revision runs every check on its GDS and final DEF, then the project's own checks on the same layout. B, B1 and
+# the grade also compare their final layouts with revision A's, and B2 its layout and GDS with the grade's.
 SIGNOFF_CONFIG ?= $(CONFIG)
 SIGNOFF_OUT ?= $(BUILD)/signoff/ikebana_rpe
 SIGNOFF_CORES ?= 4
@@ -9,12 +8,12 @@ SIGNOFF_CORES ?= 4
 SIGNOFF_FLAGS ?=
 SIGNOFF_OWN_CHECKS ?= clock-report check-floorplan-final scan-sim-final xcheck antenna-margin-route antenna-margin fill-report
 CLOCK_OUT := $(FLOW_DIR)/clocks
-# What the sign-off run and the own checks make first. B1 and B2 clear both, since their stages are made by their own
-# make includes and the flow's own stages must not run in their folders.
+# What the sign-off run and the own checks make first.
 SIGNOFF_PREREQ ?= gds
 OWN_CHECK_PREREQ ?= finish
 
-.PHONY: signoff signoff-a signoff-b signoff-revb1-135 signoff-compact signoff-revision signoff-slack clock-report check-floorplan-final scan-sim-final fill-report
+.PHONY: signoff signoff-a signoff-b signoff-eco1 signoff-revb1-135 signoff-b2 signoff-compact signoff-revision signoff-slack \
+  clock-report check-floorplan-final scan-sim-final fill-report
 
 # The six layouts are built first, then the configurations are signed off, each with its own log, at most
 # SIGNOFF_PARALLEL at a time. Four runs side by side took more than the machine's 47 GB, and the kernel killed two of
@@ -24,9 +23,8 @@ SIGNOFF_PARALLEL ?= 2
 signoff:
 	@start=$$(date +%s); status=0; mkdir -p $(BUILD)/signoff; \
 	$(MAKE) --no-print-directory gds && $(MAKE) --no-print-directory revb-gds && \
-	  $(MAKE) --no-print-directory eco1-gds && $(MAKE) --no-print-directory revb1-135-gds && \
-	  $(MAKE) --no-print-directory b2-gds b2-synth && $(MAKE) --no-print-directory compact-gds && \
-	  $(MAKE) --no-print-directory fix-layouts \
+	  $(MAKE) --no-print-directory revb1-gds && $(MAKE) --no-print-directory revb1-135-gds && \
+	  $(MAKE) --no-print-directory b2-gds b2-synth && $(MAKE) --no-print-directory compact-gds \
 	  || { echo "signoff: the layouts were not built"; exit 1; }; \
 	running=0; \
 	for entry in a:a b:b eco1:eco1 revb1-135:revb1_135 b2:b2_135 compact:compact; do \
@@ -37,23 +35,27 @@ signoff:
 	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for revision in a b eco1 revb1_135 b2_135 compact; do \
 	  echo "=== $$revision ($(BUILD)/signoff/signoff_$$revision.log)"; \
-	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|compare_gds_layers:|clock_report:|reset_order:|density_map: (band|north)|spare ties:" $(BUILD)/signoff/signoff_$$revision.log; \
+	  grep -E "^(PASS|FAIL|ERROR|N/A|SIGNOFF|signoff:)|ANTENNA|antenna margin:|check_floorplan:|SCAN |compare_layouts:|clock_report:|density_map: (band|north)|spare ties:" $(BUILD)/signoff/signoff_$$revision.log; \
 	done; \
 	echo "signoff: six configurations in $$(( ($$(date +%s) - start) / 60 )) min, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; \
 	exit $$status
 
-# A, B, B1 and the grade are signed off on their layouts with the register reset fix (flow/reset_fix.mk).
-signoff-a: fix-a-gds fix-a-synth
-	$(call fix_signoff,a,$(BUILD)/signoff/ikebana_rpe)
+signoff-a:
+	@$(reva_make) signoff-revision
 
-signoff-b: fix-a-finish fix-b-gds fix-b-synth
-	$(call fix_signoff,b,$(BUILD)/signoff/ikebana_rpe_revb)
+signoff-b: reva-finish
+	@$(revb_make) signoff-revision SIGNOFF_CONFIG=$(CONFIG_B) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb \
+	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) compare-layouts-final"
 
-signoff-eco1: fix-a-finish fix-b1-gds fix-b1-synth
-	$(call fix_signoff,b1,$(BUILD)/signoff/ikebana_rpe_revb_eco1)
+signoff-eco1: reva-finish eco1-tree
+	@$(eco1_make) signoff-revision SIGNOFF_CONFIG=$(CONFIG_B1) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb_eco1 \
+	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) revb1-compare-layouts-final"
 
-signoff-revb1-135: fix-a-finish fix-135-gds fix-135-synth
-	$(call fix_signoff,135,$(BUILD)/signoff/ikebana_rpe_revb1_135)
+signoff-revb1-135: reva-finish eco1-tree
+	@$(sg135_make) signoff-revision SIGNOFF_CONFIG=$(SG135_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb1_135 \
+	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) revb1-135-compare-layouts-final"
+
+# B2's sign-off is in flow/b2.mk.
 
 # The compact derivative has no layout to compare with, so it adds the final density by region instead.
 signoff-compact: b2-tree

@@ -33,10 +33,9 @@ views_session = VIEW_SAMPLES_func="$(VIEW_SAMPLES_func)" VIEW_SAMPLES_shift="$(V
 help:
 	@echo "make ci              checks of every landing (model, bench, mutants, placement, equivalence, scan, floorplan)"
 	@echo "make gds             revision A to GDS in build/flow (revb-gds: revision B in build/flow/revb)"
-	@echo "make eco1-gds        revision B1, the metal-only change of B, in build/flow/eco1"
+	@echo "make revb1-gds       revision B1 in build/flow/revb1"
 	@echo "make revb1-135-gds   the 135 MHz speed grade of B1 in build/flow/revb1_135"
-	@echo "make b2-gds          revision B2 at 135 MHz, the metal-only change of the grade, in build/flow/b2_135"
-	@echo "make fix-layouts     A, B, B1 and the grade with the register reset fix, in build/flow/fix_{a,b,b1,135}"
+	@echo "make b2-gds          revision B2 at 135 MHz in build/flow/b2_135"
 	@echo "make compact-gds     the compact derivative of B2 at 135 MHz in its own outline, in build/flow/compact"
 	@echo "make compact-trial   its trial placement and global route, with the density map by region"
 	@echo "make signoff         the six configurations to GDS, the sign-off command and the project's own checks"
@@ -50,22 +49,22 @@ help:
 	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe.{func,shift}.sdc               constraints of each mode"
 	@echo "                       build/views/{a,b,b1,b1_135,b2_135}/ikebana_rpe.spares.csv                     spare cell map"
 	@echo "make views-compact   the same views of the compact derivative in build/views/compact, from its final layout"
-	@echo "make pictures        layout pictures of A, B, B1's change, the speed grade, B2's change and the compact derivative into doc/images"
+	@echo "make pictures        layout pictures of A, B, the speed grade and the compact derivative into doc/images"
 
 views: views-a views-b views-b1 views-b1-135 views-b2-135 views-compact views-compare views-check-fails
 
-# A, B, B1 and the grade hand off their layouts with the register reset fix.
-views-a: fix-a-gds
-	@$(call fix_make,a) views-revision VIEWS_REVISION=a
+views-a: reva-finish
+	@$(reva_make) gds
+	@$(reva_make) views-revision VIEWS_REVISION=a
 
-views-b: fix-b-gds
-	@$(call fix_make,b) views-revision VIEWS_REVISION=b
+views-b: revb-gds
+	@$(revb_make) views-revision VIEWS_REVISION=b
 
-views-b1: fix-b1-gds
-	@$(call fix_make,b1) views-revision VIEWS_REVISION=b1
+views-b1: revb1-gds
+	@$(eco1_make) views-revision VIEWS_REVISION=b1
 
-views-b1-135: fix-135-gds
-	@$(call fix_make,135) views-revision VIEWS_REVISION=b1_135
+views-b1-135: revb1-135-gds
+	@$(sg135_make) views-revision VIEWS_REVISION=b1_135
 
 views-b2-135: b2-gds
 	@$(b2_make) views-revision VIEWS_REVISION=b2_135
@@ -111,9 +110,9 @@ views-compare:
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b1/$(FLOW_TOP).lef
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b1_135/$(FLOW_TOP).lef
 	$(FLOW_PYTHON) scripts/check_abstract.py --compare-pins $(BUILD)/views/a/$(FLOW_TOP).lef $(BUILD)/views/b2_135/$(FLOW_TOP).lef
-	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/fix_b/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
-	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/fix_b1/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
-	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/fix_135/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
+	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/revb/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
+	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/revb1/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
+	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/revb1_135/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
 	$(FLOW_PYTHON) scripts/spare_map.py $(BUILD)/flow/b2_135/final/$(FLOW_TOP).def --compare $(BUILD)/views/a/$(FLOW_TOP).spares.csv
 
 # Each check must refuse a damaged copy: a pin moved into the notch, a filler cell in the netlist without

@@ -5,9 +5,9 @@ design = "designs/ikebana_rpe_revb1_135.json"
 patience = 3
 
 [files]
-synth = "build/flow/fix_135/synth/ikebana_rpe.v"
-def = "build/flow/fix_135/final/ikebana_rpe.def"
-gds = "build/flow/fix_135/final/ikebana_rpe.gds"
+synth = "build/flow/revb1_135/synth/ikebana_rpe.v"
+def = "build/flow/revb1_135/final/ikebana_rpe.def"
+gds = "build/flow/revb1_135/final/ikebana_rpe.gds"
 
 [[mode]]
 name = "func"
@@ -82,30 +82,3 @@ scheme = "qualified"
 from = ["u_config_cdc.held_set"]
 to = ["u_config_cdc.core_set"]
 reason = "committed set held stable in flops during the handshake and loaded by the core when the synchronized request arrives"
-
-[frozen]
-start = "build/flow/revb1_135/final/ikebana_rpe.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["TopVia1", "TopMetal1"]
-reason = "the register reset fix is a metal-only change of the speed grade's layout of release 1.3: one spare AND2 is rewired on the signal layers Metal1 to Metal5, so no cell, fill cell, pin or clock tree cell changes, and the TopMetal1 grid and its TopVia1 vias stay as they are"
-
-# Targets of the register reset fix, set in doc/reset_fix.rst.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 30

@@ -1,5 +1,5 @@
-# Revision B2 at 135 MHz: a metal-only change of the speed grade's release 1.3 layout, which fixes the register reset
-# during a configuration transfer and reads VERSION 2 (doc/eco_b2.rst). It is held to the grade's locked limits.
+# Revision B2 at 135 MHz: a metal-only change of the speed grade's layout that reads VERSION 2 (doc/eco_b2.rst). It is
+# held to the grade's locked limits.
 include = "signoff/ikebana_rpe_revb1_135.limits.toml"
 design = "designs/ikebana_rpe_revb1_135_eco1.json"
 patience = 3
@@ -87,7 +87,7 @@ reason = "committed set held stable in flops during the handshake and loaded by 
 start = "build/flow/revb1_135/final/ikebana_rpe.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 layers = ["TopVia1", "TopMetal1"]
-reason = "revision B2 at 135 MHz is a metal-only change of the speed grade's release 1.3 layout: spare gates are rewired on the signal layers Metal1 to Metal5, so no cell, fill cell, pin or clock tree cell changes, and the TopMetal1 grid and its TopVia1 vias stay as they are"
+reason = "revision B2 at 135 MHz is a metal-only change of the speed grade's layout: spare gates are rewired on the signal layers Metal1 to Metal5, so no cell, fill cell, pin or clock tree cell changes, and the TopMetal1 grid and its TopVia1 vias stay as they are"
 
 # Targets of the change, set in doc/eco_b2.rst before it was made.
 [[goal]]
