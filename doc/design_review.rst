@@ -21,8 +21,9 @@ Rows 54 to 59 come from the review of the compact derivative's plan before
 the notes were written, row 60 from the review of release 1.4, and rows 61
 to 70 from the review of the compact derivative's notes
 (``doc/compact.rst``), which recomputed the outline, the stacks, the spare
-grid and the pin shares and read the trial's reports.
-The design carries every fix listed. Runs are testbench runs
+grid and the pin shares and read the trial's reports. Row 71 is a fault
+found after release 1.5 at the top level, whose mend had no review of its
+own. The design carries every fix listed. Runs are testbench runs
 (``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
 against the limits), the floorplan check (``scripts/check_floorplan``), the
 size check and the goals check.
@@ -599,3 +600,15 @@ size check and the goals check.
      - The notes give the cause, rows that end on whole sites and rows at the
        halo edges.
      - No test or run. The fault was in the text alone.
+   * - 71
+     - A commit captured while a frame's accepted first beat waited in the
+       input stage (skid buffer, full frame configuration queue) reached that
+       frame. Behind one-beat frames ended by eol errors, a frame ran on a
+       DENSITY written after its first beat, and with a held sink 3 of 272
+       frames did.
+     - high
+     - Each beat keeps the set of its transfer cycle through the input
+       register and the skid buffer (:doc:`frame_set`). Every configuration
+       is laid out again, and B2 is a VERSION change of the grade's new layout.
+     - make frame-set-top on the six configurations, make frame-set-top-fails
+       on rpe_pixel_in of commit 2506bad, sign-off runs r32

@@ -2,9 +2,12 @@ Revision B1 metal-only change
 =============================
 
 Revision B1 changes the pair rule of revision B (:doc:`spec`, section *Pair
-rule of revision B1*) and adds the VERSION register (:doc:`interface`). We
-make it as a change of B's release 1.1 layout on the metal and via layers
-only, from the spare cells that release 1.1 placed (:doc:`floorplan`, section
+rule of revision B1*) and adds the VERSION register (:doc:`interface`). Since
+the frame set of :doc:`frame_set`, B1 is synthesized from its patched RTL and
+laid out again (``make revb1-gds``, in ``build/flow/revb1``), and this note
+describes the change as it was made up to commit 2506bad, where ``make
+eco1-gds`` still builds it. We made it as a change of B's release 1.1 layout
+on the metal and via layers only, from the spare cells that release 1.1 placed (:doc:`floorplan`, section
 *Spare cells*). No cell is added, removed, moved or resized, the fill and decap
 cells stay, and the TopMetal1 grid and its TopVia1 vias are untouched.
 

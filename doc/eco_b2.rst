@@ -1,23 +1,28 @@
 Revision B2 at 135 MHz metal-only change
 ========================================
 
-Revision B2 at 135 MHz (``ikebana_rpe_revb1_135_eco1``) fixes the register
-reset during a configuration transfer (:doc:`design_review`, row 40) in the
-135 MHz speed grade and reads VERSION 2. We make it as a change of the
-grade's release 1.3 layout on the metal and via layers only, from the spare
-cells that the grade placed (:doc:`floorplan`, section *Spare cells*). No
-cell is added, removed, moved or resized, the fill and decap cells stay, and
-the TopMetal1 grid and its TopVia1 vias are untouched. A, B, B1 and the
-grade take the same fix as changes of their own layouts (:doc:`reset_fix`).
+Revision B2 at 135 MHz (``ikebana_rpe_revb1_135_eco1``) is the 135 MHz speed
+grade reading VERSION 2. B2 first fixed the register reset during a
+configuration transfer (:doc:`design_review`, row 40) as a metal-only change
+of the grade's release 1.3 layout, as described below. The tree's RTL now
+holds that fix, and the grade is laid out again with it and with the frame
+set of :doc:`frame_set`, so B2 is a change of the grade's new layout on the
+metal and via layers only that makes VERSION read 2, from the spare cells
+that the grade placed (:doc:`floorplan`, section *Spare cells*). No cell is
+added, removed, moved or resized, the fill and decap cells stay, and the
+TopMetal1 grid and its TopVia1 vias are untouched. The version decode of the
+section *The change* is made as before, by ``flow/eco_reset.tcl`` with the
+change ``version`` alone. It takes 11 spare gates and touches 26 nets.
 
-The tree's RTL holds the fix. VERSION is ``eco/b2_rtl.patch`` (define
-``RPE_REV_B2``), and the bench change is ``eco/b2_bench.patch``. ``make
-b2-tree`` applies B1's two patches and then B2's to a copy of the tree in
-``build/b2/tree``, ``make b2-synth`` synthesizes the patched RTL (the netlist
-that equivalence compares with), and ``make b2-gds`` rewires the grade's base
-layout with ``flow/eco_reset.tcl`` and
-writes B2's final files in ``build/flow/b2_135``. The sign-off configuration
-is ``signoff/ikebana_rpe_revb1_135_eco1.toml``, on the grade's locked limits.
+VERSION is ``eco/b2_rtl.patch`` (define ``RPE_REV_B2``), and the bench
+change is ``eco/b2_bench.patch``. ``make b2-tree`` applies B1's two patches
+and then B2's to a copy of the tree in ``build/b2/tree``, ``make b2-synth``
+synthesizes the patched RTL (the netlist that equivalence compares with), and
+``make b2-gds`` rewires the grade's final layout with ``flow/eco_reset.tcl``
+and writes B2's final files in ``build/flow/b2_135``. The sign-off
+configuration is ``signoff/ikebana_rpe_revb1_135_eco1.toml``, on the grade's
+locked limits. The sections below describe the change as first made on the
+release 1.3 layout.
 
 The fault
 ---------

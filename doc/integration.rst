@@ -23,6 +23,28 @@ give what the SoC needs to place, feed, clock and time the
 block. The behaviour at the ports is defined in the interface and the
 specification.
 
+Layouts with the frame set
+--------------------------
+
+After release 1.5 the input stage keeps the set of each accepted beat
+(:doc:`frame_set`), and every configuration is laid out again: A, B, B1, the
+speed grade and the compact derivative from their own synthesis, and B2 as a
+metal-only change of the grade's new layout that makes VERSION read 2. For
+the SoC:
+
+* The outline, pins, macro placement, blockages and grid of A, B, B1, the
+  grade and B2 are release 1.5's, which the layout comparison with A checks,
+  and the derivative keeps its own. Every other layer is new, so all masks
+  are new, and B1 and B2 no longer share base layers with B and the 1.3 grade.
+* The timing models, netlists, parasitics and spare maps must be taken again
+  from ``make views``, and capture patterns generated again.
+* A commit written after a frame's first beat has been transferred no longer
+  reaches that frame, however long the beat waits in the input stage. FRAMES
+  and EVENTS bit 0 count a frame when the engine takes in its last beat, which
+  can come later than that beat's acceptance (:doc:`interface`).
+* VERSION reads as before (0 in A and B, 1 in B1 and the grade, 2 in B2 and
+  the derivative).
+
 All coordinates are in um in the block's own frame, with the origin at the
 southwest corner of the die. Physical figures were read from the final DEFs
 of runs r15 (A and B), whose pin and blockage sections are identical and
@@ -473,8 +495,11 @@ Revision B2 at 135 MHz
 ----------------------
 
 Revision B2 at 135 MHz (``ikebana_rpe_revb1_135_eco1``) is a metal-only
-change of the 1.3 speed grade's layout (:doc:`eco_b2`). It is meant for the
-SoC whose top level is closed on the grade's release 1.3 views. No cell,
+change of the speed grade's layout (:doc:`eco_b2`). Up to release 1.5 it was
+made on the grade's release 1.3 layout, and this section gives that form.
+Since the frame set it is made on the grade's new layout and changes VERSION
+alone (section Layouts with the frame set). It is meant for the SoC whose top
+level is closed on the grade's views. No cell,
 pin, macro, blockage, grid shape or fill cell moves, and the masks that
 change are Metal1 to Metal5 and Via1 to Via4. For that SoC:
 

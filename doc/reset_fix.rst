@@ -15,8 +15,11 @@ the AND form is the one that equivalence can prove. With the fix a register
 reset during a transfer leaves the core on its previous set or the committed
 one, whole, in every configuration.
 
-The four layouts were released, so we make the fix as a change of each
-released layout on the metal and via layers only, from the spare cells that
+Since the frame set of :doc:`frame_set`, every configuration is synthesized
+and laid out again with the fix in its netlist, and this note describes the
+metal-only changes of the released layouts that carried it up to commit
+2506bad, where ``make fix-layouts`` still builds them. The four layouts were
+released, so we made the fix as a change of each released layout on the metal and via layers only, from the spare cells that
 it already holds. No cell is added, removed, moved or resized, the fill and
 decap cells stay, and the TopMetal1 grid and its TopVia1 vias are untouched.
 VERSION does not change (0 in A and B, 1 in B1 and the grade), since the fix

@@ -33,10 +33,7 @@ must still be held low for at least 100 ns, which at 7.407 ns is 14 cycles of
 clk_core, not 12. Its timing is derived in :doc:`speed_grade`.
 
 Revision B2 at 135 MHz (``ikebana_rpe_revb1_135_eco1``) is the speed grade
-with the register reset fix of :doc:`eco_b2`. It computes what the grade
-computes, VERSION reads 2, and a register reset during a configuration
-transfer leaves the core with its previous set or the committed one, whole
-(:doc:`interface`, section Resets).
+with VERSION 2 (:doc:`eco_b2`). It computes what the grade computes.
 
 Notation
 --------
@@ -404,9 +401,8 @@ orientation like any other. ID reads 0x52504542 in revision B.
 Pair rule of revision B1
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Revision B1 is revision B with one change to the pair rule, made as a
-metal-only change of B's release 1.1 layout (the defines ``RPE_REV_B`` and
-``RPE_REV_B1``). Everything else in this document holds for B1 as for B.
+Revision B1 is revision B with one change to the pair rule (the defines
+``RPE_REV_B`` and ``RPE_REV_B1``). Everything else in this document holds for B1 as for B.
 
 In B a narrow run can take as its parent a wide run that begins at the edge of
 another object further left, such as the background above the top row of a
@@ -468,11 +464,12 @@ Configuration
 
 Software writes the configuration registers and then COMMIT, and the whole
 set is carried to clk_core in one handshake (:doc:`interface`, section
-*Register map*). A frame takes the set that the core holds at its first beat,
-and every unit and the merge of each of its tile rows use that set, however
-far the frame's data lag behind the input, so a commit never changes a frame
-that has started. A commit whose capture in the core meets a frame's first
-beat gives that frame one set or the other, whole. After rst_core_n alone the
+*Register map*). A frame takes the set that the core holds when its first beat
+is transferred, and every unit and the merge of each of its tile rows use that
+set, however long the beat waits in the input stage and however far the
+frame's data lag behind the input, so a commit never changes a frame whose
+first beat has been transferred. A commit whose capture in the core meets that
+transfer gives the frame one set or the other, whole. After rst_core_n alone the
 core fetches the held set from the register side before pix_ready rises. The
 outcome of the other resets is given in :doc:`interface`, section *Resets*.
 
