@@ -4,7 +4,8 @@ set flow_dir $::env(FLOW_DIR)
 set stage_dir $flow_dir/final
 file mkdir $stage_dir
 flow::read_timing $repair_corners
-flow::load route
+# The final files come from the route stage, or from the repair round after it (flow/eco_repair.tcl).
+flow::load [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}]
 set ::clock_tree_built 1
 flow::read_constraints $func_sdc
 source $platform_dir/setRC.tcl

@@ -13,7 +13,7 @@ FLOW_NETLIST := $(FLOW_DIR)/synth/$(FLOW_TOP).v
 # The design file whose RTL this folder's synthesis reads, where it is not the configuration's own.
 SYNTH_JSON ?= $(DESIGN_JSON)
 
-.PHONY: synth floorplan place cts flow-cts route flow-route finish flow-finish gds flow-floorplan flow-scan-replace flow-pdn flow-spares flow-global-place flow-scan-stitch flow-detail-place \
+.PHONY: synth floorplan place cts flow-cts route flow-route flow-eco-repair finish flow-finish gds flow-floorplan flow-scan-replace flow-pdn flow-spares flow-global-place flow-scan-stitch flow-detail-place \
         check-floorplan check-floorplan-fails
 
 # STAGE RUNNER
@@ -94,8 +94,16 @@ route: flow-route
 FINAL_DEF := $(FLOW_DIR)/final/$(FLOW_TOP).def
 FINAL_GDS := $(FLOW_DIR)/final/$(FLOW_TOP).gds
 
-flow-finish: flow-route
-	$(call run_stage,final,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,route),$(call stage_command,finish),$(call checkpoint,final))
+# REPAIR ROUND
+# A configuration with FLOW_ECO_REPAIR set repairs its routed layout once more, as an ECO, before the final files.
+FLOW_ECO_REPAIR ?=
+FINISH_FROM = $(if $(FLOW_ECO_REPAIR),eco_repair,route)
+
+flow-eco-repair: flow-route
+	$(call run_stage,eco_repair,flow/eco_repair.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,route),$(call stage_command,eco_repair),$(call checkpoint,eco_repair))
+
+flow-finish: $(if $(FLOW_ECO_REPAIR),flow-eco-repair,flow-route)
+	$(call run_stage,final,flow/finish.tcl $(FLOW_COMMON) $(FLOW_SDC) $(call checkpoint,$(FINISH_FROM)),FINISH_FROM=$(FINISH_FROM) $(call stage_command,finish),$(call checkpoint,final))
 
 finish: flow-finish
 

@@ -7,7 +7,7 @@ REVB_FLOW_DIR := $(BUILD)/flow/revb
 REVB_DESIGN_JSON := designs/ikebana_rpe_revb.json
 REVB_TARGETS := synth floorplan place cts route finish gds check-floorplan
 
-revb_make = $(MAKE) --no-print-directory FLOW_DIR=$(REVB_FLOW_DIR) DESIGN_JSON=$(REVB_DESIGN_JSON) FLOW_SETTINGS_EXTRA=flow/settings_revb.tcl \
+revb_make = $(MAKE) --no-print-directory FLOW_ECO_REPAIR=1 FLOW_DIR=$(REVB_FLOW_DIR) DESIGN_JSON=$(REVB_DESIGN_JSON) FLOW_SETTINGS_EXTRA=flow/settings_revb.tcl \
   SYNTH_JSON=$(REVB_DESIGN_JSON) \
   FLOORPLAN_DEF=$(REVA_FLOW_DIR)/floorplan/$(FLOW_TOP).def REVA_FLOW_DIR=$(REVA_FLOW_DIR)
 

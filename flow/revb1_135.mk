@@ -10,7 +10,7 @@ SG135_TARGETS := synth floorplan place cts route finish gds check-floorplan loop
 
 sg135_make = $(MAKE) --no-print-directory FLOW_DIR=$(SG135_FLOW_DIR) DESIGN_JSON=$(SG135_DESIGN_JSON) \
   SYNTH_JSON=$(SG135_DESIGN_JSON) \
-  FLOW_SETTINGS_EXTRA=flow/settings_revb1_135.tcl RPE_CORE_PERIOD_NS=$(SG135_PERIOD) \
+  FLOW_SETTINGS_EXTRA=flow/settings_revb1_135.tcl RPE_CORE_PERIOD_NS=$(SG135_PERIOD) FLOW_ECO_REPAIR=1 \
   FLOORPLAN_DEF=$(REVA_FLOW_DIR)/floorplan/$(FLOW_TOP).def REVA_FLOW_DIR=$(REVA_FLOW_DIR)
 
 .PHONY: $(addprefix revb1-135-,$(SG135_TARGETS)) bench-revb1-135 early-revb1-135 revb1-135-compare-layouts revb1-135-compare-layouts-final

@@ -15,3 +15,11 @@ set cts_apply_ndr root_only
 # B's routed loads stay under the limits without the margin for A's SRAM output, and its buffers overflowed B's global
 # routes at the west strip.
 set repair_cap_margin 0
+
+# REPAIR ROUND
+# B's first sign-off found the slew of one gate input at 2.64 ns against 2.507 ns and an SRAM output's load at
+# 64.67 fF against 64 fF, at the slow corner. A repair round on the routed layout (flow/eco_repair.tcl) keeps these
+# margins on its global routes.
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.0
