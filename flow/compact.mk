@@ -12,7 +12,7 @@ CPT_PERIOD = $(shell $(FLOW_PYTHON) -c 'import json,sys; print([c["period_ns"] f
 CPT_TARGETS := synth floorplan place cts route finish gds check-floorplan check-floorplan-final loop-slack equivalence \
   flow-global-place
 
-cpt_make = $(MAKE) --no-print-directory FLOW_ECO_REPAIR=1 FLOW_DIR=$(CPT_FLOW_DIR) DESIGN_JSON=$(CPT_DESIGN_JSON) SYNTH_JSON=$(CPT_DESIGN_JSON) \
+cpt_make = $(MAKE) --no-print-directory FLOW_DIR=$(CPT_FLOW_DIR) DESIGN_JSON=$(CPT_DESIGN_JSON) SYNTH_JSON=$(CPT_DESIGN_JSON) \
   FLOW_SETTINGS_EXTRA=$(CPT_SETTINGS) FLOW_HOOKS="$(CPT_HOOKS)" RPE_CORE_PERIOD_NS=$(CPT_PERIOD) FLOORPLAN_DEF=
 
 .PHONY: $(addprefix compact-,$(CPT_TARGETS)) early-compact bench-compact

@@ -13,41 +13,43 @@ set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# FUNCTIONAL MODE
-# The scan ports are left free in the flow so that shift paths get hold repair. This round repairs setup and slew in
-# the functional mode that sign-off times, so the test ports are held at 0 here.
-set_case_analysis 0 [get_ports scan_mode]
-set_case_analysis 0 [get_ports scan_en]
-
 # CELLS BEFORE
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# REPAIR ON GLOBAL ROUTES
-# The routed layout is timed on its global routes with margins that cover sign-off's extraction at the slow corner
-# (its RC is the nominal times 1.12).
+# BUFFERS
+# The misses of the configuration's sign-off are cured one by one: a buffer before each pin in eco_pin_buffers (a
+# macro input whose slew came over its limit) and after each driver pin in eco_net_buffers (a weak driver or a macro
+# output with too long a net). A macro pin's buffer is placed on the side of the macro that its pins face. Global
+# repair on the routed layout's global routes was tried and is not used: its timing there was far from sign-off's,
+# and it downsized cells of paths that then failed.
 remove_fillers
 global_route -start_incremental
-estimate_parasitics -global_routing
-flow::report_stage $stage_dir/before
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
-
-# MACRO INPUTS
-# A pin in eco_pin_buffers gets a buffer of its own 5 um below it in the channel, for a slew that sizing alone left
-# over the macro's limit at sign-off.
-if {[info exists eco_pin_buffers]} {
-  foreach pin $eco_pin_buffers {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} { flow::fail "no pin $pin" }
-    lassign [$iterm getAvgXY] found x y
-    set buffer [insert_buffer -buffer_cell $eco_pin_buffer_cell -load_pins [get_pins $pin] \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu) - 5.0}]] -buffer_name eco_pin_buffer]
-    puts "eco repair: buffer [get_full_name $buffer] before $pin"
+proc flow::pin_side_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  set inst [$iterm getInst]
+  set offset 0.0
+  if {[[$inst getMaster] isBlock]} {
+    set offset [expr {[$inst getOrient] in {MX R180} ? 12.0 : -12.0}]
   }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu) + $offset}]
+}
+foreach {pin cell} [expr {[info exists eco_pin_buffers] ? $eco_pin_buffers : {}}] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} { flow::fail "no pin $pin" }
+  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [flow::pin_side_location $iterm] \
+    -buffer_name eco_pin_buffer]
+  puts "eco repair: $cell [get_full_name $buffer] before $pin"
+}
+foreach {pin cell} [expr {[info exists eco_net_buffers] ? $eco_net_buffers : {}}] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { flow::fail "no driver pin $pin" }
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets [[$iterm getNet] getName]] \
+    -location [flow::pin_side_location $iterm] -buffer_name eco_net_buffer]
+  puts "eco repair: $cell [get_full_name $buffer] after $pin"
 }
 
 # LEGALIZATION
@@ -105,8 +107,6 @@ close $channel
 puts "router markers: $markers"
 if {$markers} { flow::fail "$markers router markers, see $stage_dir/drc_check.rpt" }
 flow::check_supplies $stage_dir/supplies.rpt
-unset_case_analysis [get_ports scan_mode]
-unset_case_analysis [get_ports scan_en]
 estimate_parasitics -global_routing
 flow::report_stage $stage_dir
 flow::save eco_repair

@@ -49,13 +49,6 @@ set cts_apply_ndr root_only
 # overflowed one gcell edge of the repaired global routes.
 set repair_cap_margin 0
 
-# REPAIR ROUND
-# The margins of the other configurations' repair rounds on the routed layout (flow/eco_repair.tcl), since their
-# first sign-offs found slew and load misses of a few percent at the slow corner.
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_setup_margin 0.1
-
 # ROUTING
 # The grade's reserves (flow/settings_revb1_135.tcl). Repair on the global routes keeps the 0.17 ns by which the
 # grade's own extraction read its worst path optimistic against sign-off.

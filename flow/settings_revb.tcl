@@ -17,9 +17,7 @@ set cts_apply_ndr root_only
 set repair_cap_margin 0
 
 # REPAIR ROUND
-# B's first sign-off found the slew of one gate input at 2.64 ns against 2.507 ns and an SRAM output's load at
-# 64.67 fF against 64 fF, at the slow corner. A repair round on the routed layout (flow/eco_repair.tcl) keeps these
-# margins on its global routes.
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_setup_margin 0.0
+# B's first sign-off found, at the slow corner, a slew of 2.64 ns against 2.507 ns on the 330 um net from _29787_
+# (a22oi_1 in channel G01) to _29788_ in channel G23, and a load of 64.67 fF against 64 fF on an SRAM output. The
+# repair round on the routed layout (flow/eco_repair.tcl) buffers both nets after their drivers.
+set eco_net_buffers {_29787_/Y sg13g2_buf_4 {u_tile_store.u_reserved_bank.u_sram/A_DOUT[19]} sg13g2_buf_2}

@@ -10,11 +10,3 @@ set repair_cap_margin 0
 # edge. The strip overflowed on 40 gcell edges. The east third of channel G23 is capped at 30% during global placement,
 # beside the cap over the rows above region table bank 0.
 set placement_caps {{1587.44 1054.2 2311.1 1132.8 0} {2000.0 503.6 2311.1 563.2 30}}
-
-# REPAIR ROUND
-# B's first sign-off, on the same logic, found the slew of one gate input at 2.64 ns against 2.507 ns and an SRAM output's load at
-# 64.67 fF against 64 fF, at the slow corner. A repair round on the routed layout (flow/eco_repair.tcl) keeps these
-# margins on its global routes.
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_setup_margin 0.0

@@ -19,14 +19,11 @@ set layer_adjustments {Metal1 0.5 Metal2 0.45 Metal3 0.4 Metal4 0.15 Metal5 0.05
 set repair_cap_margin 0
 
 # REPAIR ROUND
-# The grade's first sign-off found one setup miss of 0.018 ns (prop_tready to the output slice) and one slew of
-# 0.629 ns against 0.595 ns at an SRAM address pin, both at the slow corner. A repair round on the routed layout
-# (flow/eco_repair.tcl) keeps these margins on its global routes.
-set eco_slew_margin 10
-set eco_cap_margin 10
-set eco_setup_margin 0.1
-set eco_pin_buffers {{u_tile_store.u_column_bank.u_sram/A_ADDR[5]}}
-set eco_pin_buffer_cell sg13g2_buf_4
+# The grade's first sign-off found one setup miss of 0.018 ns at the slow corner, from prop_tready through remap26678
+# (nor3_2), which drives 100 fF with a slew of 1.0 ns, and a slew of 0.629 ns against 0.595 ns at an SRAM address
+# pin driven from 40 um away. The repair round on the routed layout (flow/eco_repair.tcl) buffers both.
+set eco_pin_buffers {{u_tile_store.u_column_bank.u_sram/A_ADDR[5]} sg13g2_buf_4}
+set eco_net_buffers {remap26678/Y sg13g2_buf_8}
 
 # SLACK BY CLASS
 # The classes of the speed grade's plan (doc/speed_grade.rst), reported at every stage (flow::report_classes).
