@@ -1,19 +1,19 @@
 name,figure,value
 ikebana_rpe,bench_cycles_per_row,1024
 ikebana_rpe,bench_proposal_latency_cycles,376
-ikebana_rpe,cell_area_um2,974017
+ikebana_rpe,cell_area_um2,1.0043e+06
 ikebana_rpe,core_area_um2,3.75685e+06
 ikebana_rpe,die_area_um2,3.84241e+06
 ikebana_rpe,excepted_endpoints,4228
 ikebana_rpe,exceptions,16
-ikebana_rpe,hold_slack_ns,0.050331
+ikebana_rpe,hold_slack_ns,0.086178
 ikebana_rpe,max_delays_ns,8.695
 ikebana_rpe,period_ns,8.695
-ikebana_rpe,power_mw,35.3903
-ikebana_rpe,setup_slack_ns,1.61524
-ikebana_rpe,synth_cells,35285
-ikebana_rpe,timed_endpoints,42024
-ikebana_rpe,wire_length_um,2.93018e+06
+ikebana_rpe,power_mw,37.9339
+ikebana_rpe,setup_slack_ns,1.0884
+ikebana_rpe,synth_cells,36258
+ikebana_rpe,timed_endpoints,43324
+ikebana_rpe,wire_length_um,3.01598e+06
 ikebana_rpe_revb,bench_cycles_per_row,1024
 ikebana_rpe_revb,bench_proposal_latency_cycles,376
 ikebana_rpe_revb,cell_area_um2,1.03394e+06
