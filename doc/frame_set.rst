@@ -71,6 +71,12 @@ to the configurations that needed it:
    * - an SRAM output 0.3 fF over its 64 fF at A's first sign-off
      - 10% capacitance margin in the repair on global routes
      - A
+   * - a weak driver of a 330 um net and an SRAM output's load in B, an SRAM
+       address pin's slew and one setup path of 0.018 ns in the grade, at
+       their first sign-offs
+     - a repair round on the routed layout that inserts the listed buffers
+       (``flow/eco_repair.tcl``)
+     - B and the grade
 
 The settings live in ``flow/settings.tcl`` and the revisions' own files.
 

@@ -368,3 +368,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - the bases' cells; 19 / 11 / 11 / 6 nets rerouted
      - ``r31_reset_fix.rst``
+   * - r32 frame set: new layouts, record sign-off of A and B
+     - 2a7f3cd
+     - new layouts of all six, sign-off with --record (A, B; grade and B2 stopped or failed)
+     - +1.088 / +0.954
+     - 0.000
+     - +0.086 / +0.087 fast
+     - 0
+     - 0 (deck and router)
+     - 36,258 / 38,834 cells at synthesis
+     - ``r32_frame_set.rst``

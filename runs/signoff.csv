@@ -16,19 +16,19 @@ ikebana_rpe,timed_endpoints,43324
 ikebana_rpe,wire_length_um,3.01598e+06
 ikebana_rpe_revb,bench_cycles_per_row,1024
 ikebana_rpe_revb,bench_proposal_latency_cycles,376
-ikebana_rpe_revb,cell_area_um2,1.03394e+06
+ikebana_rpe_revb,cell_area_um2,1.06915e+06
 ikebana_rpe_revb,core_area_um2,3.75685e+06
 ikebana_rpe_revb,die_area_um2,3.84241e+06
 ikebana_rpe_revb,excepted_endpoints,4282
 ikebana_rpe_revb,exceptions,16
-ikebana_rpe_revb,hold_slack_ns,0.085491
+ikebana_rpe_revb,hold_slack_ns,0.087001
 ikebana_rpe_revb,max_delays_ns,8.695
 ikebana_rpe_revb,period_ns,8.695
-ikebana_rpe_revb,power_mw,37.7019
-ikebana_rpe_revb,setup_slack_ns,0.905178
-ikebana_rpe_revb,synth_cells,37769
-ikebana_rpe_revb,timed_endpoints,44598
-ikebana_rpe_revb,wire_length_um,3.28382e+06
+ikebana_rpe_revb,power_mw,40.2345
+ikebana_rpe_revb,setup_slack_ns,0.953777
+ikebana_rpe_revb,synth_cells,38834
+ikebana_rpe_revb,timed_endpoints,45898
+ikebana_rpe_revb,wire_length_um,3.24946e+06
 ikebana_rpe_revb1_135,bench_cycles_per_row,1024
 ikebana_rpe_revb1_135,bench_proposal_latency_cycles,376
 ikebana_rpe_revb1_135,cell_area_um2,1.03789e+06
