@@ -104,11 +104,11 @@ A              10d4b030  SIGNOFF PASS, 29 checks (N/A: frozen, rebuilt,
                          passes
 B              037fb993  SIGNOFF PASS, 29 checks; setup +0.954 ns,
                          hold +0.087 ns fast, 40.2 mW, drop 0.296%; own
-                         checks: clock report, scan flush, four-state check and router antenna check pass,
-                         floorplan check fails (utilization 53.0% against
-                         the plan's 52%); strict antenna deck, fill report
-                         and comparison with A not finished when this
-                         record was written
+                         checks: clock report, scan flush, four-state check,
+                         router antenna check, strict deck at 90%, fill
+                         report and comparison with A pass; the floorplan
+                         check fails (utilization 53.0% against the plan's
+                         52%)
 B1             b5654b66  not run in this session
 grade          72a34f4d  SIGNOFF FAIL: setup -1.597 ns, u_scorer to the
                          column bank's A_ADDR[5] through the new pin buffer,
