@@ -115,8 +115,19 @@ CHECK_DEF ?= $(FLOW_DIR)/detail_place/$(FLOW_TOP).def
 CHECK_NETLIST_DEF ?= $(FLOW_DIR)/scan_replace/$(FLOW_TOP).def
 DAMAGED_DEF := $(FLOW_DIR)/check/damaged.def
 
+# A configuration may list misses of the check that stand open (CHECK_FLOORPLAN_MISSES, regular expressions in shell
+# quotes, each for the text of one fault line, with the measured value written out). The step then passes only if the
+# check ran to its end and failed on exactly those faults; a listed miss that is no longer seen fails it too. The
+# sign-off's own check on the final layout (check-floorplan-final) lists no miss.
+CHECK_FLOORPLAN_MISSES ?=
+CHECK_LOG := $(FLOW_DIR)/check/check_floorplan.log
+
 check-floorplan:
-	CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST_DEF=$(CHECK_NETLIST_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	@mkdir -p $(dir $(CHECK_LOG))
+	@status=0; CHECK_DEF=$(CHECK_DEF) CHECK_NETLIST_DEF=$(CHECK_NETLIST_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
+	  > $(CHECK_LOG) 2>&1 || status=$$?; \
+	cat $(CHECK_LOG); \
+	$(FLOW_PYTHON) scripts/listed_misses.py $(CHECK_LOG) $$status check_floorplan $(CHECK_FLOORPLAN_MISSES)
 
 # The check must refuse a copy of the layout with one cell moved into the northeast corner, inside the notch, and a copy
 # with spare group g17 removed and one input of group g03 cut from its tie cell.
@@ -139,3 +150,21 @@ check-floorplan-fails:
 	@grep -q "FAULT: spare group g17 is missing" $(DAMAGED_SPARES_DEF).log && grep -q "FAULT: spare input spare_g03_nand2_0/A floats" $(DAMAGED_SPARES_DEF).log \
 	  || { echo "check-floorplan-fails: the spare faults were not seen"; exit 1; }
 	@echo "check-floorplan-fails: the layout with damaged spares was refused"
+	@# The judgement of listed misses must refuse a fault that is not listed, a listed miss that the check no longer
+	@# reports, and a log that ends before the check's last line.
+	@if $(FLOW_PYTHON) scripts/listed_misses.py $(DAMAGED_DEF).log 1 check_floorplan '^utilization' > $(DAMAGED_DEF).misses.log; then \
+	  cat $(DAMAGED_DEF).misses.log; echo "check-floorplan-fails: an unlisted fault passed as a listed miss"; exit 1; \
+	fi
+	@cat $(DAMAGED_DEF).misses.log
+	@grep -q "fault not listed as a miss: .* notch" $(DAMAGED_DEF).misses.log || { echo "check-floorplan-fails: the unlisted fault was not named"; exit 1; }
+	@grep -v "^FAULT: " $(DAMAGED_DEF).log | sed 's/^check_floorplan: FAIL, .*/check_floorplan: PASS/' > $(DAMAGED_DEF).pass.log
+	@if $(FLOW_PYTHON) scripts/listed_misses.py $(DAMAGED_DEF).pass.log 0 check_floorplan '^utilization' > $(DAMAGED_DEF).misses.log; then \
+	  cat $(DAMAGED_DEF).misses.log; echo "check-floorplan-fails: a listed miss passed though the check no longer reports it"; exit 1; \
+	fi
+	@grep "no longer seen" $(DAMAGED_DEF).misses.log
+	@grep -v "^check_floorplan: " $(DAMAGED_DEF).log > $(DAMAGED_DEF).cut.log
+	@if $(FLOW_PYTHON) scripts/listed_misses.py $(DAMAGED_DEF).cut.log 1 check_floorplan 'lies in the notch' > $(DAMAGED_DEF).misses.log; then \
+	  cat $(DAMAGED_DEF).misses.log; echo "check-floorplan-fails: a log without the check's last line passed"; exit 1; \
+	fi
+	@grep "did not finish" $(DAMAGED_DEF).misses.log
+	@echo "check-floorplan-fails: the judgement of listed misses refused all three"

@@ -13,6 +13,14 @@ revb_make = $(MAKE) --no-print-directory FLOW_ECO_REPAIR=1 FLOW_DIR=$(REVB_FLOW_
 
 .PHONY: $(addprefix revb-,$(REVB_TARGETS)) flow-floorplan-source reva-place reva-finish compare-layouts compare-layouts-final compare-layouts-fails
 
+# LISTED MISS OF THE FLOORPLAN CHECK
+# Revision B's scan-inserted netlist takes 53.0% of the placeable core, over the check's ceiling of 52%, which is the
+# "about 52%" that the targets give for B. The frame set registers of the input stage, added after the outline was
+# fixed, took A's synthesis from 35,285 to 36,258 cells; the ceiling is left as it is and the miss stays open (README).
+ifeq ($(FLOW_DIR),$(REVB_FLOW_DIR))
+CHECK_FLOORPLAN_MISSES := '^utilization 53\.0% is over 52\.0%'
+endif
+
 $(addprefix revb-,$(REVB_TARGETS)):
 	@echo "revision B in $(REVB_FLOW_DIR):"
 	@$(revb_make) $(patsubst revb-%,%,$@)

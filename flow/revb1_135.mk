@@ -13,6 +13,13 @@ sg135_make = $(MAKE) --no-print-directory FLOW_DIR=$(SG135_FLOW_DIR) DESIGN_JSON
   FLOW_SETTINGS_EXTRA=flow/settings_revb1_135.tcl RPE_CORE_PERIOD_NS=$(SG135_PERIOD) FLOW_ECO_REPAIR=1 \
   FLOORPLAN_DEF=$(REVA_FLOW_DIR)/floorplan/$(FLOW_TOP).def REVA_FLOW_DIR=$(REVA_FLOW_DIR)
 
+# LISTED MISS OF THE FLOORPLAN CHECK
+# The grade's netlist takes 52.9% of the placeable core, over the ceiling of 52% that it shares with revision B (see
+# flow/revb.mk); the miss stays open.
+ifeq ($(FLOW_DIR),$(SG135_FLOW_DIR))
+CHECK_FLOORPLAN_MISSES := '^utilization 52\.9% is over 52\.0%'
+endif
+
 .PHONY: $(addprefix revb1-135-,$(SG135_TARGETS)) bench-revb1-135 early-revb1-135 revb1-135-compare-layouts revb1-135-compare-layouts-final
 
 # The patched copy of the tree holds B1's RTL, which the grade's design file names.
