@@ -53,22 +53,60 @@ foreach {pin cell} [expr {[info exists eco_net_buffers] ? $eco_net_buffers : {}}
 }
 
 # LEGALIZATION
-# Only new and resized cells may move.
+# Only new and resized cells may move, and the placed cells within eco_move_radius (um) of a new cell's place, so
+# that a buffer meant for a full row, such as the tie cells and diodes under a macro's pins, finds room beside its pin
+# by shifting its neighbours. Every new cell must end within eco_max_displacement (um) of the place it was given: a
+# buffer legalized far from its pin adds a long wire in place of the slew it cures.
+set move_radius [expr {[info exists eco_move_radius] ? $eco_move_radius : 0.0}]
+set max_displacement [expr {[info exists eco_max_displacement] ? $eco_max_displacement : 50.0}]
 set changed {}
-set locked {}
+set targets {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    lappend targets [$inst getLocation]
+  }
+}
+set radius [expr {round($move_radius * $dbu)}]
+set locked {}
+set free {}
+foreach inst [$block getInsts] {
+  if {$inst in $changed || [$inst getPlacementStatus] ne "PLACED"} { continue }
+  set near 0
+  if {$radius > 0 && ![[$inst getMaster] isBlock]} {
+    lassign [$inst getLocation] x y
+    foreach target $targets {
+      lassign $target tx ty
+      if {abs($x - $tx) <= $radius && abs($y - $ty) <= $radius} { set near 1; break }
+    }
+  }
+  if {$near} {
+    dict set free [$inst getName] [$inst getLocation]
+  } else {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco repair: [llength $changed] cells new or resized"
+puts "eco repair: [llength $changed] cells new or resized, [dict size $free] cells free to move within $move_radius um"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
+foreach inst $changed target $targets {
+  lassign [$inst getLocation] x y
+  lassign $target tx ty
+  set distance [expr {(abs($x - $tx) + abs($y - $ty)) / double($dbu)}]
+  puts [format "eco repair: %s %s placed %.1f um from its place" [$inst getName] [[$inst getMaster] getName] $distance]
+  if {$distance > $max_displacement} {
+    flow::fail [format "%s placed %.1f um from its place, more than %.1f um" [$inst getName] $distance $max_displacement]
+  }
+}
+set moved 0
+dict for {name location} $free {
+  set inst [$block findInst $name]
+  if {[$inst getLocation] ne $location} { lappend changed $inst; incr moved }
+}
+puts "eco repair: $moved neighbouring cells moved"
 
 # INCREMENTAL ROUTING
 set touched {}

@@ -19,5 +19,9 @@ set repair_cap_margin 0
 # REPAIR ROUND
 # B's first sign-off found, at the slow corner, a slew of 2.64 ns against 2.507 ns on the 330 um net from _29787_
 # (a22oi_1 in channel G01) to _29788_ in channel G23, and a load of 64.67 fF against 64 fF on an SRAM output. The
-# repair round on the routed layout (flow/eco_repair.tcl) buffers both nets after their drivers.
+# repair round on the routed layout (flow/eco_repair.tcl) buffers both nets after their drivers. With every other cell
+# held, the buffer after _29787_ was legalized 183 um from its driver and the one after A_DOUT[19] 245 um from the pin,
+# at the east end of channel T01, whose rows are full of tie cells and diodes. With the cells within 20 um free to
+# move, the second still went 245 um; with those within 40 um, each buffer lies within 6 um of its place.
 set eco_net_buffers {_29787_/Y sg13g2_buf_4 {u_tile_store.u_reserved_bank.u_sram/A_DOUT[19]} sg13g2_buf_2}
+set eco_move_radius 40

@@ -21,9 +21,13 @@ set repair_cap_margin 0
 # REPAIR ROUND
 # The grade's first sign-off found one setup miss of 0.018 ns at the slow corner, from prop_tready through remap26678
 # (nor3_2), which drives 100 fF with a slew of 1.0 ns, and a slew of 0.629 ns against 0.595 ns at an SRAM address
-# pin driven from 40 um away. The repair round on the routed layout (flow/eco_repair.tcl) buffers both.
+# pin driven from 40 um away. The repair round on the routed layout (flow/eco_repair.tcl) buffers both. The rows of
+# channel T01 under the column bank's pins are full of its tie cells and diodes, and with every other cell held the
+# address buffer was legalized 360 um from its pin, below the west stack, which cost the path 1.6 ns. Its neighbours
+# within 20 um may move to make room.
 set eco_pin_buffers {{u_tile_store.u_column_bank.u_sram/A_ADDR[5]} sg13g2_buf_4}
 set eco_net_buffers {remap26678/Y sg13g2_buf_8}
+set eco_move_radius 20
 
 # SLACK BY CLASS
 # The classes of the speed grade's plan (doc/speed_grade.rst), reported at every stage (flow::report_classes).
