@@ -75,7 +75,10 @@ to the configurations that needed it:
        address pin's slew and one setup path of 0.018 ns in the grade, at
        their first sign-offs
      - a repair round on the routed layout that inserts the listed buffers
-       (``flow/eco_repair.tcl``)
+       (``flow/eco_repair.tcl``), with the cells within 40 um (B) or 20 um
+       (the grade) of each buffer free to shift, since the rows of channel
+       T01 under the SRAM pins are full of tie cells and diodes; a buffer
+       legalized more than 50 um from its place stops the round
      - B and the grade
 
 The settings live in ``flow/settings.tcl`` and the revisions' own files.

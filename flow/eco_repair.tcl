@@ -56,7 +56,8 @@ foreach {pin cell} [expr {[info exists eco_net_buffers] ? $eco_net_buffers : {}}
 # Only new and resized cells may move, and the placed cells within eco_move_radius (um) of a new cell's place, so
 # that a buffer meant for a full row, such as the tie cells and diodes under a macro's pins, finds room beside its pin
 # by shifting its neighbours. Every new cell must end within eco_max_displacement (um) of the place it was given: a
-# buffer legalized far from its pin adds a long wire in place of the slew it cures.
+# buffer legalized far from its pin adds a long wire in place of the slew it cures. Where the rows are full, a few
+# neighbours leave for the nearest free rows; each one moved more than 50 um is listed, and the sign-off judges them.
 set move_radius [expr {[info exists eco_move_radius] ? $eco_move_radius : 0.0}]
 set max_displacement [expr {[info exists eco_max_displacement] ? $eco_max_displacement : 50.0}]
 set changed {}
@@ -102,11 +103,21 @@ foreach inst $changed target $targets {
   }
 }
 set moved 0
+set farthest {}
+set farthest_distance 0.0
 dict for {name location} $free {
   set inst [$block findInst $name]
-  if {[$inst getLocation] ne $location} { lappend changed $inst; incr moved }
+  if {[$inst getLocation] ne $location} {
+    lappend changed $inst
+    incr moved
+    lassign [$inst getLocation] x y
+    lassign $location fx fy
+    set distance [expr {(abs($x - $fx) + abs($y - $fy)) / double($dbu)}]
+    if {$distance > 50.0} { puts [format "eco repair: neighbour %s %s moved %.1f um" $name [[$inst getMaster] getName] $distance] }
+    if {$distance > $farthest_distance} { set farthest_distance $distance; set farthest $name }
+  }
 }
-puts "eco repair: $moved neighbouring cells moved"
+puts [format "eco repair: %d neighbouring cells moved, the farthest %s by %.1f um" $moved $farthest $farthest_distance]
 
 # INCREMENTAL ROUTING
 set touched {}

@@ -129,6 +129,21 @@ antenna-margin:
 antenna-half:
 	$(call antenna_deck,$(ANTENNA_OUT)_half,0.5,0)
 
+# SRAM OUTPUT LOADS
+# The SRAM outputs' loads of the final layout on the sign-off run's slow parasitics (run the configuration's sign-off
+# first, then e.g. make revb-sram-loads), from which the repair round's buffer lists are chosen.
+.PHONY: sram-loads revb-sram-loads revb1-135-sram-loads
+SRAM_LOAD_SPEF ?= $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef
+
+sram-loads:
+	SRAM_LOAD_SPEF=$(SRAM_LOAD_SPEF) FLOW_DIR=$(FLOW_DIR) FLOW_SETTINGS_EXTRA=$(FLOW_SETTINGS_EXTRA) $(call pnr_command,scripts/sram_loads.tcl)
+
+revb-sram-loads:
+	@$(revb_make) sram-loads SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb
+
+revb1-135-sram-loads:
+	@$(sg135_make) sram-loads SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb1_135
+
 # LOOP SLACK AT PLACEMENT
 # The association loop and the region merge's running record, compared between the revisions.
 .PHONY: loop-slack
