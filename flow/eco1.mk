@@ -6,9 +6,9 @@ ECO1_TREE := $(BUILD)/eco1/tree
 ECO1_PATCHES := eco/b1_rtl.patch eco/b1_bench.patch
 ECO1_FLOW_DIR := $(BUILD)/flow/revb1
 ECO1_DESIGN_JSON := designs/ikebana_rpe_revb_eco1.json
-ECO1_TARGETS := synth floorplan place cts route finish gds check-floorplan
+ECO1_TARGETS := synth floorplan place cts route finish gds check-floorplan equivalence
 
-eco1_make = $(MAKE) --no-print-directory FLOW_DIR=$(ECO1_FLOW_DIR) DESIGN_JSON=$(ECO1_DESIGN_JSON) SYNTH_JSON=$(ECO1_DESIGN_JSON) \
+eco1_make = $(MAKE) --no-print-directory FLOW_ECO_REPAIR=1 FLOW_DIR=$(ECO1_FLOW_DIR) DESIGN_JSON=$(ECO1_DESIGN_JSON) SYNTH_JSON=$(ECO1_DESIGN_JSON) \
   FLOW_SETTINGS_EXTRA=flow/settings_revb1.tcl FLOORPLAN_DEF=$(REVA_FLOW_DIR)/floorplan/$(FLOW_TOP).def REVA_FLOW_DIR=$(REVA_FLOW_DIR)
 
 .PHONY: eco1-tree $(addprefix revb1-,$(ECO1_TARGETS)) revb1-compare-layouts revb1-compare-layouts-final

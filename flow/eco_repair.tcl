@@ -44,6 +44,16 @@ foreach {pin cell} [expr {[info exists eco_pin_buffers] ? $eco_pin_buffers : {}}
     -buffer_name eco_pin_buffer]
   puts "eco repair: $cell [get_full_name $buffer] before $pin"
 }
+# A buffer after each input port in eco_port_buffers whose net reaches logic beside its buffer, placed at the port.
+foreach {port cell} [expr {[info exists eco_port_buffers] ? $eco_port_buffers : {}}] {
+  set bterm [$block findBTerm $port]
+  if {$bterm eq "NULL" || [$bterm getIoType] ne "INPUT"} { flow::fail "no input port $port" }
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} { flow::fail "input port $port has no placed pin" }
+  set buffer [insert_buffer -buffer_cell $cell -net [get_nets [[$bterm getNet] getName]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_port_buffer]
+  puts "eco repair: $cell [get_full_name $buffer] after port $port"
+}
 foreach {pin cell} [expr {[info exists eco_net_buffers] ? $eco_net_buffers : {}}] {
   set iterm [$block findITerm $pin]
   if {$iterm eq "NULL" || ![$iterm isOutputSignal]} { flow::fail "no driver pin $pin" }
