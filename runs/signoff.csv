@@ -16,7 +16,7 @@ ikebana_rpe,timed_endpoints,43324
 ikebana_rpe,wire_length_um,3.01598e+06
 ikebana_rpe_revb,bench_cycles_per_row,1024
 ikebana_rpe_revb,bench_proposal_latency_cycles,376
-ikebana_rpe_revb,cell_area_um2,1.06915e+06
+ikebana_rpe_revb,cell_area_um2,1.06918e+06
 ikebana_rpe_revb,core_area_um2,3.75685e+06
 ikebana_rpe_revb,die_area_um2,3.84241e+06
 ikebana_rpe_revb,excepted_endpoints,4282
@@ -24,69 +24,69 @@ ikebana_rpe_revb,exceptions,16
 ikebana_rpe_revb,hold_slack_ns,0.087001
 ikebana_rpe_revb,max_delays_ns,8.695
 ikebana_rpe_revb,period_ns,8.695
-ikebana_rpe_revb,power_mw,40.2345
-ikebana_rpe_revb,setup_slack_ns,0.953777
+ikebana_rpe_revb,power_mw,40.2365
+ikebana_rpe_revb,setup_slack_ns,0.630146
 ikebana_rpe_revb,synth_cells,38834
 ikebana_rpe_revb,timed_endpoints,45898
-ikebana_rpe_revb,wire_length_um,3.24946e+06
+ikebana_rpe_revb,wire_length_um,3.25318e+06
 ikebana_rpe_revb1_135,bench_cycles_per_row,1024
 ikebana_rpe_revb1_135,bench_proposal_latency_cycles,376
-ikebana_rpe_revb1_135,cell_area_um2,1.03789e+06
+ikebana_rpe_revb1_135,cell_area_um2,1.0795e+06
 ikebana_rpe_revb1_135,core_area_um2,3.75685e+06
 ikebana_rpe_revb1_135,die_area_um2,3.84241e+06
 ikebana_rpe_revb1_135,excepted_endpoints,4282
 ikebana_rpe_revb1_135,exceptions,16
-ikebana_rpe_revb1_135,hold_slack_ns,0.095893
+ikebana_rpe_revb1_135,hold_slack_ns,0.084082
 ikebana_rpe_revb1_135,max_delays_ns,7.407
 ikebana_rpe_revb1_135,period_ns,7.407
-ikebana_rpe_revb1_135,power_mw,43.7478
-ikebana_rpe_revb1_135,setup_slack_ns,0.304648
-ikebana_rpe_revb1_135,synth_cells,37668
-ikebana_rpe_revb1_135,timed_endpoints,44598
-ikebana_rpe_revb1_135,wire_length_um,3.00721e+06
+ikebana_rpe_revb1_135,power_mw,47.2085
+ikebana_rpe_revb1_135,setup_slack_ns,0.227043
+ikebana_rpe_revb1_135,synth_cells,38762
+ikebana_rpe_revb1_135,timed_endpoints,45898
+ikebana_rpe_revb1_135,wire_length_um,3.17338e+06
 ikebana_rpe_revb1_135_eco1,bench_cycles_per_row,1024
 ikebana_rpe_revb1_135_eco1,bench_proposal_latency_cycles,376
-ikebana_rpe_revb1_135_eco1,cell_area_um2,1.03789e+06
+ikebana_rpe_revb1_135_eco1,cell_area_um2,1.0795e+06
 ikebana_rpe_revb1_135_eco1,core_area_um2,3.75685e+06
 ikebana_rpe_revb1_135_eco1,die_area_um2,3.84241e+06
 ikebana_rpe_revb1_135_eco1,excepted_endpoints,4282
 ikebana_rpe_revb1_135_eco1,exceptions,16
-ikebana_rpe_revb1_135_eco1,hold_slack_ns,0.096038
+ikebana_rpe_revb1_135_eco1,hold_slack_ns,0.084082
 ikebana_rpe_revb1_135_eco1,max_delays_ns,7.407
 ikebana_rpe_revb1_135_eco1,period_ns,7.407
-ikebana_rpe_revb1_135_eco1,power_mw,43.7478
-ikebana_rpe_revb1_135_eco1,setup_slack_ns,0.304648
-ikebana_rpe_revb1_135_eco1,synth_cells,37626
-ikebana_rpe_revb1_135_eco1,timed_endpoints,44598
-ikebana_rpe_revb1_135_eco1,wire_length_um,3.00803e+06
+ikebana_rpe_revb1_135_eco1,power_mw,47.2089
+ikebana_rpe_revb1_135_eco1,setup_slack_ns,0.227043
+ikebana_rpe_revb1_135_eco1,synth_cells,38747
+ikebana_rpe_revb1_135_eco1,timed_endpoints,45898
+ikebana_rpe_revb1_135_eco1,wire_length_um,3.17476e+06
 ikebana_rpe_revb2_135_compact,bench_cycles_per_row,1024
 ikebana_rpe_revb2_135_compact,bench_proposal_latency_cycles,376
-ikebana_rpe_revb2_135_compact,cell_area_um2,1.04215e+06
+ikebana_rpe_revb2_135_compact,cell_area_um2,1.07066e+06
 ikebana_rpe_revb2_135_compact,core_area_um2,3.07219e+06
 ikebana_rpe_revb2_135_compact,die_area_um2,3.14913e+06
 ikebana_rpe_revb2_135_compact,die_aspect_ratio,1.324
 ikebana_rpe_revb2_135_compact,excepted_endpoints,4282
 ikebana_rpe_revb2_135_compact,exceptions,16
-ikebana_rpe_revb2_135_compact,hold_slack_ns,0.075543
+ikebana_rpe_revb2_135_compact,hold_slack_ns,0.078698
 ikebana_rpe_revb2_135_compact,max_delays_ns,7.407
 ikebana_rpe_revb2_135_compact,period_ns,7.407
-ikebana_rpe_revb2_135_compact,power_mw,43.4787
-ikebana_rpe_revb2_135_compact,setup_slack_ns,0.481686
-ikebana_rpe_revb2_135_compact,synth_cells,37626
-ikebana_rpe_revb2_135_compact,timed_endpoints,44598
-ikebana_rpe_revb2_135_compact,wire_length_um,2.73386e+06
+ikebana_rpe_revb2_135_compact,power_mw,46.3003
+ikebana_rpe_revb2_135_compact,setup_slack_ns,0.545684
+ikebana_rpe_revb2_135_compact,synth_cells,38747
+ikebana_rpe_revb2_135_compact,timed_endpoints,45898
+ikebana_rpe_revb2_135_compact,wire_length_um,2.87101e+06
 ikebana_rpe_revb_eco1,bench_cycles_per_row,1024
 ikebana_rpe_revb_eco1,bench_proposal_latency_cycles,376
-ikebana_rpe_revb_eco1,cell_area_um2,1.03394e+06
+ikebana_rpe_revb_eco1,cell_area_um2,1.05806e+06
 ikebana_rpe_revb_eco1,core_area_um2,3.75685e+06
 ikebana_rpe_revb_eco1,die_area_um2,3.84241e+06
 ikebana_rpe_revb_eco1,excepted_endpoints,4282
 ikebana_rpe_revb_eco1,exceptions,16
-ikebana_rpe_revb_eco1,hold_slack_ns,0.085367
+ikebana_rpe_revb_eco1,hold_slack_ns,0.070888
 ikebana_rpe_revb_eco1,max_delays_ns,8.695
 ikebana_rpe_revb_eco1,period_ns,8.695
-ikebana_rpe_revb_eco1,power_mw,37.7062
-ikebana_rpe_revb_eco1,setup_slack_ns,0.801787
-ikebana_rpe_revb_eco1,synth_cells,37692
-ikebana_rpe_revb_eco1,timed_endpoints,44598
-ikebana_rpe_revb_eco1,wire_length_um,3.29015e+06
+ikebana_rpe_revb_eco1,power_mw,39.4731
+ikebana_rpe_revb_eco1,setup_slack_ns,1.24925
+ikebana_rpe_revb_eco1,synth_cells,38878
+ikebana_rpe_revb_eco1,timed_endpoints,45898
+ikebana_rpe_revb_eco1,wire_length_um,3.21295e+06
