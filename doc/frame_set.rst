@@ -72,16 +72,18 @@ to the configurations that needed it:
      - 10% capacitance margin in the repair on global routes
      - A
    * - a weak driver of a 330 um net and SRAM output loads in B, an SRAM
-       address pin's slew and one setup path of 0.018 ns in the grade, at
-       their first sign-offs
+       address pin's slew and one setup path of 0.018 ns in the grade, an
+       input port whose loads placement's repair had taken off its buffer in
+       B1, at their first sign-offs
      - a repair round on the routed layout that inserts the listed buffers
        (``flow/eco_repair.tcl``): in B after the weak driver and after every
        SRAM output whose load on the sign-off's slow parasitics was over 90%
-       of its limit (``scripts/sram_loads.tcl``). The cells within 120 um (B)
-       or 20 um (the grade) of each buffer may shift, since the rows under
-       the SRAM pins are full of tie cells and diodes; a buffer legalized
-       more than 50 um from its place stops the round
-     - B and the grade
+       of its limit (``scripts/sram_loads.tcl``), in B1 at the port and
+       after one such output. The cells within 120 um (B), 40 um (B1) or
+       20 um (the grade) of each buffer may shift, since the rows under the
+       SRAM pins are full of tie cells and diodes; a buffer legalized more
+       than 50 um from its place stops the round
+     - B, B1 and the grade
 
 The settings live in ``flow/settings.tcl`` and the revisions' own files.
 

@@ -378,3 +378,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 36,258 / 38,834 cells at synthesis
      - ``r32_frame_set.rst``
+   * - r33 repair round: buffers beside their pins, record sign-off of B, B1, the grade, B2 and the derivative
+     - 342fefd
+     - new layouts of B, B1, the grade and B2, sign-off with --record (all PASS but the derivative's power goal)
+     - +0.630 / +1.249 / +0.227 / +0.227 / +0.546
+     - 0.000
+     - +0.087 / +0.071 / +0.084 / +0.084 / +0.079 fast
+     - 0
+     - 0 (deck and router)
+     - 38,834 / 38,878 / 38,762 / 38,747 / 38,747 cells at synthesis
+     - ``r33_repair_round.rst``
