@@ -97,9 +97,16 @@ router) in the round added no diode and still changed the final DEF
 frees over 3,700 cells at B's radius, moved 737 cells and routed 886 nets
 again, and the router's check found ``_29776_/A`` at 196.4; with a diode
 there too, two other gates (``rebuffer12716/A``, ``_29781_/B1``) came over.
-The trials did not converge and were dropped; the tree rebuilds 04b23819,
-and the misses stay open. A round that frees fewer cells around B's other
-buffers, so that fewer nets are routed again, is the next thing to try.
+A third trial kept the radius at 40 um but for the buffers of bank 0's
+``A_DOUT[10]`` (120 um) and the low bank's ``A_DOUT[30]`` (80 um, at 40 um it
+went 90 um from its pin): 688 cells still moved and 841 nets were routed
+again. A fourth added the diode after the routing, with every other cell
+held (and then with the cells within 10 um free): the rows around
+``_30548_`` in the channel between table banks 1 and 0 had no free site,
+and the diode was legalized 172 um (then 195 um) from its gate, which the
+round's 50 um limit refused. The trials were dropped; the tree rebuilds
+04b23819, and the misses stay open. A diode at that gate needs room made in
+that channel, or the round's buffers a place that frees fewer cells.
 
 Revision B1
 -----------
