@@ -127,11 +127,11 @@ pictures: finish revb-finish revb1-135-finish b2-finish compact-finish
 CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b bench-b1 xcheck xcheck-fails place equivalence \
   scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails \
   bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts \
-  b2-tree bench-b2 b2-config-reset-sweep bench-b2-fails config-reset-sweep config-reset-sweep-fails config-reset-top config-reset-top-fails \
+  b2-tree compact-tree bench-b2 b2-config-reset-sweep bench-b2-fails config-reset-sweep config-reset-sweep-fails config-reset-top config-reset-top-fails \
   compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact \
   frame-set-top frame-set-top-fails revb1-place revb1-compare-layouts
 
 include ci.mk
 
 clean:
-	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/b2 $(BUILD)/ci $(BUILD)/config_reset $(BUILD)/released $(BUILD)/frame_set
+	rm -rf $(BUILD)/signoff $(BUILD)/flow $(BUILD)/views $(BUILD)/eco1 $(BUILD)/b2 $(BUILD)/compact $(BUILD)/ci $(BUILD)/config_reset $(BUILD)/released $(BUILD)/frame_set

@@ -15,7 +15,7 @@ CI_WIDTH_function_b := 5
 CI_RUN_function_b := mutants-b
 
 CI_WIDTH_benches := 2
-CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 config-reset-top b2-tree bench-b2 b2-config-reset-sweep frame-set-top frame-set-top-fails bench-b2-fails \
+CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 config-reset-top b2-tree compact-tree bench-b2 b2-config-reset-sweep frame-set-top frame-set-top-fails bench-b2-fails \
   model-test cases-check xcheck xcheck-fails monitors monitors-fails config-reset-sweep config-reset-sweep-fails config-reset-top-fails
 
 CI_WIDTH_flow_a := 2
@@ -54,13 +54,12 @@ CI_AFTER_revb1-135-equivalence := revb1-135-place
 CI_AFTER_early-revb1-135 := revb1-135-place
 CI_AFTER_revb1-135-check-floorplan := revb1-135-place
 CI_AFTER_revb1-135-compare-layouts := place revb1-135-place
-# The compact derivative's synthesis and equivalence read B2's patched tree, which bench-b2-fails replaces.
-CI_AFTER_compact-place := b2-tree
+# The compact derivative's synthesis and equivalence read its own patched tree.
+CI_AFTER_compact-place := compact-tree
 CI_AFTER_compact-check-floorplan := compact-place
 CI_AFTER_compact-check-floorplan-fails := compact-place
 CI_AFTER_compact-equivalence := compact-place
 CI_AFTER_early-compact := compact-place
-CI_AFTER_bench-b2-fails := compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact
 CI_AFTER_config-reset-top := eco1-tree
 CI_AFTER_revb1-place := place eco1-tree
 CI_AFTER_revb1-compare-layouts := place revb1-place

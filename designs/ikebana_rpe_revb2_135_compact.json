@@ -1,31 +1,31 @@
 {
   "top": "ikebana_rpe",
   "files": [
-    "build/b2/tree/rtl/rpe_pkg.sv",
-    "build/b2/tree/rtl/ikebana_rpe.sv",
-    "build/b2/tree/rtl/rpe_assoc.sv",
-    "build/b2/tree/rtl/rpe_backlog_fifo.sv",
-    "build/b2/tree/rtl/rpe_clock_gate.sv",
-    "build/b2/tree/rtl/rpe_column_tracker.sv",
-    "build/b2/tree/rtl/rpe_config_cdc.sv",
-    "build/b2/tree/rtl/rpe_gradient.sv",
-    "build/b2/tree/rtl/rpe_pixel_in.sv",
-    "build/b2/tree/rtl/rpe_proposal_out.sv",
-    "build/b2/tree/rtl/rpe_region_classify.sv",
-    "build/b2/tree/rtl/rpe_region_labels.sv",
-    "build/b2/tree/rtl/rpe_region_merge.sv",
-    "build/b2/tree/rtl/rpe_region_roots.sv",
-    "build/b2/tree/rtl/rpe_regs.sv",
-    "build/b2/tree/rtl/rpe_reset_sync.sv",
-    "build/b2/tree/rtl/rpe_run_buffer.sv",
-    "build/b2/tree/rtl/rpe_run_coder.sv",
-    "build/b2/tree/rtl/rpe_scorer.sv",
-    "build/b2/tree/rtl/rpe_sram_sp512x64.sv",
-    "build/b2/tree/rtl/rpe_sram_tp256x32.sv",
-    "build/b2/tree/rtl/rpe_sram_tp512x32.sv",
-    "build/b2/tree/rtl/rpe_status_cdc.sv",
-    "build/b2/tree/rtl/rpe_sync.sv",
-    "build/b2/tree/rtl/rpe_tile_store.sv"
+    "build/compact/tree/rtl/rpe_pkg.sv",
+    "build/compact/tree/rtl/ikebana_rpe.sv",
+    "build/compact/tree/rtl/rpe_assoc.sv",
+    "build/compact/tree/rtl/rpe_backlog_fifo.sv",
+    "build/compact/tree/rtl/rpe_clock_gate.sv",
+    "build/compact/tree/rtl/rpe_column_tracker.sv",
+    "build/compact/tree/rtl/rpe_config_cdc.sv",
+    "build/compact/tree/rtl/rpe_gradient.sv",
+    "build/compact/tree/rtl/rpe_pixel_in.sv",
+    "build/compact/tree/rtl/rpe_proposal_out.sv",
+    "build/compact/tree/rtl/rpe_region_classify.sv",
+    "build/compact/tree/rtl/rpe_region_labels.sv",
+    "build/compact/tree/rtl/rpe_region_merge.sv",
+    "build/compact/tree/rtl/rpe_region_roots.sv",
+    "build/compact/tree/rtl/rpe_regs.sv",
+    "build/compact/tree/rtl/rpe_reset_sync.sv",
+    "build/compact/tree/rtl/rpe_run_buffer.sv",
+    "build/compact/tree/rtl/rpe_run_coder.sv",
+    "build/compact/tree/rtl/rpe_scorer.sv",
+    "build/compact/tree/rtl/rpe_sram_sp512x64.sv",
+    "build/compact/tree/rtl/rpe_sram_tp256x32.sv",
+    "build/compact/tree/rtl/rpe_sram_tp512x32.sv",
+    "build/compact/tree/rtl/rpe_status_cdc.sv",
+    "build/compact/tree/rtl/rpe_sync.sv",
+    "build/compact/tree/rtl/rpe_tile_store.sv"
   ],
   "inc": [],
   "defines": [
@@ -60,7 +60,7 @@
   "bench": {
     "top": "ikebana_rpe_tb",
     "files": [
-      "build/b2/tree/tb/ikebana_rpe_tb.sv"
+      "build/compact/tree/tb/ikebana_rpe_tb.sv"
     ],
     "inc": [],
     "data": [

@@ -20,20 +20,25 @@ b2_make = $(MAKE) --no-print-directory FLOW_DIR=$(B2_FLOW_DIR) DESIGN_JSON=$(B2_
 # Made again whenever the tree's RTL or bench or a patch changes; a patch that does not apply cleanly stops the build.
 B2_TREE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv)) $(B2_PATCHES)
 
-b2-tree:
-	@mkdir -p $(BUILD)/b2
-	@sum=$$(sha256sum $(B2_TREE_INPUTS) | sha256sum | cut -d' ' -f1); \
-	if [ -d $(B2_TREE) ] && [ "$$sum" = "$$(cat $(BUILD)/b2/tree.sha256 2>/dev/null)" ]; then \
-	  echo "b2-tree: inputs unchanged"; \
+# $(1) folder, $(2) checksum file, $(3) inputs, $(4) patches in order, $(5) target name
+define patched_tree
+	@mkdir -p $(dir $(2))
+	@sum=$$(sha256sum $(3) | sha256sum | cut -d' ' -f1); \
+	if [ -d $(1) ] && [ "$$sum" = "$$(cat $(2) 2>/dev/null)" ]; then \
+	  echo "$(5): inputs unchanged"; \
 	else \
-	  rm -rf $(B2_TREE) $(BUILD)/b2/tree.sha256 && mkdir -p $(B2_TREE) && cp -r rtl tb $(B2_TREE)/ && \
-	  for patch in $(B2_PATCHES); do \
-	    patch -d $(B2_TREE) -p1 --forward --no-backup-if-mismatch < $$patch > $(BUILD)/b2/$$(basename $$patch).log 2>&1 \
-	      || { cat $(BUILD)/b2/$$(basename $$patch).log; echo "b2-tree: $$patch does not apply"; exit 1; }; \
+	  rm -rf $(1) $(2) && mkdir -p $(1) && cp -r rtl tb $(1)/ && \
+	  for patch in $(4); do \
+	    patch -d $(1) -p1 --forward --no-backup-if-mismatch < $$patch > $(dir $(2))$$(basename $$patch).log 2>&1 \
+	      || { cat $(dir $(2))$$(basename $$patch).log; echo "$(5): $$patch does not apply"; exit 1; }; \
 	  done && \
-	  if find $(B2_TREE) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "b2-tree: rejected hunks"; exit 1; fi && \
-	  echo "$$sum" > $(BUILD)/b2/tree.sha256 && echo "b2-tree: patched copy in $(B2_TREE)"; \
+	  if find $(1) -name '*.rej' -o -name '*.orig' | grep -q .; then echo "$(5): rejected hunks"; exit 1; fi && \
+	  echo "$$sum" > $(2) && echo "$(5): patched copy in $(1)"; \
 	fi
+endef
+
+b2-tree:
+	$(call patched_tree,$(B2_TREE),$(BUILD)/b2/tree.sha256,$(B2_TREE_INPUTS),$(B2_PATCHES),b2-tree)
 
 # BENCH
 # B2's patched bench at the grade's period (the design file's first clock).

@@ -4,6 +4,9 @@
 # arrangement, pins and grid of its own. Its floorplan stage plans the floorplan from flow/settings_compact.tcl
 # (doc/compact.rst); no DEF is copied. Every other configuration stays as it is.
 CPT_FLOW_DIR := $(BUILD)/flow/compact
+CPT_TREE := $(BUILD)/compact/tree
+CPT_PATCHES := $(B2_PATCHES) eco/compact_power.patch
+CPT_TREE_INPUTS = $(sort $(wildcard rtl/*.sv tb/*.sv)) $(CPT_PATCHES)
 CPT_DESIGN_JSON := designs/ikebana_rpe_revb2_135_compact.json
 CPT_CONFIG := signoff/ikebana_rpe_revb2_135_compact.toml
 CPT_SETTINGS := flow/settings_compact.tcl
@@ -15,15 +18,21 @@ CPT_TARGETS := synth floorplan place cts route finish gds check-floorplan check-
 cpt_make = $(MAKE) --no-print-directory FLOW_DIR=$(CPT_FLOW_DIR) DESIGN_JSON=$(CPT_DESIGN_JSON) SYNTH_JSON=$(CPT_DESIGN_JSON) \
   FLOW_SETTINGS_EXTRA=$(CPT_SETTINGS) FLOW_HOOKS="$(CPT_HOOKS)" RPE_CORE_PERIOD_NS=$(CPT_PERIOD) FLOORPLAN_DEF=
 
-.PHONY: $(addprefix compact-,$(CPT_TARGETS)) early-compact bench-compact
+.PHONY: $(addprefix compact-,$(CPT_TARGETS)) early-compact bench-compact compact-tree
 
-# The patched copy of the tree holds B2's RTL, which the derivative's design file names.
-$(addprefix compact-,$(CPT_TARGETS)): b2-tree
+# POWER PATCH
+# The derivative's RTL is B2's with eco/compact_power.patch, on a copy of its own that the design file names. The
+# patch gives the skid buffer, the frame configuration queue and the proposal prefetch queue a clock gate for each
+# entry, and drops the input stage's copy of the set (doc/compact.rst, section Power).
+compact-tree:
+	$(call patched_tree,$(CPT_TREE),$(BUILD)/compact/tree.sha256,$(CPT_TREE_INPUTS),$(CPT_PATCHES),compact-tree)
+
+$(addprefix compact-,$(CPT_TARGETS)): compact-tree
 	@echo "compact derivative ikebana_rpe_revb2_135_compact in $(CPT_FLOW_DIR), clk_core $(CPT_PERIOD) ns:"
 	@$(cpt_make) $(patsubst compact-%,%,$@)
 
-# B2's patched bench at the derivative's period.
-bench-compact: b2-tree
+# B2's patched bench at the derivative's period, on the derivative's RTL.
+bench-compact: compact-tree
 	signoff run $(CPT_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench_compact
 
 early-compact: compact-place
@@ -37,7 +46,7 @@ CPT_TRIAL_DIR := $(CPT_FLOW_DIR)/trial_route
 
 .PHONY: compact-trial compact-trial-stage compact-density compact-density-final compact-trial-pictures
 
-compact-trial: b2-tree
+compact-trial: compact-tree
 	@$(cpt_make) flow-cts
 	@$(cpt_make) compact-trial-stage
 	@$(MAKE) --no-print-directory compact-density

@@ -58,7 +58,7 @@ signoff-revb1-135: reva-finish eco1-tree
 # B2's sign-off is in flow/b2.mk.
 
 # The compact derivative has no layout to compare with, so it adds the final density by region instead.
-signoff-compact: b2-tree
+signoff-compact: compact-tree
 	@$(cpt_make) signoff-revision SIGNOFF_CONFIG=$(CPT_CONFIG) SIGNOFF_OUT=$(BUILD)/signoff/ikebana_rpe_revb2_135_compact \
 	  SIGNOFF_OWN_CHECKS="$(SIGNOFF_OWN_CHECKS) compact-density-final"
 
