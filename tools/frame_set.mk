@@ -12,7 +12,7 @@ FRAME_SET_RUNS = a:designs/ikebana_rpe.json:8.695:rtl \
   b1:designs/ikebana_rpe_revb_eco1.json:8.695:$(ECO1_TREE)/rtl \
   grade:designs/ikebana_rpe_revb1_135.json:7.407:$(ECO1_TREE)/rtl \
   b2:designs/ikebana_rpe_revb1_135_eco1.json:7.407:$(B2_TREE)/rtl \
-  compact:designs/ikebana_rpe_revb2_135_compact.json:7.407:$(B2_TREE)/rtl
+  compact:designs/ikebana_rpe_revb2_135_compact.json:7.407:$(CPT_TREE)/rtl
 
 .PHONY: frame-set-top frame-set-top-fails
 
@@ -24,7 +24,7 @@ frame_set_run = mkdir -p $(1) && \
     -nospecify --timescale 1ns/1ps -f $(1)/files.f --top ikebana_rpe_frame_set_tb +period_ns=$(3) \
     --threads $(FRAME_SET_THREADS) --build-threads $(FRAME_SET_THREADS) > $(1)/run.log 2>&1
 
-frame-set-top: eco1-tree b2-tree
+frame-set-top: eco1-tree b2-tree compact-tree
 	@failed=""; \
 	for run in $(FRAME_SET_RUNS); do \
 	  IFS=: read -r name design period folder <<< "$$run"; \
@@ -39,7 +39,7 @@ frame-set-top: eco1-tree b2-tree
 
 # Each copy takes the configuration's RTL folder, patched copies included, with the file of the release in place of
 # rpe_pixel_in. The summary must name a frame that ran on the wrong DENSITY.
-frame-set-top-fails: eco1-tree b2-tree
+frame-set-top-fails: eco1-tree b2-tree compact-tree
 	@passed=""; \
 	for run in $(FRAME_SET_RUNS); do \
 	  IFS=: read -r name design period folder <<< "$$run"; \
