@@ -35,7 +35,9 @@ set spare_distance_max 125.0
 # PLACEMENT
 # B's logic is in, so the association needs no room to grow.
 set assoc_padding 0
-set tie_separation 0.5                  ;# a tie cell beside each constant input
+# Each constant input first gets a tie cell at its pin, and repair then merges ties that lie close together. Ties
+# that each kept one load filled 5.8% of the placeable core, and the band's fullest bin rose over its ceiling.
+set tie_separation 0
 set place_density 0.68
 set placement_caps {}                   ;# no notch
 
