@@ -148,6 +148,14 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion.rpt
 flow::check_overflow $stage_dir/congestion.rpt
 detailed_route -output_drc $stage_dir/drc.rpt -or_seed $route_seed -verbose 1
 
+# ANTENNA MARGIN
+# The new routes of the round lose the route stage's margin on some gates, and the rows there have no room for a
+# diode, so eco_antenna_bridges repairs them with metal bridges alone.
+if {[info exists eco_antenna_bridges] && $eco_antenna_bridges} {
+  repair_antennas $antenna_cell -ratio_margin $antenna_route_margin -jumper_only
+  detailed_route -output_drc $stage_dir/drc_antenna.rpt -or_seed $route_seed -verbose 1
+}
+
 # FILL
 filler_placement $fill_cells
 global_connect

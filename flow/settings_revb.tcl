@@ -34,3 +34,6 @@ set eco_net_buffers {_29787_/Y sg13g2_buf_4 {u_tile_store.u_reserved_bank.u_sram
 # With three more buffers, bank 0's was legalized 159 um from its pin with the cells within 40 um or 80 um free to move,
 # and 4 um from it with those within 120 um.
 set eco_move_radius 120
+# The round routes some 900 nets again, and u_region_merge.write_record[41] reached 189.7 at _30548_/B against 180 at
+# 90% of the limit, in rows with no free site for a diode within 170 um.
+set eco_antenna_bridges 1
