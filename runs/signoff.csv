@@ -61,20 +61,20 @@ ikebana_rpe_revb1_135_eco1,timed_endpoints,45898
 ikebana_rpe_revb1_135_eco1,wire_length_um,3.17476e+06
 ikebana_rpe_revb2_135_compact,bench_cycles_per_row,1024
 ikebana_rpe_revb2_135_compact,bench_proposal_latency_cycles,376
-ikebana_rpe_revb2_135_compact,cell_area_um2,1.07066e+06
+ikebana_rpe_revb2_135_compact,cell_area_um2,1.0192e+06
 ikebana_rpe_revb2_135_compact,core_area_um2,3.07219e+06
 ikebana_rpe_revb2_135_compact,die_area_um2,3.14913e+06
 ikebana_rpe_revb2_135_compact,die_aspect_ratio,1.324
 ikebana_rpe_revb2_135_compact,excepted_endpoints,4282
 ikebana_rpe_revb2_135_compact,exceptions,16
-ikebana_rpe_revb2_135_compact,hold_slack_ns,0.078698
+ikebana_rpe_revb2_135_compact,hold_slack_ns,0.084674
 ikebana_rpe_revb2_135_compact,max_delays_ns,7.407
 ikebana_rpe_revb2_135_compact,period_ns,7.407
-ikebana_rpe_revb2_135_compact,power_mw,46.3003
-ikebana_rpe_revb2_135_compact,setup_slack_ns,0.545684
-ikebana_rpe_revb2_135_compact,synth_cells,38747
-ikebana_rpe_revb2_135_compact,timed_endpoints,45898
-ikebana_rpe_revb2_135_compact,wire_length_um,2.87101e+06
+ikebana_rpe_revb2_135_compact,power_mw,41.1346
+ikebana_rpe_revb2_135_compact,setup_slack_ns,0.542202
+ikebana_rpe_revb2_135_compact,synth_cells,38811
+ikebana_rpe_revb2_135_compact,timed_endpoints,45658
+ikebana_rpe_revb2_135_compact,wire_length_um,2.85513e+06
 ikebana_rpe_revb_eco1,bench_cycles_per_row,1024
 ikebana_rpe_revb_eco1,bench_proposal_latency_cycles,376
 ikebana_rpe_revb_eco1,cell_area_um2,1.05806e+06
