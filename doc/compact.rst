@@ -6,15 +6,16 @@ function at 135 MHz for a cost-down reader SoC that takes the same sensor.
 That SoC gives the engine a plain rectangle of at most 3,150,000 um2, 1.2 to
 1.5 times as wide as tall, with no notch, because its fuse bank sits at the
 SoC level. The derivative is synthesized from B2's RTL (the tree with
-``eco/b1_rtl.patch`` and ``eco/b2_rtl.patch`` on a copy, VERSION 2) with
-clk_core at 7.407 ns and laid out again in full layers, in its own outline,
+``eco/b1_rtl.patch`` and ``eco/b2_rtl.patch`` on a copy, VERSION 2) and a
+patch of its own that gates the clocks of three queues (section *Power*),
+with clk_core at 7.407 ns and laid out again in full layers, in its own outline,
 macro arrangement, pins and power grid. It is judged by B2's testbench at
 ``+period_ns=7.407``. Revision A and the configurations built on its
 floorplan (B, B1, the 1.3 speed grade and B2) are not changed.
 
 The block keeps every interface, clock, reset and register of B2
-(:doc:`interface`, :doc:`spec`, :doc:`eco_b2`). Only the layout and the
-figures that follow from it differ.
+(:doc:`interface`, :doc:`spec`, :doc:`eco_b2`). Only the clock gates of
+those queues, the layout and the figures that follow from them differ.
 
 Outline
 -------
@@ -168,9 +169,9 @@ Global placement is given a target density of 0.68, chosen on the trials
 before the tie cells below were added: 0.66 spread every cell evenly, and
 0.70 let channels RB and CS fill to 77% before repair, so that their routes
 overflowed where the TopMetal1 straps' via stacks cross the channels. With
-the tie cells in, the placer starts at 67.8% of the free area and its least
-feasible density (with the timing-driven padding) is 0.708, so it raises
-the target to that figure and spreads the cells evenly after all. A's 0.56
+the tie cells in, the placer's least feasible density is 0.70, and 0.72 to
+0.73 with the timing-driven padding (run r34), so it raises the target to
+that figure and spreads the cells evenly after all. A's 0.56
 is unchanged.
 
 The floorplan check holds the scan-inserted netlist to a utilization of at
@@ -178,15 +179,19 @@ most 66% (``utilization_max``), 3 points above the expected 62.8%, and A
 keeps its 52%. The tie cells below are made at global placement, after the
 netlist that the check counts, so they are not in that figure.
 
-Every constant input gets a tie cell of its own before global placement
-(``tie_separation``). Synthesis drives 7,880 constant inputs from one tie
-cell, and every repair step otherwise builds a buffer tree of 3,257 cells
-behind it again, the last time at the route stage, after the placement is
-settled. In trial 8 that growth made the repaired global routes overflow on
-595 gcell edges. The tie cells take 11,122 cells and 80,700 um2, 5.8% of
-the placeable core, which is why the final density exceeds the 75% above.
-Sharing one tie cell among up to eight neighbouring inputs, as the spare
-groups do, would take about 10,000 um2 and is left for a later layout.
+Every constant input gets a tie cell at its pin before global placement
+(``tie_separation`` 0), and repair then merges ties that lie close together.
+Synthesis drives 7,880 constant inputs from one tie cell, and every repair
+step otherwise builds a buffer tree of 3,257 cells behind it again, the last
+time at the route stage, after the placement is settled. In trial 8 that
+growth made the repaired global routes overflow on 595 gcell edges. The
+first layouts kept one load on each tie (a separation of 0.5 um): 11,382
+cells and about 82,600 um2, 5.9% of the placeable core, mostly the reset
+pins of flops without a reset. With the frame set registers in, that put
+the band's fullest bin over its ceiling (98.9%). With merging, the final
+layout of run r34 keeps 4,539 tie cells (32,900 um2), and each of the 3,257
+tied SRAM inputs still has a tie cell of its own, at most 30 um from its
+pin.
 
 The route stage puts an antenna diode beside each driven SRAM input and
 beside each gate that an SRAM output drives (:doc:`floorplan`). With a tie
@@ -320,13 +325,12 @@ the derivative, the tie nets are kept to Metal2 and above
 own pin shape. The floorplan check lists every spare input that is reached
 otherwise (``spare_tie_via_only``): one with no Via1 on its pin, or with a
 Metal1 wire or patch of its tie net on the pin. The layer range does not
-hold at the pins themselves, and on the signed-off layout 952 of the 1,008
-tied inputs are left by a via alone. The B input of 39 of the 42 or2 cells
-keeps a Metal1 patch of 0.025 x 0.045 um beside its via, the flop's D and
-SCD inputs, which lie side by side, are joined on Metal1 in four groups, and
-nine other inputs keep a Metal1 wire or patch. A metal-only change that uses
-one of these 56 inputs changes Metal1, and the check's list tells which
-they are.
+hold at the pins themselves, and on the signed-off layout of run r34, 955
+of the 1,008 tied inputs are left by a via alone. The B input of 39 of the
+42 or2 cells keeps a Metal1 patch or wire beside its via, one flop's D and
+SCD inputs, which lie side by side, are joined on Metal1, and twelve other
+inputs keep a Metal1 wire or patch. A metal-only change that uses one of
+these 53 inputs changes Metal1, and the check's list tells which they are.
 
 Floorplan stage and check without a notch
 -----------------------------------------
@@ -356,6 +360,30 @@ it. The derivative's clock trees are shorter, since the die is 18% smaller,
 and its wires as a whole are expected to shorten too. The record run gives
 the clock trees' share, the wire length and the final density against the
 grade's.
+
+The frame set registers of the input stage (:doc:`frame_set`) raised the
+derivative's power to 46.3 mW (run r33). In the power table by instance,
+the four skid entries' sets (260 flops, 1.51 mW), the proposal prefetch
+queue (256 flops, 1.43 mW), the skid entries' beats (136 flops, 0.77 mW),
+the frame configuration queue (90 flops, 0.52 mW) and the input register's
+copy of the set (65 flops, 0.38 mW) each drew 5.6 to 5.8 uW a flop, which is
+the clock pin's power of a flop clocked in every cycle. Their entries are
+written one at a time, so ``eco/compact_power.patch`` gives each entry of
+the skid buffer, the frame configuration queue and the prefetch queue a
+clock gate of its own (``rpe_clock_gate``), opened in the cycle that writes
+the entry. At full rate a skid entry is written in one cycle of four, a
+configuration entry once a frame and a prefetch entry once for each
+proposal word read.
+
+The patch also drops the input register's copy of the set. A beat's set is
+then taken from the core as the beat enters the skid buffer, one cycle
+after its transfer. Only a capture in the transfer cycle itself gives a
+different result, the new set where B2 gives the old one, and such a
+capture meets the beat, so :doc:`spec`, section *Configuration*, allows
+either set. B2's testbench and the frame set test pass on the patched RTL,
+and its netlists are proven equivalent to it, not to B2's RTL. B2 and the
+other configurations keep the tree's RTL. On the derivative's layout of run
+r34 the workload reads 41.1 mW.
 
 Trial
 -----

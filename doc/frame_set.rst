@@ -84,6 +84,14 @@ to the configurations that needed it:
        SRAM pins are full of tie cells and diodes; a buffer legalized more
        than 50 um from its place stops the round
      - B, B1 and the grade
+   * - the derivative's power over its goal (46.3 mW against 43.75 mW),
+       mostly flops of queues clocked in every cycle, and its band's
+       fullest bin over the 95% ceiling, with one tie cell for each tied
+       input
+     - a clock gate for each entry of three queues in the derivative's own
+       RTL patch (``eco/compact_power.patch``), and ties merged by repair
+       (``tie_separation`` 0), :doc:`compact`
+     - the derivative
 
 The settings live in ``flow/settings.tcl`` and the revisions' own files.
 
