@@ -44,6 +44,12 @@ the SoC:
   can come later than that beat's acceptance (:doc:`interface`).
 * VERSION reads as before (0 in A and B, 1 in B1 and the grade, 2 in B2 and
   the derivative).
+* The derivative's RTL carries a patch of its own that gives each entry of
+  the skid buffer, the frame configuration queue and the proposal prefetch
+  queue a clock gate, for its power goal (:doc:`compact`). It takes a
+  beat's set one cycle after the transfer, so a capture in the transfer
+  cycle itself gives it the new set where B2 gives the old one, which the
+  specification allows.
 
 All coordinates are in um in the block's own frame, with the origin at the
 southwest corner of the die. Physical figures were read from the final DEFs
@@ -611,31 +617,28 @@ For the SoC's software and test:
   netlist and parasitics are the derivative's own, written with clk_core at
   7.407 ns.
 
-Power, drop and clocks, from the record run r29 on the final layout:
+Power, drop and clocks, from the record run r34 on the final layout (the
+insertion delays from the clock report on the sign-off's parasitics):
 
 ==========================================  ===========================
 figure                                      derivative
 ==========================================  ===========================
-power of the workload run (typical)         43.5 mW, of it 11.8 mW in
-                                            the clock trees
-static drop, fed over the TopMetal1 pins    0.244%, 2.93 mV
-drop left to the SoC's grid                 2.756%
-clk_core insertion, slow (flow's report)    1.612 / 1.684 / 1.774 ns
-clk_core insertion, fast                    0.741 / 0.783 / 0.827 ns
-clk_reg insertion, slow                     0.855 / 0.866 / 0.877 ns
-clk_reg insertion, fast                     0.378 / 0.383 / 0.388 ns
-sign-off mean arrival, slow                 clk_core 1.737 ns,
-                                            clk_reg 0.882 ns
-sign-off mean arrival, fast                 clk_core 0.756 ns,
-                                            clk_reg 0.377 ns
+power of the workload run (typical)         41.1 mW, of it 11.0 mW in
+                                            the clock tree buffers and
+                                            clock gates
+static drop, fed over the TopMetal1 pins    0.163% on VDD, 0.204% on
+                                            VSS (2.44 mV)
+drop left to the SoC's grid                 2.796%
+clk_core insertion, slow                    1.731 / 1.826 / 1.921 ns
+clk_core insertion, fast                    0.816 / 0.860 / 0.921 ns
+clk_reg insertion, slow                     0.729 / 0.753 / 0.771 ns
+clk_reg insertion, fast                     0.314 / 0.326 / 0.338 ns
 ==========================================  ===========================
 
-The mean arrival of clk_core at the slow corner is 0.040 ns earlier than the
-grade's (1.777 ns), and that of clk_reg 0.183 ns later (0.699 ns), so the
-SoC must balance its clocks to these figures and not to the grade's. The
-registers that face the ports lie within 0.044 ns of the mean, and the SRAM
-clock pins lead the mean register arrival inside the window of the clocking
-notes.
+The mean arrival of clk_core at the slow corner is 0.077 ns later than the
+grade's (1.749 ns in run r33), and that of clk_reg 0.129 ns earlier
+(0.882 ns), so the SoC must balance its clocks to these figures and not to
+the grade's.
 
 Views
 -----
