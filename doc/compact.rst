@@ -381,7 +381,10 @@ after its transfer. Only a capture in the transfer cycle itself gives a
 different result, the new set where B2 gives the old one, and such a
 capture meets the beat, so :doc:`spec`, section *Configuration*, allows
 either set. B2's testbench and the frame set test pass on the patched RTL,
-and its netlists are proven equivalent to it, not to B2's RTL. B2 and the
+and its netlists are proven equivalent to it, not to B2's RTL. This departs
+from the plan, which keeps the derivative on B2's RTL but for changes made
+for timing, and the derivative differs from B2 in that one cycle
+(:doc:`design_review`, row 72). B2 and the
 other configurations keep the tree's RTL. On the derivative's layout of run
 r34 the workload reads 41.1 mW.
 

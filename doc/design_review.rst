@@ -23,7 +23,11 @@ to 70 from the review of the compact derivative's notes
 (``doc/compact.rst``), which recomputed the outline, the stacks, the spare
 grid and the pin shares and read the trial's reports. Row 71 is a fault
 found after release 1.5 at the top level, whose mend had no review of its
-own. The design carries every fix listed. Runs are testbench runs
+own. Rows 72 and 73 come from the review of the derivative's power patch
+(``eco/compact_power.patch``), which ran the patched input stage and
+prefetch queue in lockstep with B2's in simulation over 300,000 cycles at
+three seeds, with random sets, one-beat frames, errors and a held sink, and
+linted both trees. The design carries every fix listed. Runs are testbench runs
 (``+test=NAME``). The CI checks are ``signoff run --early`` (constraints
 against the limits), the floorplan check (``scripts/check_floorplan``), the
 size check and the goals check.
@@ -612,3 +616,27 @@ size check and the goals check.
        is laid out again, and B2 is a VERSION change of the grade's new layout.
      - make frame-set-top on the six configurations, make frame-set-top-fails
        on rpe_pixel_in of commit 2506bad, sign-off runs r32
+   * - 72
+     - The derivative no longer matches B2 cycle for cycle. A one-beat frame
+       transferred in the cycle whose closing edge captures a new set runs
+       on the new set (DENSITY 1000) where B2 runs on the old one
+       (DENSITY 1). The plan asks for B2's function, netlists proven equal
+       to B2's RTL, and derivative RTL changes for timing alone.
+     - medium
+     - None in the RTL. The specification lets a capture that meets the
+       transfer give either set, and the lockstep run found the patched
+       input stage equal to B2's fed the set one cycle early, so the
+       derivative differs from B2 only in that cycle. The departure from the
+       plan is stated in :doc:`compact`, section Power, and the derivative's
+       netlists are proven equal to its own patched RTL.
+     - the review's lockstep simulation (not kept in the repository), make
+       frame-set-top, make bench-compact, sign-off run r34
+   * - 73
+     - The patch writes the entries of one packed array from separately
+       clocked processes, and the linter reports four MULTIDRIVEN warnings
+       (skid, skid_set, config_fifo, prefetch) where B2's tree has none.
+     - low
+     - None. Simulation, synthesis and equivalence read the form correctly,
+       and the flow runs no lint. A later change of the derivative's RTL
+       should keep a register for each entry, as ``rpe_backlog_fifo`` does.
+     - No test or run. Simulation and equivalence pass (r34).

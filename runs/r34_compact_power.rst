@@ -143,7 +143,10 @@ Hold is at the fast corner. DRC and router markers are 0 in all.
 Not run or not checked
 ----------------------
 
-The patch's clock gates were not reviewed against the plan as a change of
-the architecture. The rest of the grade's power rise since the frame set,
+A review of the patch after the record run found no functional fault and
+two findings, the derivative's departure from B2 in the capture cycle and
+four lint warnings (``doc/design_review.rst``, rows 72 and 73); neither led
+to a new layout. Gate-level simulation of the new clock gates was not run.
+The rest of the grade's power rise since the frame set,
 beyond the frame set registers themselves, was not analysed. The release
 runs of B1, the grade, B2, B and the derivative are not part of this record.
