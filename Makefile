@@ -127,7 +127,7 @@ pictures: finish revb-finish revb1-135-finish b2-finish compact-finish
 CI_STEPS := model-test cases-check frozen-check frozen-check-fails mutants mutants-b bench-b1 xcheck xcheck-fails place equivalence \
   scan-sim scan-sim-fails early early-b check-floorplan check-floorplan-fails revb-check-floorplan equivalence-fails compare-layouts compare-layouts-fails monitors monitors-fails \
   bench-revb1-135 revb1-135-place revb1-135-equivalence early-revb1-135 revb1-135-check-floorplan revb1-135-compare-layouts \
-  b2-tree compact-tree bench-b2 b2-config-reset-sweep bench-b2-fails config-reset-sweep config-reset-sweep-fails config-reset-top config-reset-top-fails \
+  b2-tree compact-tree bench-b2 bench-compact b2-config-reset-sweep bench-b2-fails config-reset-sweep config-reset-sweep-fails config-reset-top config-reset-top-fails \
   compact-place compact-check-floorplan compact-check-floorplan-fails compact-equivalence early-compact \
   frame-set-top frame-set-top-fails revb1-place revb1-compare-layouts
 

@@ -15,7 +15,7 @@ CI_WIDTH_function_b := 5
 CI_RUN_function_b := mutants-b
 
 CI_WIDTH_benches := 2
-CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 config-reset-top b2-tree compact-tree bench-b2 b2-config-reset-sweep frame-set-top frame-set-top-fails bench-b2-fails \
+CI_RUN_benches := eco1-tree bench-b1 bench-revb1-135 config-reset-top b2-tree compact-tree bench-b2 bench-compact b2-config-reset-sweep frame-set-top frame-set-top-fails bench-b2-fails \
   model-test cases-check xcheck xcheck-fails monitors monitors-fails config-reset-sweep config-reset-sweep-fails config-reset-top-fails
 
 CI_WIDTH_flow_a := 2
