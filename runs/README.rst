@@ -388,13 +388,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 38,834 / 38,878 / 38,762 / 38,747 / 38,747 cells at synthesis
      - ``r33_repair_round.rst``
-   * - r34 the derivative's power patch and merged ties, B's antenna bridges; record runs of B and the derivative, A's release run
+   * - r34 the derivative's power patch and merged ties, B's antenna bridges; record runs of B and the derivative, release runs of all six
      - 61d2dd5
-     - new layouts of B and the derivative, sign-off with --record (both PASS), A with --release (PASS)
-     - +0.630 / +0.542 / +1.088
+     - new layouts of B and the derivative, sign-off with --record (both PASS), all six with --release (PASS)
+     - +0.630 / +0.542 (B, derivative)
      - 0.000
-     - +0.087 / +0.085 / +0.086 fast
+     - +0.087 / +0.085 fast
      - 0
      - 0 (deck and router)
-     - 38,834 / 38,811 / 36,258 cells at synthesis
+     - 38,834 / 38,811 cells at synthesis
      - ``r34_compact_power.rst``

@@ -114,16 +114,29 @@ to the recorded precision (setup +0.630 ns, hold +0.087 ns, 40.2 mW, drop
 which fails on utilization alone (53.0% against 52%, as before); the
 strict deck at 90% of the limits reads ``antenna: no marker in 28 rules``.
 
-A's release run
----------------
+Release runs
+------------
 
-A clean clone of commit 40ad5ce with an empty build folder ran ``make
-signoff-a SIGNOFF_FLAGS=--release``. A's layout rebuilt to 10d4b030 and
-the run gave ``SIGNOFF PASS ikebana_rpe: 29 passed; not applicable: lock,
-frozen, rebuilt, levels, faults``, with the record check 17 of 17, and every
-own check passed. The lock check is not applicable outside the project's
-workspace, as in every release run. A release run of B from the same clone
-was stopped once B's layout changed.
+Clean clones with empty build folders ran ``make signoff-NAME
+SIGNOFF_FLAGS=--release`` for each configuration, at most four side by
+side: A, B1, the grade and B2 from commit 40ad5ce, and B and the derivative
+from commit 2822ddf, once B's layout had changed (a release run of B from
+the first clone was stopped). Every layout rebuilt to its final DEF (A
+10d4b030, B 67c430d1, B1 687caffc, the grade 43b22975, B2 d3f556eb, the
+derivative 0a4ae0ed)::
+
+    SIGNOFF PASS ikebana_rpe: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ikebana_rpe_revb: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ikebana_rpe_revb_eco1: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ikebana_rpe_revb1_135: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS ikebana_rpe_revb1_135_eco1: 30 passed; not applicable: lock, rebuilt, levels, faults
+    SIGNOFF PASS ikebana_rpe_revb2_135_compact: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record checks passed, so every figure equals its record run's. The lock
+check is not applicable outside the project's workspace, as in every
+release run. The own checks gave the record runs' results: A and the
+derivative pass all, and B, B1, the grade and B2 all but the floorplan
+check's utilization.
 
 Figures
 -------
@@ -135,7 +148,6 @@ B (r33)        04b23819  SIGNOFF PASS  +0.630    +0.087       40.2     0.293%
 B              67c430d1  SIGNOFF PASS  +0.630    +0.087       40.2     0.293%
 compact (r33)  ff94d948  SIGNOFF FAIL  +0.546    +0.079       46.3     0.193%
 compact        0a4ae0ed  SIGNOFF PASS  +0.542    +0.085       41.1     0.204%
-A (release)    10d4b030  SIGNOFF PASS  +1.088    +0.086       37.9     0.218%
 =============  ========  ============  ========  ===========  =======  ======
 
 Hold is at the fast corner. DRC and router markers are 0 in all.
@@ -148,5 +160,5 @@ two findings, the derivative's departure from B2 in the capture cycle and
 four lint warnings (``doc/design_review.rst``, rows 72 and 73); neither led
 to a new layout. Gate-level simulation of the new clock gates was not run.
 The rest of the grade's power rise since the frame set,
-beyond the frame set registers themselves, was not analysed. The release
-runs of B1, the grade, B2, B and the derivative are not part of this record.
+beyond the frame set registers themselves, was not analysed. No single ``make
+signoff`` invocation built and signed off all six.
