@@ -398,3 +398,13 @@ uncertainty. Placement runs use ideal clocks, so hold is not yet judged.
      - 0 (deck and router)
      - 38,834 / 38,811 cells at synthesis
      - ``r34_compact_power.rst``
+   * - r35 static drop of each rail on the final layouts of A, B, B1, the grade and B2
+     - 4fee27a
+     - final layouts rebuilt to their record runs' DEFs; power and drop checks only
+     - not run
+     - not run
+     - not run
+     - .
+     - not run
+     - .
+     - ``r35_drop_per_rail.rst``
