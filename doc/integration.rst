@@ -322,22 +322,28 @@ The specification's limit is a static drop of 3% of the supply on each rail,
 from the SoC's supply to the cells. The block's figures below were measured
 with the supply fed at its TopMetal1 pins, held ideal at all 31 VDD and 30
 VSS shapes. The SoC's own drop above those pins is not included. The share
-left to the SoC's grid is 3% less the block's figure on the same rail.
+left to the SoC's grid is 3% less the block's figure on the same rail, from
+the supply of 1.20 V.
 
-======  =================  =================  ===============================
-rail    A, r15             B, r15             left to the SoC (either
-                                              revision)
-======  =================  =================  ===============================
-VDD     0.168% (2.02 mV)   0.222% (2.66 mV)   2.778% (33.34 mV)
-VSS     0.220% (2.64 mV)   0.197% (2.37 mV)   2.780% (33.36 mV)
-======  =================  =================  ===============================
+The figures are those of the final layouts of the record runs r32 (A, final
+DEF 10d4b030) and r34 (B, 67c430d1). The drop of each rail was read by the
+sign-off drop check of run r35 on the same final DEFs, rebuilt.
+
+======  ================  ==================  ================  ==================
+rail    A, drop           A, left to the SoC  B, drop           B, left to the SoC
+======  ================  ==================  ================  ==================
+VDD     0.200% (2.40 mV)  2.800% (33.60 mV)   0.172% (2.07 mV)  2.828% (33.93 mV)
+VSS     0.218% (2.61 mV)  2.782% (33.39 mV)   0.293% (3.51 mV)  2.707% (32.49 mV)
+======  ================  ==================  ================  ==================
 
 The share applies at every strap, including the ten VDD and nine VSS straps
-below the notch. Only the static drop has been analysed.
+below the notch. An SoC that places A, B, B1, the speed grade or B2 in the
+one footprint must keep to the smallest share of them on each rail: 2.800%
+on VDD (A) and 2.682% on VSS (the grade and B2, sections Speed grade at 135
+MHz and Revision B2 at 135 MHz). Only the static drop has been analysed.
 
-The power of the workload run at the typical corner is 35.4 mW for A and
-37.7 mW for B (r15), of which 46.5 uW and 42.7 uW are leakage, two thirds of
-it in the decap cells.
+The power of the workload run at the typical corner is 37.9 mW for A (r32)
+and 40.2 mW for B (r34), of which 44.6 uW and 42.0 uW are leakage (r35).
 
 Spare cells and decaps
 ----------------------
@@ -454,7 +460,7 @@ footprint with the same abstract. Every other view is its own, because its
 cells, clock trees and wires are new, and it needs a full mask set.
 
 =======================================  ====================  ====================
-item                                     B1 (release 1.2)      speed grade (1.3)
+item                                     B1                    speed grade
 =======================================  ====================  ====================
 clk_core in func                         8.695 ns (115 MHz)    7.407 ns (135 MHz)
 clk_reg, shift clocks, uncertainties     as A                  as A
@@ -463,15 +469,19 @@ reset pins bounded to the synchronizers  8.695 ns              7.407 ns
 minimum reset pulse                      100 ns, 12 cycles of  100 ns, 14 cycles of
                                          clk_core              clk_core
 ID and VERSION                           0x52504542, 1         0x52504542, 1
-power of the workload run (typical)      37.7 mW (r19)         43.7 mW (r21)
-static drop, VDD and VSS                 0.222%, 0.197%        0.211%, 0.206% (r21)
+power of the workload run (typical)      39.5 mW (r33)         47.2 mW (r33)
+static drop, VDD and VSS (r35)           0.181%, 0.207%        0.192%, 0.318%
 LEF abstract, pins, spare map            A's                   A's
-timing models, netlist, parasitics       B's                   its own
+timing models, netlist, parasitics       its own               its own
 =======================================  ====================  ====================
 
+Power and drop are those of the final layouts of the record run r33 (B1,
+final DEF 687caffc, and the grade, 43b22975), the drop of each rail read by
+run r35 on the same final DEFs, rebuilt. The grade's drop leaves 2.808% on
+VDD and 2.682% on VSS to the SoC's grid, and B1's 2.819% and 2.793%.
+
 Software cannot tell the grade from B1 by its registers, since both read the
-same ID and VERSION. The drop leaves 2.789% on VDD and 2.794% on VSS to the
-SoC's grid.
+same ID and VERSION.
 
 The SoC's clocks must be balanced to the grade's own arrivals, which differ
 from B's. The insertion delays of the final layout (the flow's extraction,
@@ -502,10 +512,10 @@ Revision B2 at 135 MHz
 
 Revision B2 at 135 MHz (``ikebana_rpe_revb1_135_eco1``) is a metal-only
 change of the speed grade's layout (:doc:`eco_b2`). Up to release 1.5 it was
-made on the grade's release 1.3 layout, and this section gives that form.
-Since the frame set it is made on the grade's new layout and changes VERSION
-alone (section Layouts with the frame set). It is meant for the SoC whose top
-level is closed on the grade's views. No cell,
+made on the grade's release 1.3 layout, and the list below gives the change
+against that layout. Since the frame set it is made on the grade's new
+layout and changes VERSION alone (section Layouts with the frame set). It is
+meant for the SoC whose top level is closed on the grade's views. No cell,
 pin, macro, blockage, grid shape or fill cell moves, and the masks that
 change are Metal1 to Metal5 and Via1 to Via4. For that SoC:
 
@@ -523,10 +533,12 @@ change are Metal1 to Metal5 and Via1 to Via4. For that SoC:
   (``build/views/b2_135/``), written at 7.407 ns. The LEF abstract, the pins
   and the spare map are A's, with B2's 12 used spares marked.
 
-The clocks, port paths, power (43.7 mW on the workload) and static drop
-(0.211% on VDD and 0.206% on VSS) are the grade's within the figures of the
-record run r25, since no clock cell, port path or register changed, and the
-insertion delays and mean arrivals of the previous section hold for B2.
+The clocks and port paths are the grade's, since no clock cell, port path
+or register changed, and the insertion delays and mean arrivals of the
+previous section hold for B2. Its power on the workload is 47.2 mW (record
+run r33, final DEF d3f556eb), and its static drop 0.192% on VDD and 0.318%
+on VSS (run r35 on the same final DEF, rebuilt), as the grade's. The drop
+leaves 2.808% on VDD and 2.682% on VSS to the SoC's grid.
 
 Compact derivative for the cost-down SoC
 ----------------------------------------
